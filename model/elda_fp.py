@@ -1,7 +1,6 @@
 """Elda-RTU binary32 arithmetic"""
 
 import struct
-from fractions import Fraction
 
 CANONICAL_NAN = 0x7FC00000
 POSITIVE_INFINITY = 0x7F800000
@@ -208,13 +207,6 @@ def rcp(x):
 
 def ordered(x, y):
     return not is_nan(x) and not is_nan(y)
-
-
-def to_fraction(x):
-    """Exact value of a finite flushed binary32 as a Fraction."""
-    sign, significand, power = decode(x)
-    value = Fraction(significand) * Fraction(2) ** power
-    return -value if sign else value
 
 
 def compare_key(x):

@@ -13,7 +13,7 @@ package elda_pkg;
   localparam int TILES = 16;
   localparam int TILE_ROWS = 4;
   localparam int TILE_COLUMNS = 4;
-  localparam int RESULT_DEPTH = 3;
+  localparam int RESULT_DEPTH = 4;
   localparam int CMD_DEPTH = 8;
   localparam int FILL_BUFFER_DEPTH = 4;
   localparam int HIT_QUEUE_DEPTH = 4;

@@ -1,0 +1,247 @@
+Elda-RTU specification
+======================
+
+Elda-RTU tests rays against triangles for one ray-tracing core of the GPU. The traversal unit posts a leaf
+command and up to sixteen rays. The block loads one ray into each of sixteen tiles, reads the leaf's triangles
+from its triangle buffer one at a time and broadcasts each triangle to every tile. Each tile tests its ray
+against the triangle and keeps the nearest hit. When the leaf ends, every tile that had a ray returns one
+result. The ports and registers are specified in :doc:`interface`.
+
+The block is built for 1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C) of ASAP7, with hold also met at FF.
+It has two levels: the hardened tile ``elda_tile``, placed sixteen times, and the top ``elda_rtu``, which holds
+the tiles, a control strip and the eight SRAMs of the triangle buffer.
+
+Arithmetic
+----------
+
+A triangle is stored as the 3x4 affine matrix M that maps it onto the unit triangle, with rows 0 to 2 as
+{m3, m2, m1, m0}, and a 32-bit ID. The test transforms the ray's origin o and direction d into the triangle's
+space and reads t, u and v directly. All values are IEEE 754 binary32.
+
+Multiply-add
+~~~~~~~~~~~~
+
+``fma(a, b, c)`` is the exact value a*b + c rounded once, to nearest with ties to even, to a 24-bit
+significand with an unbounded exponent. The following rules then apply, in this order:
+
+#. An input whose exponent field is 0 is read as a zero of its own sign (subnormals are flushed).
+#. If an input is a NaN, or a*b is infinity times zero, or a*b and c are infinities of opposite sign, the result
+   is the quiet NaN 0x7FC00000. Otherwise an infinite a*b or c gives that infinity.
+#. A rounded magnitude of 2^128 or more gives an infinity with the sign of the exact result.
+#. A rounded magnitude that is not zero but below 2^-126 gives a zero with the sign of the exact result.
+#. An exact sum of zero is +0, except that a*b = -0 with c = -0 gives -0.
+
+A product alone is ``fma(a, b, -0)``, which is exactly the rounded product, signed zeros included.
+
+Reciprocal
+~~~~~~~~~~
+
+``rcp(x)`` is a seed from a table followed by one Newton step in fixed point. It is not correctly rounded. Its
+relative error is below 2^-16.
+
+* A NaN gives 0x7FC00000, an infinity gives a zero of its sign, and a zero (subnormals included) gives an
+  infinity of its sign.
+* Otherwise write x = (-1)^s 2^(e-127) M / 2^23, with M = 2^23 + f the 24-bit significand and e the biased
+  exponent (1 to 254).
+* The table index is i = f[22:15]. The seed is T[i] = floor((2^19 + 513 + 2i) / (2 (513 + 2i))), which is
+  2^18 / (513 + 2i) rounded half up. T runs from 511 (i = 0) down to 256 (i = 255), and the seed value is
+  T / 512.
+* P = M T (33 bits), E = 2^33 - P (34 bits), Y = T E (43 bits, value Y / 2^41).
+* Let k be the position of Y's leading one (40 when Y / 2^41 is in [0.5, 1), otherwise 39). The result's
+  significand is bits k down to k - 23 of Y, truncated. Its biased exponent is 253 - e + (k - 40). An exponent
+  below 1 gives a zero of sign s. The sign is s.
+
+Test
+~~~~
+
+For rows r = x, y, z (0, 1, 2), in this order of terms:
+
+.. code-block:: none
+
+   o'r = fma(M[r][2], oz, fma(M[r][1], oy, fma(M[r][0], ox, M[r][3])))
+   d'r = fma(M[r][2], dz, fma(M[r][1], dy, fma(M[r][0], dx, -0)))
+   r   = rcp(d'z)
+   t   = fma(-o'z, r, -0)
+   u   = fma(t, d'x, o'x)
+   v   = fma(t, d'y, o'y)
+   s   = fma(u, 1.0, v)
+
+``-o'z`` inverts the sign bit only. The triangle is a candidate when u >= 0, v >= 0, s <= 1, tmin < t and
+t < tmax, all as IEEE comparisons (false with a NaN, and -0 equal to +0). That is 22 multiply-adds and one
+reciprocal per test.
+
+Nearest hit
+~~~~~~~~~~~
+
+Each ray's record starts a leaf as (not found, t = tmax, ID 0, u 0, v 0). A candidate replaces the record when
+the record is not found, when its t is smaller, or when its t is equal and its ID is lower (unsigned). The leaf's
+result is the final record.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/elda_fp.py`` and ``model/elda_model.py`` implement the rules above in Python with the standard library
+only, and are the reference for the RTL bit for bit. ``python3 model/test_model.py`` checks the model against
+exact rational arithmetic and known cases.
+
+Block structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - Command queue
+     - Eight leaf commands.
+   * - Ray intake
+     - Takes the rays of the oldest command that still needs rays, each when its tile's next-ray register is
+       free, and loads it over the broadcast bus between issue slots.
+   * - Triangle buffer
+     - Two banks (bank = slot[8]), each three 256x128 SRAMs for matrix rows 0 to 2 and one 256x32 SRAM for the
+       ID. A read takes the four SRAMs of one bank in one cycle.
+   * - Fill path
+     - North input register, one repeater stage, a four-entry write buffer at the SRAMs and a credit return to
+       the register that drives ``fill_ready``. A read wins a collision at an SRAM, and the write waits.
+   * - Dispatcher
+     - Reads triangles in issue slots, one every ``TEST_INTERVAL`` cycles of a free-running count, and counts
+       each tile's outstanding results.
+   * - Broadcast network
+     - 424-bit bus from the column launch registers to the tiles, with a repeater register in the channel
+       between tile rows 1 and 2.
+   * - Hit collection
+     - A result chain through the tiles of each column, a round-robin merge in the strip and a four-entry
+       output queue at the east pins.
+   * - APB registers
+     - Identity, control, status and 64-bit counters read as a snapshot.
+   * - Tile (x16)
+     - Next and current ray, two pipelined FMA units, the reciprocal, the operand registers, the nearest-hit
+       record, a result queue of four and the chain hop.
+
+Broadcast bus
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Field
+     - Bits
+     - Triangle beat (kind 0) / ray load (kind 1)
+   * - ``bcast_valid``
+     - 1
+     - A beat is on the bus.
+   * - ``bcast_kind``
+     - 1
+     - 0 triangle, 1 ray load.
+   * - ``bcast_tile``
+     - 4
+     - Triangle: the leaf's ray count minus one; tiles whose index is not above it take part. Ray load: the
+       target tile.
+   * - ``bcast_first``, ``bcast_last``
+     - 1 each
+     - Triangle: first and last triangle of the leaf (both for a one-triangle leaf). Ray load: 0.
+   * - ``bcast_data``
+     - 416
+     - Triangle: matrix in [383:0] (row r in bits 128r+127 to 128r), ID in [415:384]. Ray load: ray in [255:0],
+       ray ID in [264:256], zeros above.
+
+A read takes four cycles to every tile: the SRAM read in cycle 1, the column launch register in cycle 2, the
+input registers of tile rows 0 and 1 and the channel repeater register in cycle 3, and the input registers of
+tile rows 2 and 3 in cycle 4. The launch and repeater registers are clock-gated and change only on a beat.
+
+Issue slots and the tile schedule
+---------------------------------
+
+A tile starts one test per triangle beat while it takes part in the leaf, in the cycle after its input register
+captures the beat. The tile has ``FMA_UNITS`` pipelined multiply-add units (``elda_fma``, 5 cycles) and one
+reciprocal (``elda_rcp``, 4 cycles), and never stalls. A fixed modulo schedule, chosen at elaboration from
+``FMA_UNITS``, gives each of the 22 operations a unit and a cycle, so that each unit issues at most one
+operation in each cycle modulo ``TEST_INTERVAL``. This holds only if every test starts a whole number of
+intervals after the previous one, so the dispatcher reads triangles only when a free-running count modulo
+``TEST_INTERVAL`` is 0, and reads the triangles of a leaf in consecutive slots. Ray loads use the other cycles.
+
+.. list-table:: Sizing parameter ``FMA_UNITS``
+   :header-rows: 1
+
+   * - ``FMA_UNITS``
+     - ``TEST_INTERVAL``
+     - Tests per cycle (16 tiles)
+     - Tile cells at first synthesis
+   * - 1
+     - 22
+     - 0.73
+     - not synthesised
+   * - 2
+     - 11
+     - 1.45
+     - see runs/
+   * - 3
+     - 8
+     - 2.00
+     - not synthesised
+
+A test reads each operand inside its own 11-cycle window from the shared triangle and current-ray registers.
+Every operand that a test reads later, and every intermediate value that lives longer than the interval, is held
+in an operand register of that test, because the next test, or the next leaf's ray, overwrites the shared
+registers. The first and last flags, tmin, tmax and the ray ID travel with each test to the compare stage. The
+compare-and-update takes one cycle, because the two units can deliver results in consecutive cycles. A first test
+compares against (not found, tmax), and a last test writes the final record into the tile's result queue.
+
+Result return
+~~~~~~~~~~~~~
+
+Each column of tiles is a chain. A tile's hop is a registered valid/ready stage that takes results from its
+north neighbour and from its own queue, alternating when both wait, and passes them south. Row 0 feeds the strip's
+round-robin merge, which feeds the output queue at the east pins. The dispatcher counts each tile's results whose
+last triangle has been read and which have not yet reached the merge, and holds a leaf whose tiles have
+``RESULT_DEPTH`` outstanding results, so a tile's queue never overflows and its pipeline never stalls.
+
+The result queue depth follows from the return time. A leaf's last triangle is read 11 cycles after the start
+of its last issue slot's interval, and its sixteen results reach the merge 65 to 76 cycles later: about 40
+cycles of test, 4 of broadcast, up to 16 for one merge port to take sixteen results, and the hops. With
+two-triangle leaves every 22 cycles, the first read of leaf j+3 comes 55 cycles after the last read of leaf j,
+which is too early for a depth of 3, so the leaf period would stretch to about 25 cycles. A depth of 4 allows
+77 cycles: ``RESULT_DEPTH`` = 4.
+
+Clock domains and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 941 ps
+     - Everything except the APB registers.
+   * - ``pclk``
+     - 5 ns
+     - APB registers, asynchronous to ``clk``.
+
+Every flip-flop has a synchronous reset or none, because the ASAP7 scan flop has no asynchronous reset. Each raw
+reset enters a two-flop synchroniser (``elda_reset_sync``) in its own domain. The synchronised core reset passes
+one pipeline register in the strip and reaches each tile's ``rst_n``, synchronous to ``clk`` there. Valid, full,
+first and last flags run on the ungated clock. Every clock-gate enable includes the reset.
+
+The minimum reset length is counted from the last register that the reset must clear. ``rst_n`` needs two cycles
+in the synchroniser, one in the strip's pipeline register and one more for a clock gate to open, after which one
+active edge clears every register. That is five cycles; the specification asks for 16 ``clk`` cycles to leave
+margin for the clock gates' latches and the output registers. ``presetn`` needs two ``pclk`` cycles in its
+synchroniser and one edge; the specification asks for 8 ``pclk`` cycles, which also covers the snapshot
+handshake's synchronisers on the ``clk`` side (at least 40 ``clk`` cycles).
+
+Crossings use wrapper modules only: ``elda_sync`` (two flops) for single bits, ``elda_handshake`` for the
+snapshot request and acknowledge toggles, with the snapshot data held steady while a request is open, and
+``elda_reset_sync`` for the resets.
+
+Test
+----
+
+The flops are replaced by scan flops after the floorplan, and chains are stitched by location after global
+placement, with at most 300 flops each (280 planned, so that later fixes fit). A chain never mixes ``clk`` and
+``pclk``. Each tile's chains run to tile ports and on to top ports, so the top has one ``scan_in`` and one
+``scan_out`` bit for every chain of every level. Clock gates are ICG cells behind ``elda_clock_gate``, opened by
+``test_mode``. In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` = 1 and ``test_mode`` = 1.
