@@ -1,0 +1,44 @@
+# Elda-RTU top: sign-off configuration
+include = "signoff/elda_rtu.limits.toml"
+design = "designs/elda_rtu.json"
+patience = 4
+
+[files]
+synth = "build/elda_rtu/results/1_2_yosys.v"
+odb = "build/elda_rtu/results/6_final.odb"
+gds = "build/elda_rtu/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/elda_rtu.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/elda_rtu.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "elda_tile"
+lef = "build/elda_tile/views/elda_tile.lef"
+gds = "build/elda_tile/results/6_final.gds"
+lib = { slow = "build/elda_tile/views/elda_tile_slow.lib", fast = "build/elda_tile/views/elda_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis, and test_mode only opens the clock gates"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[1]", "apb_paddr[0]", "apb_pwdata[31:1]"]
+reason = "registers are one bit wide and word aligned, so the byte offset and the upper write bits are ignored"

@@ -1,0 +1,33 @@
+# Elda-RTU tile: sign-off configuration
+include = "signoff/elda_tile.limits.toml"
+design = "designs/elda_tile.json"
+
+[files]
+synth = "build/elda_tile/results/1_2_yosys.v"
+odb = "build/elda_tile/results/6_final.odb"
+gds = "build/elda_tile/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/elda_tile.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/elda_tile.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis, and test_mode only opens the clock gates"
+
+# The top's SRAMs, for the bench that tests the tile where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
