@@ -9,6 +9,7 @@
     "rtl/elda_rcp.sv",
     "rtl/elda_float_compare.sv",
     "rtl/elda_ray_registers.sv",
+    "rtl/elda_operand_register.sv",
     "rtl/elda_test_datapath.sv",
     "rtl/elda_hit_record.sv",
     "rtl/elda_result_queue.sv",

@@ -623,6 +623,10 @@ def specials():
         words = [origin[0], origin[1], origin[2], direction[0], direction[1], direction[2], tmin, tmax]
         return model.Ray(*[word if isinstance(word, int) else f32(word) for word in words])
 
+    def spot(k):
+        """A point inside the unit triangle, different for each tile."""
+        return 0.03125 + 0.03125 * (k % 4), 0.0625 + 0.046875 * (k // 4)
+
     slot = 0
 
     # equal t, different IDs, in both orders; equal t and equal ID keeps the first
@@ -631,49 +635,64 @@ def specials():
         case.put_triangle(slot, axis_rows(0.0, 0.0, 5.0), first_id)
         case.put_triangle(slot + 1, axis_rows(-0.25, -0.125, 5.0, 0.5, 0.5), second_id)
         case.put_triangle(slot + 2, axis_rows(0.0, 0.0, 9.0), 1)
-        rays = [ray([0.25, 0.25, 0.0], [0.0, 0.0, 1.0]),
-                ray([0.25, 0.25, 0.0], [0.0, 0.0, 0.5]),
-                ray([0.125, 0.5, -1.0], [0.0, 0.0, 2.0]),
-                ray([0.25, 0.25, 10.0], [0.0, 0.0, -1.0])]
+        rays = []
+        for k in range(16):
+            x, y = spot(k)
+            rays.append([ray([x, y, 0.0], [0.0, 0.0, 1.0]), ray([x, y, 0.0], [0.0, 0.0, 0.5]),
+                         ray([x, y, -1.0], [0.0, 0.0, 2.0]), ray([x, y, 10.0], [0.0, 0.0, -1.0])][k % 4])
         case.command(slot, 3, rays)
         slot += 3
 
-    # t exactly at tmin and tmax
+    # t exactly at tmin and tmax, and one step either side
     case.put_triangle(slot, axis_rows(0.0, 0.0, 4.0), 21)
-    probe = ray([0.25, 0.25, 0.0], [0.0, 0.0, 2.0])
-    t = model.intersect(model.leaf_triangles(case.buffer, model.Command(slot, 1, 1))[0], probe).t
-    below = t - 1
-    above = t + 1
-    rays = [ray([0.25, 0.25, 0.0], [0.0, 0.0, 2.0], tmin=t),
-            ray([0.25, 0.25, 0.0], [0.0, 0.0, 2.0], tmin=below),
-            ray([0.25, 0.25, 0.0], [0.0, 0.0, 2.0], tmax=t),
-            ray([0.25, 0.25, 0.0], [0.0, 0.0, 2.0], tmax=above),
-            ray([0.25, 0.25, 0.0], [0.0, 0.0, 2.0], tmin=below, tmax=above),
-            ray([0.25, 0.25, 0.0], [0.0, 0.0, 2.0], tmin=t, tmax=t)]
-    case.command(slot, 1, rays)
+    triangle = model.leaf_triangles(case.buffer, model.Command(slot, 1, 1))[0]
+    bounds = [lambda t: (t, INFINITY), lambda t: (t - 1, INFINITY), lambda t: (0, t), lambda t: (0, t + 1),
+              lambda t: (t - 1, t + 1), lambda t: (t, t)]
+    for bound in bounds:
+        rays = []
+        for k in range(16):
+            x, y = spot(k)
+            probe = ray([x, y, 0.0], [0.0, 0.0, 1.5 + 0.0625 * k])
+            tmin, tmax = bound(model.intersect(triangle, probe).t)
+            rays.append(probe._replace(tmin=tmin, tmax=tmax))
+        case.command(slot, 1, rays)
     slot += 1
 
-    # d'z = 0, signed zeros, infinities, NaNs and subnormals in the ray
+    # d'z = 0, signed zeros, infinities, NaNs and subnormals in the ray, each in every tile
     case.put_triangle(slot, axis_rows(0.0, 0.0, 3.0), 31)
     case.put_triangle(slot + 1, axis_rows(-1.0, -1.0, 6.0, 0.25, 0.25), 32)
-    rays = [ray([0.25, 0.25, 0.0], [0.0, 0.0, 0.0]),
-            ray([0.25, 0.25, 0.0], [1.0, 0.0, 0x80000000]),
-            ray([0.25, 0.25, 3.0], [0.0, 0.0, 0.0]),
-            ray([0.25, 0.25, 0.0], [0.0, 0.0, 0x00000001]),
-            ray([0.25, 0.25, 0.0], [0.0, 0.0, 0x807FFFFF]),
-            ray([0.25, 0.25, 0.0], [0.0, 0.0, INFINITY]),
-            ray([0.25, 0.25, MINUS_INFINITY], [0.0, 0.0, 1.0]),
-            ray([QUIET_NAN, 0.25, 0.0], [0.0, 0.0, 1.0]),
-            ray([0.25, 0.25, 0.0], [0.0, 0xFFC00001, 1.0]),
-            ray([0.25, 0.25, 0.0], [0.0, 0.0, 1.0], tmax=0x7FC12345),
-            ray([0.25, 0.25, 0.0], [0.0, 0.0, 1.0], tmax=0x00000003),
-            ray([0.25, 0.25, 0.0], [0.0, 0.0, 1.0], tmin=0x80000001),
-            ray([0.25, 0.25, 0.0], [0.0, 0.0, 1.0], tmin=MINUS_INFINITY, tmax=QUIET_NAN),
-            ray([0x00000001, 0x80000001, 0.0], [0.0, 0.0, 1.0]),
-            ray([0.25, 0.25, 0.0], [0.0, 0.0, 1e-30]),
-            ray([0.25, 0.25, 0.0], [0.0, 0.0, 1e30])]
-    case.command(slot, 2, rays)
+    patterns = [
+        lambda x, y: ray([x, y, 0.0], [0.0, 0.0, 0.0]),
+        lambda x, y: ray([x, y, 0.0], [1.0, 0.0, 0x80000000]),
+        lambda x, y: ray([x, y, 3.0], [0.0, 0.0, 0.0], tmin=-1.0),
+        lambda x, y: ray([x, y, 0.0], [0.0, 0.0, 0x00000001]),
+        lambda x, y: ray([x, y, 0.0], [0.0, 0.0, 0x807FFFFF]),
+        lambda x, y: ray([x, y, 0.0], [0.0, 0.0, INFINITY]),
+        lambda x, y: ray([x, y, 0.0], [0.0, 0.0, INFINITY], tmin=-1.0),
+        lambda x, y: ray([x, y, 0.0], [0.25, 0.0, QUIET_NAN], tmin=-1.0),
+        lambda x, y: ray([x, y, 0.0], [0.0, 0.0, 0xFF800001], tmin=MINUS_INFINITY),
+        lambda x, y: ray([x, y, MINUS_INFINITY], [0.0, 0.0, 1.0]),
+        lambda x, y: ray([QUIET_NAN, y, 0.0], [0.0, 0.0, 1.0]),
+        lambda x, y: ray([x, y, 0.0], [0.0, 0xFFC00001, 1.0]),
+        lambda x, y: ray([x, y, 0.0], [0.0, 0.0, 1.0], tmax=0x7FC12345),
+        lambda x, y: ray([x, y, 0.0], [0.0, 0.0, 1.0], tmax=0x00000003),
+        lambda x, y: ray([x, y, 0.0], [0.0, 0.0, 1.0], tmin=0x80000001),
+        lambda x, y: ray([x, y, 0.0], [0.0, 0.0, 1.0], tmin=MINUS_INFINITY, tmax=QUIET_NAN),
+        lambda x, y: ray([0x00000001, 0x80000001, 0.0], [x, y, 1.0]),
+        lambda x, y: ray([x, y, 0.0], [0.0, 0.0, 1e-30]),
+        lambda x, y: ray([x, y, 0.0], [0.0, 0.0, 1e30]),
+        lambda x, y: ray([x, y, 3.0], [0.0, 0.0, 0x80000000], tmin=MINUS_INFINITY),
+    ]
+    for pattern in patterns:
+        case.command(slot, 2, [pattern(*spot(k)) for k in range(16)])
     slot += 2
+
+    # d'z overflows to -inf and +inf with o'z, d'x and d'y finite: rcp gives -0 and +0, a hit at t = -0 and +0
+    for row2 in ([f32(-1e30), 0, f32(1.0), f32(-3.0)], [f32(1e30), 0, f32(1.0), f32(-3.0)]):
+        case.put_triangle(slot, [[0, 0, 0, f32(0.25)], [0, 0, 0, f32(0.5)], row2], 61)
+        rays = [ray([0.0, 0.0, -0.25 * k], [1e30, 1e30, 1.0], tmin=-1.0) for k in range(16)]
+        case.command(slot, 1, rays)
+        slot += 1
 
     # specials in the matrix: NaN, infinity, subnormal, overflow and underflow of products
     special_rows = [
@@ -686,12 +705,13 @@ def specials():
     ]
     for k, rows in enumerate(special_rows):
         case.put_triangle(slot + k, rows, 40 + k)
-    rays = [ray([0.25, 0.25, 0.0], [0.0, 0.0, 1.0]),
-            ray([1e-10, 0.5, -3.0], [0.0, 0.0, 4.0]),
-            ray([0.25, 0.25, 1e30], [0.0, 0.0, -1e30]),
-            ray([1e20, 1e20, -1.0], [0.0, 0.0, 1.0]),
-            ray([0.25, 0.25, 0.0], [0.0, 0.0, 1e-30])]
-    case.command(slot, len(special_rows), rays)
+    probes = [lambda x, y: ray([x, y, 0.0], [0.0, 0.0, 1.0]),
+              lambda x, y: ray([1e-10, y + 0.25, -3.0], [0.0, 0.0, 4.0]),
+              lambda x, y: ray([x, y, 1e30], [0.0, 0.0, -1e30]),
+              lambda x, y: ray([1e20, 1e20, -1.0], [x, y, 1.0]),
+              lambda x, y: ray([x, y, 0.0], [0.0, 0.0, 1e-30])]
+    for probe in probes:
+        case.command(slot, len(special_rows), [probe(*spot(k)) for k in range(16)])
     slot += len(special_rows)
 
     # random special values scattered into ordinary rays and triangles

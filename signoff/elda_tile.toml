@@ -17,6 +17,24 @@ name = "shift"
 sdc = ["constraints/elda_tile.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# Port budgets of the tile, derived from the top floorplan in the specification
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
