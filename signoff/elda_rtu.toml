@@ -18,6 +18,13 @@ name = "shift"
 sdc = ["constraints/elda_rtu.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# Scan ports in the shift mode; the specification gives budgets for the functional ports only
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
@@ -30,7 +37,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "elda_tile"
 lef = "build/elda_tile/views/elda_tile.lef"
 gds = "build/elda_tile/results/6_final.gds"
-lib = { slow = "build/elda_tile/views/elda_tile_slow.lib", fast = "build/elda_tile/views/elda_tile_fast.lib" }
+lib = { slow = "build/elda_tile/views/elda_tile_slow.lib", typical = "build/elda_tile/views/elda_tile_typ.lib", fast = "build/elda_tile/views/elda_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,143 @@
+# Elda-RTU top constraints
+
+# Select the mode
+if {[info exists ::SIGNOFF_MODE]} {
+  set sdc_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+} else {
+  set sdc_mode flow
+}
+if {$sdc_mode ni {func shift flow}} {
+  error "elda_rtu.sdc: unknown mode $sdc_mode (func, shift or flow)"
+}
+
+# Periods by mode
+if {$sdc_mode eq "shift"} {
+  set core_period 10000
+  set apb_period 10000
+} else {
+  set core_period 941
+  set apb_period 5000
+}
+
+# Core and APB clocks
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name pclk -period $apb_period [get_ports pclk]
+set_clock_uncertainty -setup 28 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test controls
+if {$sdc_mode eq "func"} {
+  # Hold scan enable low: functional operation never shifts the chains.
+  set_case_analysis 0 [get_ports scan_en]
+  # Hold test mode low, so the clock gates follow their enables.
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$sdc_mode eq "shift"} {
+  # Hold scan enable high: every flop takes its scan input.
+  set_case_analysis 1 [get_ports scan_en]
+  # Hold test mode high, so every clock gate is forced open during shift.
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so they carry 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set apb_edge [at_mean_arrival pclk]
+
+# Rays and leaf commands, west edge
+set west_inputs [get_ports {ray_valid ray_id[*] ray_data[*] cmd_valid cmd_data[*]}]
+set west_outputs [get_ports {ray_ready cmd_ready}]
+set_input_delay {*}$core_edge -max 376 $west_inputs
+set_input_delay {*}$core_edge -min 0 $west_inputs
+set_output_delay {*}$core_edge -max 376 $west_outputs
+set_output_delay {*}$core_edge -min 0 $west_outputs
+
+# Triangle fill, north edge
+set fill_inputs [get_ports {fill_valid fill_addr[*] fill_data[*]}]
+set_input_delay {*}$core_edge -max 470 $fill_inputs
+set_input_delay {*}$core_edge -min 0 $fill_inputs
+set_output_delay {*}$core_edge -max 470 [get_ports fill_ready]
+set_output_delay {*}$core_edge -min 0 [get_ports fill_ready]
+
+# Hit return, east edge
+set hit_outputs [get_ports {hit_valid hit_ray_id[*] hit_found hit_tri_id[*] hit_t[*] hit_u[*] hit_v[*]}]
+set_output_delay {*}$core_edge -max 423 $hit_outputs
+set_output_delay {*}$core_edge -min 0 $hit_outputs
+set_input_delay {*}$core_edge -max 423 [get_ports hit_ready]
+set_input_delay {*}$core_edge -min 0 [get_ports hit_ready]
+
+# APB, south edge
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_edge -max 2500 $apb_inputs
+set_input_delay {*}$apb_edge -min 0 $apb_inputs
+set_output_delay {*}$apb_edge -max 2500 $apb_outputs
+set_output_delay {*}$apb_edge -min 0 $apb_outputs
+
+# Functional ports during shift
+if {$sdc_mode eq "shift"} {
+  set functional_inputs [concat $west_inputs $fill_inputs [get_ports hit_ready] $apb_inputs]
+  set functional_outputs [concat $west_outputs [get_ports fill_ready] $hit_outputs $apb_outputs]
+  # Ignore the functional inputs in shift mode: the tester holds them, and
+  # every flop takes its scan input.
+  set_false_path -from $functional_inputs
+  # Ignore the functional outputs in shift mode: the tester strobes only scan_out.
+  set_false_path -to $functional_outputs
+}
+
+# Scan ports
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_edge -max 3000 $scan_inputs
+set_input_delay {*}$core_edge -min 0 $scan_inputs
+set_output_delay {*}$core_edge -max 3000 $scan_outputs
+set_output_delay {*}$core_edge -min 0 $scan_outputs
+if {$sdc_mode ne "shift"} {
+  # Ignore scan_in outside shift mode: scan_en is low, so no flop takes it.
+  set_false_path -from $scan_inputs
+  # Ignore scan_out outside shift mode: nothing observes the chains then.
+  set_false_path -to $scan_outputs
+}
+
+# Raw resets
+set crossing_bound $core_period
+set_input_delay {*}$core_edge 0 [get_ports rst_n]
+set_input_delay {*}$apb_edge 0 [get_ports presetn]
+set raw_resets [get_ports {rst_n presetn}]
+# Bound rst_n and presetn to one core period. Both are asynchronous inputs
+# that feed only two-flop synchronisers.
+set_max_delay $crossing_bound -ignore_clock_latency -from $raw_resets
+# Skip hold on the raw resets, which have no clock to hold against.
+set_false_path -hold -from $raw_resets
+
+# Clock domain crossings
+if {$sdc_mode ne "shift"} {
+  # Bound clk to pclk paths to one core period. The clocks are asynchronous,
+  # and every such path ends in a synchroniser or in held data that a
+  # synchronised flag qualifies.
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+  # Bound pclk to clk paths likewise.
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+  # Skip hold from clk to pclk, which has no fixed phase to check against.
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+  # Skip hold from pclk to clk likewise.
+  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+}

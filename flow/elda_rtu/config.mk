@@ -1,0 +1,76 @@
+# Elda-RTU top flow settings
+
+export DESIGN_NAME = elda_rtu
+export DESIGN_NICKNAME = elda_rtu
+export PLATFORM = asap7
+
+ELDA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ELDA_FLOW := $(ELDA_ROOT)/flow/elda_rtu
+
+# Hardened tile views, written by the tile flow
+TILE_VIEWS ?= $(ELDA_ROOT)/build/elda_tile/views
+export TILE_LEF = $(TILE_VIEWS)/elda_tile.lef
+export TILE_LIB_SLOW = $(TILE_VIEWS)/elda_tile_slow.lib
+export TILE_LIB_FAST = $(TILE_VIEWS)/elda_tile_fast.lib
+
+# Triangle buffer macros
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_LIB_SLOW)
+
+# Sources and constraints
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(ELDA_ROOT)/rtl/elda_pkg.sv $(filter-out %/elda_pkg.sv,$(sort $(wildcard $(ELDA_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(ELDA_ROOT)/constraints/elda_rtu.sdc
+# The flow reads ABC's period from the SDC's text, where it is a variable here.
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# Cells and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_LIB_FAST)
+
+# Synthesis
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+ELDA_TILE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(TILE_LEF) 2>/dev/null)
+ifeq ($(ELDA_TILE_SIZE),)
+  $(error no tile outline in $(TILE_LEF): build the tile views first)
+endif
+export ELDA_TILE_WIDTH = $(word 1,$(ELDA_TILE_SIZE))
+export ELDA_TILE_HEIGHT = $(word 2,$(ELDA_TILE_SIZE))
+export ELDA_CHANNEL = 10
+export ELDA_STRIP_HEIGHT = 92
+export ELDA_EDGE_MARGIN = 5
+export ELDA_BANK_GAP = 15
+export ELDA_CORE_INSET = 1.08
+# Size the die from the tile outline: four columns and rows of tiles with their
+# channels, the strip and one channel below them, and a margin on the other sides.
+ELDA_DIE := $(shell awk -v w=$(ELDA_TILE_WIDTH) -v h=$(ELDA_TILE_HEIGHT) -v c=$(ELDA_CHANNEL) \
+  -v s=$(ELDA_STRIP_HEIGHT) -v m=$(ELDA_EDGE_MARGIN) \
+  'BEGIN { if (w > 0) printf "%.3f %.3f", 2 * m + 4 * w + 3 * c, s + c + 4 * h + 3 * c + m }')
+export DIE_AREA = 0 0 $(ELDA_DIE)
+export CORE_AREA = $(ELDA_CORE_INSET) $(ELDA_CORE_INSET) \
+  $(shell awk -v i=$(ELDA_CORE_INSET) -v d="$(ELDA_DIE)" 'BEGIN { split(d, a, " "); printf "%.3f %.3f", a[1] - i, a[2] - i }')
+export POST_FLOORPLAN_TCL = $(ELDA_FLOW)/floorplan.tcl
+export ELDA_SCAN_REPLACE ?= $(ELDA_ROOT)/flow/common/scan_replace.tcl
+export IO_CONSTRAINTS = $(ELDA_FLOW)/pins.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(ELDA_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(ELDA_FLOW)/place_repair.tcl
+export TNS_END_PERCENT = 100
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

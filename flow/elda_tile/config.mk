@@ -1,0 +1,57 @@
+# Elda tile flow settings
+
+export PLATFORM = asap7
+export DESIGN_NAME = elda_tile
+export DESIGN_NICKNAME = elda_tile
+
+TILE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TILE_FLOW_DIR = $(TILE_ROOT)/flow/elda_tile
+export FLOW_COMMON_DIR = $(TILE_ROOT)/flow/common
+
+# Synthesis
+# The RTL file list is the design's own, from the sign-off design file.
+export VERILOG_FILES = $(addprefix $(TILE_ROOT)/,$(shell python3 -c 'import json, sys; \
+	print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TILE_ROOT)/designs/elda_tile.json))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(TILE_ROOT)/constraints/elda_tile.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+
+# Map with ABC's speed script, which gave an FMA more slack and fewer cells
+# than the area script
+export ABC_AREA = 0
+
+# Timing corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
+export HOLD_SLACK_MARGIN = 15
+
+# Floorplan
+# The die has one row more above and below the 278 core rows and four sites
+# more on either side, so that the rails end inside it and carry no pins.
+export DIE_AREA = 0 0 88.560 75.60
+export CORE_AREA = 0.216 0.27 88.344 75.33
+export FOOTPRINT_TCL = $(TILE_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/post_floorplan.tcl
+export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TILE_FLOW_DIR)/post_pdn.tcl
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/elda_slice_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/post_global_place.tcl
+export SCAN_CHAIN_FILE = $(RESULTS_DIR)/elda_tile_scan_chains.txt
+export SLICE_SITE_FILE = $(RESULTS_DIR)/elda_tile_slice_sites.txt
+export POST_RESIZE_TCL = $(TILE_FLOW_DIR)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/place_report.tcl
+export PLACE_DENSITY = 0.62
+
+# Repair setup to 40 ps above zero at placement, for the clock tree's skew and
+# the routed parasitics still to come. ORFS erases SETUP_SLACK_MARGIN in this
+# stage, so the hook reads its own variable.
+export PLACE_SETUP_MARGIN = 40
+export SLVT_LIMIT_PCT = 35

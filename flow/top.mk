@@ -1,0 +1,45 @@
+# Elda-RTU top flow targets
+
+TOP_CONFIG := $(abspath flow/elda_rtu/config.mk)
+TOP_WORK := $(abspath build/elda_rtu)
+TOP_RESULTS := $(TOP_WORK)/results
+TOP_THREADS ?= 4
+
+# Restart a stage from the saved database of the one before it, whatever the
+# time stamps say, with TOP_RESTART=1.
+TOP_RESTART ?= 0
+
+# The platform sets DONT_USE_CELLS after the design's settings, so the list
+# goes on the command line. DFFHQx4 has no scan twin.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+  WORK_HOME=$(TOP_WORK) RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_WORK)/logs REPORTS_DIR=$(TOP_WORK)/reports \
+  OBJECTS_DIR=$(TOP_WORK)/objects NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  $(if $(TILE_VIEWS),TILE_VIEWS=$(abspath $(TILE_VIEWS)))
+
+.PHONY: top-synth top-floorplan top-place top-place-report
+
+top-synth:
+	@test -n "$(FLOW_HOME)" || { echo "top-synth: FLOW_HOME is not set"; exit 1; }
+	$(TOP_ORFS) synth
+
+top-floorplan:
+ifeq ($(TOP_RESTART),1)
+	$(TOP_ORFS) do-floorplan
+else
+	$(TOP_ORFS) floorplan
+endif
+
+top-place:
+ifeq ($(TOP_RESTART),1)
+	$(TOP_ORFS) do-place
+else
+	$(TOP_ORFS) place
+endif
+	$(MAKE) --no-print-directory -f flow/top.mk top-place-report
+
+# Placed timing at both corners in functional mode, cell count and area
+top-place-report:
+	SIGNOFF_MODE=func $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/elda_rtu/report_place.tcl) \
+	  RUN_LOG_NAME_STEM=3_place_report
