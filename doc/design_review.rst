@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had not written it and who had only the
 requirements and the plan. Each finding was worked through a concrete case, and the plan was fixed before the
-RTL was written. Findings R15 to R17 were found later while the specification was written, and were given the
+RTL was written. Findings R15 to R18 were found later while the specification was written, and were given the
 same treatment. The last column names the bench run (``elda_rtu_tb`` plusargs) or the flow check that would fail
 without the fix.
 
@@ -131,3 +131,11 @@ without the fix.
      - medium
      - ``RESULT_DEPTH`` = 4, derived in the specification.
      - ``+test=workload`` (figure ``tests_per_cycle``)
+   * - R18
+     - ``hit_ready`` straight into a register only: the output register must hold its result after a cycle with
+       ``hit_ready`` low and load the next one after a cycle with it high, so at one result per cycle its load
+       depends on ``hit_ready`` in the same cycle.
+     - low
+     - ``hit_ready`` enters one flop and the output register's clock-gate enable (two cells). The queue's
+       pointers learn of a transfer one cycle later from the registered copy. The interface states the exception.
+     - ``+test=backpressure``, ``+test=random``

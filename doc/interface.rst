@@ -10,9 +10,11 @@ Handshake
 ---------
 
 On every valid/ready port a transfer happens at a rising edge of ``clk`` where valid and ready are both 1. The
-source holds valid and its data steady until the transfer. Ready may fall without a transfer. Every input goes
-straight into a register at its pin, and every output leaves a register at its pin, so ready never depends
-combinationally on valid.
+source holds valid and its data steady until the transfer. Ready may fall without a transfer, for example for one
+cycle after a cycle in which valid was low. Every output leaves a register at its pin, and every input goes
+straight into a register at its pin, with two exceptions. ``hit_ready`` also opens the clock gate of the output
+register, because that register must hold its result in the same cycle in which ``hit_ready`` is low. The APB
+inputs are decoded in the access phase, as APB3 without wait states requires.
 
 Ports
 -----

@@ -194,8 +194,9 @@ Result return
 
 Each column of tiles is a chain. A tile's hop is a registered valid/ready stage that takes results from its
 north neighbour and from its own queue, alternating when both wait, and passes them south. Row 0 feeds the strip's
-round-robin merge, which feeds the output queue at the east pins. The dispatcher counts each tile's results whose
-last triangle has been read and which have not yet reached the merge, and holds a leaf whose tiles have
+round-robin merge, which feeds the output queue at the east pins. The dispatcher counts each tile's results from
+the read of the leaf's last triangle until the cycle after the result enters the merge, and holds a leaf whose
+tiles have
 ``RESULT_DEPTH`` outstanding results, so a tile's queue never overflows and its pipeline never stalls.
 
 The result queue depth follows from the return time. A leaf's last triangle is read 11 cycles after the start
@@ -224,7 +225,9 @@ Clock domains and resets
 Every flip-flop has a synchronous reset or none, because the ASAP7 scan flop has no asynchronous reset. Each raw
 reset enters a two-flop synchroniser (``elda_reset_sync``) in its own domain. The synchronised core reset passes
 one pipeline register in the strip and reaches each tile's ``rst_n``, synchronous to ``clk`` there. Valid, full,
-first and last flags run on the ungated clock. Every clock-gate enable includes the reset.
+first and last flags run on the ungated clock. Every clock gate in front of registers that have a reset includes
+the reset in its enable. Data registers without a reset, such as the pin registers of the fill, command and ray
+ports, are gated by their load condition alone.
 
 The minimum reset length is counted from the last register that the reset must clear. ``rst_n`` needs two cycles
 in the synchroniser, one in the strip's pipeline register and one more for a clock gate to open, after which one

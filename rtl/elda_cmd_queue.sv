@@ -39,12 +39,14 @@ module elda_cmd_queue
   output logic                       empty
 );
 
-  logic                       accept;
+  logic                       valid_seen;
+  logic                       ready_seen;
   logic                       pin_clk;
   logic                       pin_valid;
   logic [21:0]                pin_data;
   logic [POINTER_BITS-1:0]    write_pointer;
   logic [POINTER_BITS-1:0]    ray_pointer;
+  logic [POINTER_BITS-1:0]    ray_pointer_now;
   logic [POINTER_BITS-1:0]    head_pointer;
   logic [POINTER_BITS-1:0]    ray_waiting;
   logic [4:0]                 held_next;
@@ -56,19 +58,20 @@ module elda_cmd_queue
   logic [CMD_DEPTH-1:0]       entry_fill_done;
   logic                       head_fill_meets;
 
-  // pin register
-  assign accept = cmd_valid & cmd_ready;
-
+  // Capture the pins with no logic in front. A command was taken at the
+  // last edge when the registered valid meets the registered ready. The pin
+  // register loads whenever cmd_valid is high, which is safe because a taken
+  // command always moves into its entry at the next edge.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      pin_valid <= 1'b0;
-    else
-      pin_valid <= accept;
+    valid_seen <= cmd_valid;
+    ready_seen <= cmd_ready;
   end
+
+  assign pin_valid = valid_seen & ready_seen;
 
   elda_clock_gate u_pin_gate (
     .clk       (clk),
-    .enable    (accept),
+    .enable    (cmd_valid),
     .test_mode (test_mode),
     .gated_clk (pin_clk)
   );
@@ -77,17 +80,12 @@ module elda_cmd_queue
     pin_data <= cmd_data;
   end
 
-  // Hold at most CMD_DEPTH commands, the pin register included. The valid
-  // pin only selects between two precomputed ready values.
+  // Hold at most CMD_DEPTH commands, the pin register included. The next
+  // ready assumes that the current cycle takes a command whenever cmd_ready
+  // is high.
   assign level = write_pointer - head_pointer;
-  assign held_next = 5'(level) + 5'(pin_valid) - 5'(head_pop);
-
-  always_comb begin
-    if (accept)
-      ready_next = (held_next + 5'd1) < 5'(CMD_DEPTH);
-    else
-      ready_next = held_next < 5'(CMD_DEPTH);
-  end
+  assign held_next = 5'(level) + 5'(pin_valid) - 5'(head_pop) + 5'(cmd_ready);
+  assign ready_next = held_next < 5'(CMD_DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -105,8 +103,7 @@ module elda_cmd_queue
     end else begin
       if (pin_valid)
         write_pointer <= write_pointer + 1'b1;
-      if (ray_advance)
-        ray_pointer <= ray_pointer + 1'b1;
+      ray_pointer <= ray_pointer_now;
       if (head_pop)
         head_pointer <= head_pointer + 1'b1;
     end
@@ -161,11 +158,14 @@ module elda_cmd_queue
     end
   end
 
-  // ray intake view
-  assign ray_waiting = write_pointer - ray_pointer;
+  // Show the ray intake the command after an advance in the same cycle,
+  // because the intake reports a finished command one cycle after its last
+  // ray was taken.
+  assign ray_pointer_now = ray_pointer + POINTER_BITS'(ray_advance);
+  assign ray_waiting = write_pointer - ray_pointer_now;
   assign ray_command_valid = ray_waiting != '0;
   assign ray_command_more = ray_waiting > POINTER_BITS'(1);
-  assign ray_command_count = entry_data[ray_pointer[INDEX_BITS-1:0]][21:18];
+  assign ray_command_count = entry_data[ray_pointer_now[INDEX_BITS-1:0]][21:18];
 
   // Let the dispatcher see a snapshot met in the deciding cycle. The head is
   // never the entry whose snapshot is still pending, because its rays take

@@ -153,8 +153,25 @@ module elda_dispatch
     end
   end
 
+  // Register each column's return first, because it comes straight from a
+  // tile output pin late in the cycle. A count then drops one cycle after
+  // the merge takes the result, which keeps it at or above the true count.
+  logic [TILE_COLUMNS-1:0]   returned;
+  logic [TILE_COLUMNS*4-1:0] returned_tile;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      returned <= '0;
+    else
+      returned <= merge_take;
+  end
+
+  always_ff @(posedge clk) begin
+    returned_tile <= merge_tile;
+  end
+
   // Count results per tile from the last triangle read to the merge. A tile
-  // returns its results in order on one column, so one take per cycle at most.
+  // returns its results in order on one column, so one return per cycle at most.
   assign read_tiles = TILES'((32'(2) << read_rays) - 1);
 
   for (genvar tile = 0; tile < TILES; tile++) begin : g_outstanding
@@ -163,7 +180,7 @@ module elda_dispatch
     logic decrement;
 
     assign increment = read_valid & read_last & read_tiles[tile];
-    assign decrement = merge_take[COLUMN] & (merge_tile[COLUMN*4 +: 4] == 4'(tile));
+    assign decrement = returned[COLUMN] & (returned_tile[COLUMN*4 +: 4] == 4'(tile));
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -174,8 +191,8 @@ module elda_dispatch
         outstanding[tile] <= outstanding[tile] - 1'b1;
     end
 
-    // A take in the deciding cycle frees room for the issue slot. No read
-    // happens in the deciding cycle, so nothing else moves the count.
+    // A return seen in the deciding cycle frees room for the issue slot. No
+    // read happens in the deciding cycle, so nothing else moves the count.
     assign tile_room[tile] = outstanding[tile] != OUTSTANDING_BITS'(RESULT_DEPTH) || decrement;
     assign tile_pending[tile] = outstanding[tile] != '0;
   end

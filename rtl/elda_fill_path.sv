@@ -32,7 +32,8 @@ module elda_fill_path
   output logic                       busy
 );
 
-  logic                       accept;
+  logic                       valid_seen;
+  logic                       ready_seen;
   logic                       pin_clk;
   logic                       repeat_clk;
   logic [POINTER_BITS-1:0]    credits;
@@ -51,19 +52,20 @@ module elda_fill_path
   logic [10:0]                entry_addr [FILL_BUFFER_DEPTH];
   logic [127:0]               entry_data [FILL_BUFFER_DEPTH];
 
-  // north pin register
-  assign accept = fill_valid & fill_ready;
-
+  // Capture the pins with no logic in front. A beat was taken at the last
+  // edge when the registered valid meets the registered ready. The pin
+  // register loads whenever fill_valid is high, which is safe because a taken
+  // beat always moves on to the repeater at the next edge.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      pin_valid <= 1'b0;
-    else
-      pin_valid <= accept;
+    valid_seen <= fill_valid;
+    ready_seen <= fill_ready;
   end
+
+  assign pin_valid = valid_seen & ready_seen;
 
   elda_clock_gate u_pin_gate (
     .clk       (clk),
-    .enable    (accept),
+    .enable    (fill_valid),
     .test_mode (test_mode),
     .gated_clk (pin_clk)
   );
@@ -74,22 +76,18 @@ module elda_fill_path
   end
 
   // Keep one credit per buffer entry at the north pins. A beat holds its
-  // credit from acceptance until the buffer writes it into a macro.
-  assign credits_kept = credits + POINTER_BITS'(credit_repeat);
-
-  always_comb begin
-    if (accept)
-      ready_next = credits_kept > POINTER_BITS'(1);
-    else
-      ready_next = credits_kept != '0;
-  end
+  // credit from acceptance until the buffer writes it into a macro. The
+  // count learns of a beat one cycle after it is taken, and the next ready
+  // assumes that the current cycle takes one whenever fill_ready is high.
+  assign credits_kept = credits + POINTER_BITS'(credit_repeat) - POINTER_BITS'(pin_valid);
+  assign ready_next = credits_kept > POINTER_BITS'(fill_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= POINTER_BITS'(FILL_BUFFER_DEPTH);
       fill_ready <= 1'b0;
     end else begin
-      credits <= credits_kept - POINTER_BITS'(accept);
+      credits <= credits_kept;
       fill_ready <= ready_next;
     end
   end

@@ -5,6 +5,7 @@ module elda_hit_merge
 (
   input  logic                                       clk,
   input  logic                                       rst_n,
+  input  logic                                       test_mode,
 
   input  logic [TILE_COLUMNS-1:0]                    column_valid,
   output logic [TILE_COLUMNS-1:0]                    column_ready,
@@ -54,17 +55,38 @@ module elda_hit_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int column = 0; column < TILE_COLUMNS; column++) begin
-      if (column_valid[column] && column_ready[column]) begin
-        held_ray_id[column] <= column_ray_id[column];
-        held_found[column] <= column_found[column];
-        held_tri_id[column] <= column_tri_id[column];
-        held_t[column] <= column_t[column];
-        held_u[column] <= column_u[column];
-        held_v[column] <= column_v[column];
-      end
+  // load each input register through its own clock gate
+  for (genvar column = 0; column < TILE_COLUMNS; column++) begin : g_held
+    logic                   held_clk;
+    logic [RAY_ID_BITS-1:0] ray_id;
+    logic                   found;
+    logic [31:0]            tri_id;
+    logic [31:0]            t;
+    logic [31:0]            u;
+    logic [31:0]            v;
+
+    elda_clock_gate u_held_gate (
+      .clk       (clk),
+      .enable    ((column_valid[column] && column_ready[column]) || !rst_n),
+      .test_mode (test_mode),
+      .gated_clk (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      ray_id <= column_ray_id[column];
+      found <= column_found[column];
+      tri_id <= column_tri_id[column];
+      t <= column_t[column];
+      u <= column_u[column];
+      v <= column_v[column];
     end
+
+    assign held_ray_id[column] = ray_id;
+    assign held_found[column] = found;
+    assign held_tri_id[column] = tri_id;
+    assign held_t[column] = t;
+    assign held_u[column] = u;
+    assign held_v[column] = v;
   end
 
   // pick the next waiting column after the last winner

@@ -36,9 +36,13 @@ module elda_ray_intake
   output logic                   holding
 );
 
-  logic                   accept;
+  logic                   valid_seen;
+  logic                   ready_seen;
+  logic                   taken;
+  logic                   kept;
   logic                   held_clk;
   logic [3:0]             ray_index;
+  logic [3:0]             index_now;
   logic                   command_last;
   logic                   held_valid;
   logic                   held_last;
@@ -48,52 +52,67 @@ module elda_ray_intake
   logic                   launch;
   logic                   held_after;
   logic [TILES-1:0]       occupied;
+  logic [TILES-1:0]       occupied_now;
   logic [TILES-1:0]       occupied_released;
   logic [3:0]             loaded;
   logic                   loaded_increment;
   logic                   ready_same_command;
   logic                   ready_next_command;
-  logic                   ready_no_accept;
+  logic                   ready_taken;
+  logic                   ready_not_taken;
   logic                   ready_next;
 
-  // accept into the pin register
-  assign accept = ray_valid & ray_ready;
-  assign command_last = ray_index == ray_command_count;
-  assign ray_advance = accept & command_last;
-
+  // Capture the valid pin with no logic in front. A ray was taken at the
+  // last edge when the registered valid meets the registered ready.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      ray_index <= '0;
-    else if (ray_advance)
-      ray_index <= '0;
-    else if (accept)
-      ray_index <= ray_index + 1'b1;
+    valid_seen <= ray_valid;
+    ready_seen <= ray_ready;
   end
 
+  assign taken = valid_seen & ready_seen;
+
+  // Apply the ray taken at the last edge to the tile index and the command.
+  assign index_now = !taken ? ray_index
+                   : held_last ? '0
+                   : held_tile + 1'b1;
+  assign command_last = index_now == ray_command_count;
+  assign ray_advance = taken & held_last;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      held_valid <= 1'b0;
+      ray_index <= '0;
     else
-      held_valid <= accept | held_after;
+      ray_index <= index_now;
   end
 
+  // The pin register loads in every cycle with ray_ready high. ray_ready is
+  // set only when the register will be empty or launching by the end of
+  // that cycle, so a load without a transfer overwrites nothing in use.
   elda_clock_gate u_held_gate (
     .clk       (clk),
-    .enable    (accept),
+    .enable    (ray_ready),
     .test_mode (test_mode),
     .gated_clk (held_clk)
   );
 
   always_ff @(posedge held_clk) begin
     held_last <= command_last;
-    held_tile <= ray_index;
+    held_tile <= index_now;
     held_id <= ray_id;
     held_ray <= ray_data;
   end
 
   // Launch in any cycle that carries no triangle launch
+  assign held_valid = taken | kept;
   assign launch = held_valid & !launch_slot;
   assign held_after = held_valid & !launch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      kept <= 1'b0;
+    else
+      kept <= held_after;
+  end
 
   assign launch_valid = launch;
   assign launch_tile = held_tile;
@@ -105,13 +124,12 @@ module elda_ray_intake
   // The release comes at the start decision, one cycle before the first
   // triangle read, so a new ray reaches the launch register only after the
   // first triangle has left it.
-  assign occupied_released = occupied & ~release_tiles;
+  assign occupied_now = taken ? occupied | (TILES'(1) << held_tile) : occupied;
+  assign occupied_released = occupied_now & ~release_tiles;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       occupied <= '0;
-    else if (accept)
-      occupied <= occupied_released | (TILES'(1) << ray_index);
     else
       occupied <= occupied_released;
   end
@@ -129,25 +147,20 @@ module elda_ray_intake
 
   // Ready for the next cycle. The pin register can take a ray at the end of
   // the next cycle unless it still holds one that misses its launch there,
-  // which happens only after an issue slot.
+  // which happens only after an issue slot. Whether a ray is taken in this
+  // cycle is not known yet, so with ray_ready high both outcomes must allow
+  // the next ray.
   assign ready_same_command = !issue_slot
-                            & !occupied_released[ray_index + 1'b1];
+                            & !occupied_released[index_now + 1'b1];
   assign ready_next_command = !issue_slot
                             & ray_command_more
                             & !occupied_released[0]
-                            & (ray_index != '0);
-  assign ready_no_accept = ray_command_valid
+                            & (index_now != '0);
+  assign ready_taken = command_last ? ready_next_command : ready_same_command;
+  assign ready_not_taken = ray_command_valid
                          & (!held_after | !issue_slot)
-                         & !occupied_released[ray_index];
-
-  always_comb begin
-    if (accept && command_last)
-      ready_next = ready_next_command;
-    else if (accept)
-      ready_next = ready_same_command;
-    else
-      ready_next = ready_no_accept;
-  end
+                         & !occupied_released[index_now];
+  assign ready_next = ready_not_taken & (!ray_ready | ready_taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n)

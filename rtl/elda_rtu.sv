@@ -443,6 +443,7 @@ module elda_rtu
   elda_hit_merge u_hit_merge (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .column_valid  (result_valid[TILE_COLUMNS-1:0]),
     .column_ready  (merge_ready),
     .column_ray_id (result_ray_id[TILE_COLUMNS-1:0]),
@@ -462,30 +463,30 @@ module elda_rtu
   );
 
   elda_hit_queue u_hit_queue (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .in_valid   (merged_valid),
-    .in_ready   (merged_ready),
-    .in_ray_id  (merged_ray_id),
-    .in_found   (merged_found),
-    .in_tri_id  (merged_tri_id),
-    .in_t       (merged_t),
-    .in_u       (merged_u),
-    .in_v       (merged_v),
-    .hit_valid  (hit_valid),
-    .hit_ready  (hit_ready),
-    .hit_ray_id (hit_ray_id),
-    .hit_found  (hit_found),
-    .hit_tri_id (hit_tri_id),
-    .hit_t      (hit_t),
-    .hit_u      (hit_u),
-    .hit_v      (hit_v),
-    .level      (hit_level)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
+    .in_valid      (merged_valid),
+    .in_ready      (merged_ready),
+    .in_ray_id     (merged_ray_id),
+    .in_found      (merged_found),
+    .in_tri_id     (merged_tri_id),
+    .in_t          (merged_t),
+    .in_u          (merged_u),
+    .in_v          (merged_v),
+    .hit_valid     (hit_valid),
+    .hit_ready     (hit_ready),
+    .hit_ray_id    (hit_ray_id),
+    .hit_found     (hit_found),
+    .hit_tri_id    (hit_tri_id),
+    .hit_t         (hit_t),
+    .hit_u         (hit_u),
+    .hit_v         (hit_v),
+    .delivered_hit (count_hit),
+    .level         (hit_level)
   );
 
   // status and counters for the APB side
-  assign count_hit = hit_valid & hit_ready & hit_found;
-
   assign idle = cmd_empty
               & !ray_holding
               & !dispatch_busy
