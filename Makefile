@@ -9,6 +9,7 @@ include flow/tile.mk
 include flow/top.mk
 include tb/bench.mk
 include tb/unit/unit.mk
+include tb/reset_x.mk
 -include scripts/checks.mk
 
 .PHONY: all model-test apb-unit ci early signoff-function

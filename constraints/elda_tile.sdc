@@ -1,6 +1,8 @@
 # Elda tile constraints
 
-# Select the mode
+# Select the mode from SIGNOFF_MODE. Without it the flow mode applies: the
+# functional clock with scan_en and test_mode free, so that the flow repairs
+# the scan paths too and the timing views keep every arc.
 if {[info exists ::SIGNOFF_MODE]} {
   set sdc_mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {

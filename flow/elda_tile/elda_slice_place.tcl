@@ -25,7 +25,7 @@ set slice_bands {
     {{^u_rays\.current_ray_id} {BIT}}
   }}
   {operands 2 {
-    {{^u_datapath\.operand_hold\[[0-9]+\]\.value} {BIT}}
+    {{^u_datapath\.operand_hold\[[0-9]+\]\.u_register\.q} {BIT}}
   }}
   {results 2 {
     {{^u_datapath\.fma\[[0-9]\]\.u_fma\.result} {BIT}}
