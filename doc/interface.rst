@@ -115,7 +115,7 @@ Ports
      - Scan shift enable and test mode. Both 0 in functional use.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 276
+     - 280
      - One bit for every scan chain of every level. The chains are inserted in the layout; in the RTL
        ``scan_out`` is 0.
 

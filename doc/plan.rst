@@ -162,6 +162,9 @@ operation in each cycle modulo ``TEST_INTERVAL``. This holds only if every test 
 intervals after the previous one, so the dispatcher reads triangles only when a free-running count modulo
 ``TEST_INTERVAL`` is 0, and reads the triangles of a leaf in consecutive slots. Ray loads use the other cycles.
 
+The tile was synthesised with each value of ``FMA_UNITS`` under the same settings (run 01 in ``runs/``).
+Two units come nearest the estimate of 22,000 cells, and give the 1.45 tests per cycle that the block needs.
+
 .. list-table:: Sizing parameter ``FMA_UNITS``
    :header-rows: 1
 
@@ -172,15 +175,15 @@ intervals after the previous one, so the dispatcher reads triangles only when a 
    * - 1
      - 22
      - 0.73
-     - not synthesised
+     - 16,267
    * - 2
      - 11
      - 1.45
-     - see runs/
+     - 22,949
    * - 3
      - 8
      - 2.00
-     - not synthesised
+     - 29,625
 
 A test reads each operand inside its own 11-cycle window from the shared triangle and current-ray registers.
 Every operand that a test reads later, and every intermediate value that lives longer than the interval, is held
@@ -239,6 +242,148 @@ handshake's synchronisers on the ``clk`` side (at least 40 ``clk`` cycles).
 Crossings use wrapper modules only: ``elda_sync`` (two flops) for single bits, ``elda_handshake`` for the
 snapshot request and acknowledge toggles, with the snapshot data held steady while a request is open, and
 ``elda_reset_sync`` for the resets.
+
+Floorplan
+---------
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile outline follows from the first synthesis of the complete tile (flat, ABC speed mapping): 22,949 cells,
+3,185.5 um2 and 4,136 flops. With every flop counted as a scan flop (SDFHx1) the cells take 3,488 um2, and with
+10% for the clock tree and repair 3,836 um2, which at 58% utilization needs a core of 6,614 um2.
+
+The core width is set by the 32 bit-slice columns: 88.128 um is 204 x 0.432 um, so it lies on both the 0.054 um
+site grid and the 0.048 um M5 track grid, and each slice column is 2.754 um wide. The core height is
+6,614 / 88.128 = 75.05 um, rounded up to 278 rows of 0.27 um (75.06 um), for a planned utilization of 58.0%. The die
+adds one row above and below and four sites on either side, so that the M1 and M2 rails end inside the tile and only
+the M6 straps are supply pins. The tile is 88.560 x 75.60 um.
+
+.. list-table:: Tile pins
+   :header-rows: 1
+   :widths: 12 8 80
+
+   * - Edge
+     - Layer
+     - Pins
+   * - south
+     - M5
+     - ``bcast_*``, ``result_out_*``, ``result_out_ready``, ``scan_in``, ``scan_out``. Slice column b holds bit b
+       of each 32-bit word of ``bcast_data`` and of the result fields; chain k's scan pins lie in columns 2k and
+       2k+1.
+   * - north
+     - M5
+     - ``result_in_*`` and ``result_in_ready``, each at the x of its ``result_out_*`` twin, so tiles stack.
+   * - west
+     - M4
+     - ``clk`` at the middle of the edge, ``rst_n``, ``scan_en``, ``test_mode`` and ``tile_index`` below it.
+
+The slice placement script (``flow/elda_tile/elda_slice_place.tcl``) places the FMA pipeline, operand and ray
+registers at computed sites in the 32 columns, in bands from the south edge north in data-flow order, after scan
+replacement and before global placement. The logic is placed around them.
+
+Top outline
+~~~~~~~~~~~
+
+The die holds four tile columns, channels of at most 10 um and a 92 um control strip. The strip height is the
+84 um SRAM height plus 4 um of rows above and below. The tile pitch is snapped down to the site and row grid, so
+that no channel exceeds 10 um (9.99 um in both directions). With 5 um margins on the west, east and north edges,
+the die is 2 x 5 + 4 x 88.56 + 3 x 9.99 wide and 92 + 10 + 4 x 75.6 + 3 x 9.99 + 5 tall, about 394 x 439 um, 1.11
+tall to 1 wide. The flow computes it from the tile's LEF.
+
+The eight SRAMs stand in the middle of the strip. Bank 0 word k (MY, pins east) and bank 1 word k (R0, pins
+west) face each other across a 15 um gap that holds the bank multiplexer for word k. The two ID SRAMs stack in one
+column east of the pairs. The command queue, ray intake, dispatcher and reset synchroniser lie west of the SRAMs,
+the hit merge and output queue east of them, and the APB block near the south edge. The top routes over the tiles
+on M7 only.
+
+.. list-table:: Top pins
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west
+     - M4
+     - ``clk`` at the south-west corner, then ``rst_n``, ``cmd_*`` and ``ray_*`` at the south end.
+   * - north
+     - M5
+     - ``fill_*``, centred over the channel between tile columns 1 and 2.
+   * - east
+     - M4
+     - ``hit_*`` at the south end.
+   * - south
+     - M5
+     - ``scan_en``, ``test_mode`` and ``scan_in`` west of the SRAMs; ``scan_out``, ``pclk``, ``presetn`` and
+       ``apb_*`` east of them.
+
+Power
+~~~~~
+
+The tile grid has M1 and M2 rails, M5 strap pairs on every second slice-column boundary and M6 strap pairs every
+20 rows, which are the tile's supply pins. The top has M5 and M6 straps over the strip, M7 straps over the whole die
+as its supply pins, joined to the tiles' M6 pins and to the SRAMs' M4 stripes through M5 in macro grids. The 3%
+static drop per rail is shared as 1.0% inside the tile and 2.0% at the top.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Budget
+   * - Core clock
+     - 941 ps at SS, setup uncertainty 28 ps, hold 8 ps, derates of 5% early and late, 10% on the SRAMs.
+   * - Logic per cycle
+     - 941 - 28 - about 80 for clock-to-output and setup leaves 833 ps. Less skew and the clock-path derate
+       and 5% data derate, that is about 745 ps inside a tile and 680 ps on port and boundary paths.
+   * - Top ports (func)
+     - rays and commands 376 ps, fill 470 ps, hit return 423 ps, APB 2.5 ns on ``pclk``, counted from the mean
+       clock arrival at the registers.
+   * - Clock insertion
+     - 595 ps from the corner pin: 380 ps to each tile clock pin, 170 ps inside the tile, 45 ps of margin.
+   * - Skew
+     - 100 ps over every register of the flat design.
+
+The tile's port budgets are the project's own, derived from the top floorplan and counted from the mean clock
+arrival at the tile's registers. A path that crosses the tile boundary has 913 ps (the period less the setup
+uncertainty).
+
+.. list-table:: Tile port budgets (func; shift scales them to 10 ns)
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Ports
+     - Delay outside
+     - Derivation
+   * - ``bcast_*`` in
+     - 450 ps
+     - Launched in the channel just south of the tile: clock-to-output 80 to 120 ps, up to 15 um of wire with one
+       buffer (about 40 ps) and up to 100 ps of skew, about 260 ps, leaving 190 ps of margin at the top. Inside,
+       the pin goes straight into an input register.
+   * - ``result_in_*``, ``result_out_ready`` in
+     - 450 ps
+     - From the neighbour's hop register across 2 um of its edge and the 10 um channel.
+   * - ``result_out_*``, ``result_in_ready`` out
+     - 520 ps
+     - To the neighbour's hop register. 450 + 520 = 970 ps covers 913 ps plus the channel wire and the skew between
+       neighbouring tiles.
+   * - ``rst_n``, ``tile_index`` in
+     - 450 ps
+     - ``rst_n`` leaves the strip's reset pipeline register and travels up to about 350 um, about 300 ps buffered.
+
+Clock
+-----
+
+``clk`` enters at the south-west corner. A scripted trunk of placed buffers runs from the pin to the centre of the
+array, and an H-tree in the channels and on M7 reaches the sixteen tile clock pins at the middle of each tile's
+west edge, about 750 um of clock wire from the pin. The trunk and H-tree run on M6 and M7 at double width and
+spacing, with BUFx12f or BUFx16f repeaters every 150 to 200 um, and the flow's clock-wire RC is set to those layers.
+The clock tree builder works below the trunk taps and inside each tile. The top's own registers are balanced to
+the tiles' mean arrival.
 
 Test
 ----

@@ -20,7 +20,7 @@ package elda_pkg;
 
   // scan chains
   localparam int TILE_SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CHAINS = 20;
+  localparam int TOP_SCAN_CHAINS = 24;
   localparam int SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // bus widths

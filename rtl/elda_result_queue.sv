@@ -39,7 +39,7 @@ module elda_result_queue
 
     elda_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((push && write_pointer == index) || !rst_n),
+      .enable    ((push && write_pointer == POINTER_BITS'(index)) || !rst_n),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );

@@ -1,0 +1,10 @@
+run,level,commit,stage reached,WNS SS (ps),TNS SS (ps),hold FF (ps),overflow,DRC,cell area (um2),cells,note
+tile-1,elda_tile,eb9dfb2,detailed placement,+0.4,0,-11.0 (ideal clock),0.09% GP,not routed,3669,24604,repair without margin
+tile-2,elda_tile,eb9dfb2,detailed placement,+37.7,0,-11.0 (ideal clock),0.09% GP,not routed,3669,24604,repair with 40 ps margin
+tile-3,elda_tile,eb9dfb2,detailed placement,+37.5,0,-10.7 (ideal clock),0.31% GP,not routed,3658,24471,stage bands moved north
+tile-4,elda_tile,1716801,detailed placement,+36.9,0,-10.7 (ideal clock),0.11% GP,not routed,3651,24595,clean rebuild; core inset; utilization 55.2%
+top-1,elda_rtu,eb9dfb2,synthesis,,,,,,3070,21055,stand-in tile views 92 x 79.38
+top-2,elda_rtu,eb9dfb2,detailed placement,+21.8,0,-1.6 (ideal clock),0.098 GP,not routed,4442.5,29525,stand-in tile views
+top-3,elda_rtu,eb9dfb2,synthesis,,,,,,3069,21036,tile views from tile-3
+top-4,elda_rtu,eb9dfb2,detailed placement,+13.5,0,-0.3 (ideal clock),0.098 GP,not routed,4277.4,26735,tile views with an unbuffered clock arc; tile paths not judged
+top-5,elda_rtu,b0d8f6e,detailed placement,+34.7,0,-1.3 (ideal clock),0.10 GP (routability target not reached),not routed,4131.1,25496,registered strip pins; tile views from tile-4
