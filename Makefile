@@ -12,7 +12,7 @@ include tb/unit/unit.mk
 include tb/reset_x.mk
 -include scripts/checks.mk
 
-.PHONY: all model-test apb-unit ci early signoff-function
+.PHONY: all model-test apb-unit ci ci-flow ci-function early floorplan-check signoff-function
 
 # Both levels through placement
 all: tile-place tile-views top-place
@@ -33,5 +33,16 @@ early: tile-place tile-views top-synth
 	signoff run signoff/elda_tile.toml --early $(TILE_RESULTS)/3_place.odb
 	signoff run signoff/elda_rtu.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
-ci: model-test unit signoff-function tile-place early
-	openroad -exit -no_init scripts/check_floorplan.tcl
+# The tile placed, its settings and the top's held to the floorplan and scan targets
+floorplan-check: tile-place
+	CHECK_LEVELS=tile openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# Continuous integration: the function checks run beside the flow
+ci-flow:
+	$(MAKE) --no-print-directory -j1 early floorplan-check check-placed-tile
+
+ci-function:
+	$(MAKE) --no-print-directory -j1 model-test unit reset-x signoff-function
+
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow

@@ -8,3 +8,4 @@ top-2,elda_rtu,eb9dfb2,detailed placement,+21.8,0,-1.6 (ideal clock),0.098 GP,no
 top-3,elda_rtu,eb9dfb2,synthesis,,,,,,3069,21036,tile views from tile-3
 top-4,elda_rtu,eb9dfb2,detailed placement,+13.5,0,-0.3 (ideal clock),0.098 GP,not routed,4277.4,26735,tile views with an unbuffered clock arc; tile paths not judged
 top-5,elda_rtu,b0d8f6e,detailed placement,+34.7,0,-1.3 (ideal clock),0.10 GP (routability target not reached),not routed,4131.1,25496,registered strip pins; tile views from tile-4
+top-6,elda_rtu,227d8fd,detailed placement,+11.5,0,-1.3 (ideal clock),0.10 GP (routability target not reached),not routed,4123.7,25530,24 top scan chains; worst path rst_n pipeline register to a row-3 tile

@@ -227,9 +227,15 @@ if {[file exists $top_config]} {
     "top: flow setting ELDA_CHANNEL = '$channel' um (at most $channel_limit)"
 }
 
-# Top level
-puts "Checking the top"
-set top [open_level top $top_odb]
+# Top level, unless only the tile is placed (CI places the tile alone)
+set levels [setting CHECK_LEVELS "top tile"]
+set top ""
+if {"top" in $levels} {
+  puts "Checking the top"
+  set top [open_level top $top_odb]
+} else {
+  puts "Not checking the top's placed database: CHECK_LEVELS is '$levels'"
+}
 if {$top ne ""} {
   set dbu [$top getDefUnits]
   set die [$top getDieArea]

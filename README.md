@@ -1,0 +1,85 @@
+# Elda-RTU
+
+Elda-RTU is the ray-triangle intersection unit of one ray-tracing core. It takes a leaf command and up to sixteen
+rays from the traversal unit, reads the leaf's triangles from a 512-slot triangle buffer, broadcasts each triangle
+to sixteen hardened tiles, and returns the nearest hit of every ray. Each tile transforms its ray by the triangle's
+affine matrix with two pipelined FP32 multiply-add units and one reciprocal, and starts a test every 11 cycles, so
+the block tests 1.45 triangles per cycle. It is built for ASAP7 at 1.0625 GHz (941 ps) at the SS corner with
+OpenROAD-flow-scripts and the project's own Tcl hooks.
+
+![Placed top level: sixteen tiles above the control strip with the eight SRAMs](doc/images/elda_rtu_placed.png)
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
+
+## Status
+
+The design is **not signed off**. Both levels are synthesised at full size and placed at 941 ps. Clock trees,
+routing, GDS and the whole sign-off run are not done yet. Figures below come from commit `227d8fd` (RTL and flow) and the runs
+named in [runs/runs.csv](runs/runs.csv), unless a row names another.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, tile | 941 ps, WNS >= -47 ps after placement | WNS +36.9 ps, TNS 0 (placed, ideal clocks) | tile-4 |
+| Core clock at SS, top | 941 ps, WNS >= -47 ps after placement | WNS +11.5 ps, TNS 0 (placed, ideal clocks, tile views from the placed tile) | top-6 |
+| Hold at FF | met after the clock tree | not built; -10.7 ps with ideal clocks before hold repair | tile-4 |
+| Throughput | at least 1.45 tests per cycle | 1.4545 (`FIGURE tests_per_cycle`) | bench, `signoff run --only bench` |
+| Tile cells | about 22,000 | 22,949 after synthesis (`FMA_UNITS` = 2) | run 01 |
+| Top cells of its own | about 14,000 | 18,646 after synthesis (6,698 flops) | top-6 |
+| Scan chains | at most 300 flops, planned 280 | tile 16 chains, at most 259; top not stitched yet | tile-4 |
+| Utilization in tiles | 58% | 58.0% planned; 55.2% placed after repair | tile-4 |
+| Channels between tiles | at most 10 um | 9.99 um | top-6 |
+| Outline | about 1.1 tall to 1 wide | 1.11 | top-6 |
+| SLVT share | at most 35% of cells | tile 1.4% | tile-4 |
+| Skew, insertion delay | 100 ps, 595 ps | not built | - |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | not run | - |
+| Slice registers | within 2 um of their sites after routing | 2,994 at their sites after placement; routing not run | tile-4 |
+| Layers | tiles to M6, top to M7 | set in the flow; not routed | - |
+
+Closed: the specification and review table, the reference model, the RTL of both levels, the top-level bench with
+its workload figure, `signoff run --only lock,design,bench` at both levels, placement of both levels at 941 ps.
+
+Open items are listed in [signoff/pending](signoff/pending) with their figures.
+
+## Tools
+
+The project needs the installed sign-off command `signoff`, which is the only sign-off of this design, and
+OpenROAD, OpenROAD-flow-scripts (at `$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout and
+Python 3 with the standard library. `make` rebuilds every result from the committed files.
+
+## Test
+
+```
+make ci
+```
+
+This runs the model's self-test, the arithmetic unit benches, the four-state reset check, the sign-off's lock,
+design, bench and mutant checks at both levels, the tile flow through placement, the early sign-off of both
+levels, the floorplan check and the placement gate. `.ci/run` installs what it needs and calls it.
+
+## Build
+
+| Command | Result |
+|---|---|
+| `make` | both levels through placement, and the tile's views for the top |
+| `make bench` | the top-level bench, every run |
+| `make unit` | the multiply-add and reciprocal benches against the model's vectors |
+| `make reset-x` | the four-state reset check in Icarus |
+| `make tile-place`, `make top-place` | one level through placement |
+
+Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before a long run.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the top-level bench, unit benches and the macro and clock-gate models for simulation |
+| `model/` | the bit-exact Python reference model and the generators of `tests/cases/` |
+| `tests/cases/` | generated test inputs |
+| `constraints/` | SDC of both levels, modes `func` and `shift` |
+| `flow/` | ORFS settings and Tcl hooks of both levels |
+| `scripts/` | the project's own checks |
+| `designs/`, `signoff/` | sign-off configuration |
+| `doc/` | specification, interface, review |
+| `runs/` | the table of runs and their records |
