@@ -2,8 +2,8 @@
 """Modulo schedule of the tile test"""
 
 # The tables in rtl/elda_tile_schedule.sv are typed in by hand from the output
-# of this script, and --check-rtl compares them with what the script finds and
-# runs them through the cycle model below.
+# of this script. With --check-rtl it reads them back and runs them through the
+# static checks and the cycle model below. A full search takes a few minutes.
 
 import argparse
 import random
@@ -16,7 +16,8 @@ RCP_LATENCY = 4
 # An op reads its operands into the unit's operand register, so its result
 # comes one cycle after the unit's own latency.
 RESULT_LATENCY = FMA_LATENCY + 1
-MAX_HOLDS = 40
+MAX_HOLDS = 48
+NODE_LIMIT = 1000000
 AXES = ("x", "y", "z")
 
 MATRIX = ["m%d%d" % (r, c) for r in range(3) for c in range(4)]
@@ -197,17 +198,21 @@ class Search:
                     return False
         return True
 
-    def run(self, compare, bound, first_only=False):
-        """Least storage below bound, as (bits, times by name), or None."""
+    def run(self, compare, bound, first_only=False, node_limit=None):
+        """Least storage below bound as ((bits, times by name) or None, whether the search was complete)."""
         latest = self.latest(compare)
         if min(latest) < 0:
-            return None
+            return None, True
         count = len(self.ORDER)
         times = [0] * count
         busy = [0] * self.interval
         best = [bound, None]
+        nodes = [0]
 
         def visit(depth):
+            nodes[0] += 1
+            if node_limit is not None and nodes[0] > node_limit:
+                return True
             for k in range(depth, count):
                 start = 0
                 for producer, latency in self.predecessors[k]:
@@ -240,23 +245,31 @@ class Search:
             return False
 
         visit(0)
+        complete = node_limit is None or nodes[0] <= node_limit
         if best[1] is None:
-            return None
-        return best[0], dict(zip(self.ORDER, best[1]))
+            return None, complete
+        return (best[0], dict(zip(self.ORDER, best[1]))), complete
 
 
-def find_times(units):
-    """Least compare cycle, then least storage, raising the storage bound 32 bits at a time."""
+def find_times(units, node_limit=NODE_LIMIT):
+    """Earliest compare cycle with a schedule found, then the least storage found for it.
+
+    Each search stops after node_limit nodes, so the result is deterministic
+    but may not be the optimum; the last value says whether the storage
+    search was complete.
+    """
     search = Search(units)
     compare = 0
-    while search.run(compare, 1 << 30, first_only=True) is None:
-        compare += 1
-    bound = 32
     while True:
-        found = search.run(compare, bound)
+        found, complete = search.run(compare, 1 << 30, first_only=True, node_limit=node_limit)
         if found is not None:
-            return compare, found[1]
-        bound += 32
+            break
+        compare += 1
+    bits, times = found
+    better, complete = search.run(compare, bits, node_limit=node_limit)
+    if better is not None:
+        bits, times = better
+    return compare, times, complete
 
 
 # Units, operand order and hold registers
@@ -722,58 +735,50 @@ def read_rtl(path, units):
             "compare_sources": cases("compare_sources")}
 
 
-def compare_with_rtl(schedule, path):
-    """Differences between the found schedule and the RTL's tables, then the RTL tables' own check."""
-    rtl = read_rtl(path, schedule.units)
-    differences = []
-    if rtl["compare"] != schedule.compare or rtl["range"] != schedule.range_time:
-        differences.append("compare or range cycle differs")
-    if rtl["rcp"] != schedule.rcp_row():
-        differences.append("reciprocal row differs")
-    for found, typed in zip(schedule.op_rows(), rtl["rows"]):
-        if tuple(found) != tuple(typed):
-            differences.append("op %s: script %s, RTL %s" % (found[0], found[1:], typed[1:]))
-    if len(rtl["rows"]) != len(OP_NAMES):
-        differences.append("RTL has %d op rows" % len(rtl["rows"]))
-    if [h[:2] for h in schedule.holds] != [h[:2] for h in rtl["holds"]]:
-        differences.append("hold registers differ")
-    if rtl["compare_sources"] != schedule.compare_row():
-        differences.append("compare sources differ")
-    model = CycleModel(schedule.units, rtl["rows"], rtl["holds"], rtl["rcp"], rtl["compare_sources"],
+def check_rtl(path, units):
+    """Static checks and the cycle model on the tables of one unit count in the RTL."""
+    rtl = read_rtl(path, units)
+    model = CycleModel(units, rtl["rows"], rtl["holds"], rtl["rcp"], rtl["compare_sources"],
                        rtl["compare"], rtl["range"])
-    errors = check(model)
-    return differences, errors
+    return rtl, check(model)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Find and check the tile's modulo schedule")
     parser.add_argument("--units", type=int, nargs="*", default=[1, 2, 3])
-    parser.add_argument("--check-rtl", metavar="FILE", help="compare with the tables in this file")
+    parser.add_argument("--check-rtl", metavar="FILE", help="check the tables in this file instead of searching")
     arguments = parser.parse_args()
 
     passed = failed = 0
     for units in arguments.units:
-        print("FMA_UNITS = %d: searching" % units, file=sys.stderr, flush=True)
-        compare, times = find_times(units)
-        schedule = assign_units(units, times)
-        widest, total = mux_cost(units, times, schedule.unit_of, schedule.swapped)
-        print("FMA_UNITS = %d: compare in cycle %d, %d hold registers, operand inputs at most %d (%d in all)"
-              % (units, compare, len(schedule.holds), widest, total), file=sys.stderr, flush=True)
-        errors = check(model_of(schedule))
-        for error in errors[:10]:
-            print("  found schedule: " + error, file=sys.stderr)
-        if errors:
-            failed += 1
-            continue
         if arguments.check_rtl:
-            differences, rtl_errors = compare_with_rtl(schedule, arguments.check_rtl)
-            for line in (differences + rtl_errors)[:20]:
-                print("  RTL table: " + line, file=sys.stderr)
-            if differences or rtl_errors:
+            print("FMA_UNITS = %d: checking %s" % (units, arguments.check_rtl), file=sys.stderr, flush=True)
+            try:
+                rtl, errors = check_rtl(arguments.check_rtl, units)
+            except (ValueError, KeyError, IndexError) as error:
+                rtl, errors = None, ["cannot read the table: %s" % error]
+            for line in errors[:20]:
+                print("  " + line, file=sys.stderr)
+            if errors:
                 failed += 1
             else:
-                print("FMA_UNITS = %d: RTL table matches and passes the cycle model" % units, file=sys.stderr)
+                print("FMA_UNITS = %d: compare in cycle %d, %d hold registers, every read checked"
+                      % (units, rtl["compare"], len(rtl["holds"])), file=sys.stderr)
                 passed += 1
+            continue
+
+        print("FMA_UNITS = %d: searching" % units, file=sys.stderr, flush=True)
+        compare, times, complete = find_times(units)
+        schedule = assign_units(units, times)
+        widest, total = mux_cost(units, times, schedule.unit_of, schedule.swapped)
+        print("FMA_UNITS = %d: compare in cycle %d, %d hold registers%s, operand inputs at most %d (%d in all)"
+              % (units, compare, len(schedule.holds), "" if complete else " (least found, search cut)",
+                 widest, total), file=sys.stderr, flush=True)
+        errors = check(model_of(schedule))
+        for error in errors[:10]:
+            print("  " + error, file=sys.stderr)
+        if errors:
+            failed += 1
         else:
             print_tables(schedule, sys.stdout)
             passed += 1

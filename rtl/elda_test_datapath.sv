@@ -76,9 +76,15 @@ module elda_test_datapath
     assign source_value[SOURCE_HOLD + hold] = hold_value[hold];
   end
 
-  // multiply-add units and their operand multiplexers
+  // Multiply-add units behind their operand multiplexers and registers. The
+  // register keeps the multiplexer out of the unit's first stage. The
+  // cycle-0 ops select on any triangle, which keeps the leaf decode off this
+  // path; in a tile that is not in the leaf nothing ever reads their result.
   for (genvar unit = 0; unit < FMA_UNITS; unit++) begin : fma
-    logic [31:0] operand [3];
+    logic [31:0] operand_select [3];
+    logic [31:0] operand_a;
+    logic [31:0] operand_b;
+    logic [31:0] operand_c;
 
     for (genvar port = 0; port < 3; port++) begin : operand_port
       logic [31:0] term [TEST_OPS];
@@ -109,18 +115,24 @@ module elda_test_datapath
 
       // merge the one-hot terms
       always_comb begin
-        operand[port] = '0;
+        operand_select[port] = '0;
         for (int op = 0; op < TEST_OPS; op++) begin
-          operand[port] = operand[port] | term[op] | next_term[op];
+          operand_select[port] = operand_select[port] | term[op] | next_term[op];
         end
       end
     end
 
+    always_ff @(posedge datapath_clk) begin
+      operand_a <= operand_select[0];
+      operand_b <= operand_select[1];
+      operand_c <= operand_select[2];
+    end
+
     elda_fma u_fma (
       .clk    (datapath_clk),
-      .a      (operand[0]),
-      .b      (operand[1]),
-      .c      (operand[2]),
+      .a      (operand_a),
+      .b      (operand_b),
+      .c      (operand_c),
       .result (fma_result[unit])
     );
   end
