@@ -9,6 +9,7 @@ include flow/tile.mk
 include flow/top.mk
 include tb/bench.mk
 include tb/unit/unit.mk
+include tb/unit/tile.mk
 include tb/reset_x.mk
 -include scripts/checks.mk
 
@@ -42,7 +43,7 @@ ci-flow:
 	$(MAKE) --no-print-directory -j1 early floorplan-check check-placed-tile
 
 ci-function:
-	$(MAKE) --no-print-directory -j1 model-test unit reset-x signoff-function
+	$(MAKE) --no-print-directory -j1 model-test unit tile-unit reset-x signoff-function
 
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow

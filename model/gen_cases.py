@@ -29,7 +29,7 @@ OUTPUT_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 # Delays count cycles after the record could first be offered. Mix m of a refilled slot takes word w new
 # when bit w of m is set.
 PHASE_BASE = 0x0001
-CMD_BASE = 0x0010
+CMD_BASE = 0x0040
 RAY_BASE = 0x0800
 FILL_BASE = 0x2000
 EXPECT_BASE = 0x4000
@@ -56,6 +56,11 @@ QUIET_NAN = fp.CANONICAL_NAN
 SPECIAL_VALUES = [0x00000000, 0x80000000, 0x7F800000, 0xFF800000, 0x7FC00000, 0xFFC00001, 0x7F800001,
                   0x00000001, 0x807FFFFF, 0x00400000, 0x7F7FFFFF, 0xFF7FFFFF, 0x00800000, 0x80800000,
                   0x3F800000, 0xBF800000]
+
+# Infinities and NaNs of several signs, fractions and quiet bits, then four finite values
+NON_FINITE = [0x7F800000, 0xFF800000, 0x7FC00000, 0xFFC00000, 0x7F800001, 0xFF800001, 0x7FFFFFFF, 0xFFFFFFFF,
+              0x7FA00000, 0x7FC12345, 0xFF812345, 0x7F800100]
+OPERAND_PROBES = NON_FINITE + [0x7F7FFFFF, 0x807FFFFF, 0x3F800000, 0x00000000]
 
 
 def f32(value):
@@ -505,6 +510,13 @@ def backpressure():
         count = rng.randint(1, 4)
         case.scene_leaf(slot, count, rng.choice([16, 16, 16, 5, 11]))
         slot += count
+    case.new_phase(trigger=0)
+
+    # group 1: short full leaves behind a held hit port, so that every tile has results in its hop and queue
+    for leaf in range(12):
+        count = 2 if leaf % 4 == 3 else 1
+        case.scene_leaf(slot, count, 16)
+        slot += count
     return case
 
 
@@ -607,6 +619,27 @@ def fill_run():
     case.command(160, 30, case.scene_rays(16, vertices))
     for k in range(6):
         case.scene_leaf(300 + 20 * k if k % 2 else 220 + 5 * k, 4, 16)
+
+    # A stream of beats, one per cycle, into the bank that a long leaf reads, so that reads keep
+    # delaying writes and credits come home late. A leaf then reads every streamed slot.
+    vertices = []
+    for k in range(92):
+        corners, rows = case.scene.triangle()
+        case.put_triangle(420 + k, rows)
+        vertices.append(corners)
+    long_leaf = case.command(420, 92, case.scene_rays(16, vertices))
+    stream_first = len(case.fills)
+    vertices = []
+    for repeat in range(2):
+        for k in range(44):
+            corners, rows = case.scene.triangle()
+            case.put_triangle(256 + k, rows, order=[0, 1, 2, 3])
+            if repeat == 1:
+                vertices.append(corners)
+    for beat in case.fills[stream_first:]:
+        beat["wait_commands"] = long_leaf + 1
+        beat["wait_leaves"] = long_leaf
+    case.command(256, 44, case.scene_rays(16, vertices))
     return case
 
 
@@ -739,6 +772,88 @@ def specials():
     for k, triangle_id in enumerate([50, 12, 50, 12, 3, 80]):
         case.put_triangle(slot + k, [list(row) for row in rows], triangle_id)
     case.command(slot, 6, case.scene_rays(16, [corners]))
+    slot += 6
+
+    # hits exactly on a vertex or an edge, with u, v or t a signed zero, from both sides of the plane
+    case.put_triangle(slot, axis_rows(0.0, 0.0, 3.0), 74)
+    zeros = [0x00000000, 0x80000000, 0x00000001, 0x807FFFFF]
+    edges = [(0, 0), (0, 0), (0, 0), (f32(0.25), 0), (0, f32(0.5)), (f32(1.0), 0), (0, f32(1.0)),
+             (f32(0.5), f32(0.5))]
+    rays = []
+    for index in range(64):
+        origin_x, origin_y = edges[index % len(edges)]
+        if origin_x == 0:
+            origin_x = rng.choice(zeros)
+        if origin_y == 0:
+            origin_y = rng.choice(zeros)
+        direction = [rng.choice(zeros), rng.choice(zeros), f32(rng.choice([0.5, -0.5, 1.0, -1.0]))]
+        if index % 4 == 3:
+            # o'z = 0, so t is a signed zero inside a range that starts below it
+            rays.append(model.Ray(origin_x, origin_y, f32(3.0), *direction, f32(-1.0), INFINITY))
+        else:
+            rays.append(model.Ray(origin_x, origin_y, rng.choice(zeros), *direction, f32(-10.0), INFINITY))
+    for start in range(0, len(rays), 16):
+        case.command(slot, 1, rays[start:start + 16])
+    slot += 1
+
+    # Each triangle below ignores one ray axis: its column of the matrix is zero. A NaN or an infinity on that
+    # axis then meets only zero partners, so the correct result is a NaN and a miss, while a unit that read the
+    # operand as a finite number would find a zero product and a hit.
+    def zero_column_rows(column):
+        depth = 3.0 + column
+        rows = [[0, 0, 0, f32(0.125 - depth)], [0, 0, 0, f32(0.25)], [0, 0, 0, f32(-depth)]]
+        rows[0][(column + 2) % 3] = f32(1.0)
+        rows[2][(column + 1) % 3] = f32(1.0)
+        return rows
+
+    def axis_ray(k, blank_axis=None):
+        scale = 1.0 + 0.0625 * k
+        words = [0, 0, 0, f32(scale), f32(scale), f32(scale), 0, INFINITY]
+        if blank_axis is not None:
+            words[3 + blank_axis] = 0
+        return model.Ray(*words)
+
+    # every ray component takes each probe value in every tile, against all three triangles
+    for column in range(3):
+        case.put_triangle(slot + column, zero_column_rows(column), 70 + column)
+    for field in range(6):
+        for rotation in range(len(OPERAND_PROBES)):
+            rays = []
+            for k in range(16):
+                words = list(axis_ray(k))
+                words[field] = OPERAND_PROBES[(k + rotation) % len(OPERAND_PROBES)]
+                rays.append(model.Ray(*words))
+            case.command(slot, 3, rays)
+    slot += 3
+
+    # every matrix element takes each non-finite value, with the ray's own zero on that axis
+    for column in range(3):
+        first_slot = slot
+        for value in NON_FINITE:
+            for row in range(3):
+                for element in (column, 3):
+                    rows = zero_column_rows(column)
+                    rows[row][element] = value
+                    case.put_triangle(slot, rows)
+                    slot += 1
+        case.command(first_slot, slot - first_slot, [axis_ray(k, column) for k in range(16)])
+
+    # reciprocal of huge, infinite and NaN d'z around the flush to zero, with o'z scaling t into range
+    case.put_triangle(slot, [[0, 0, 0, f32(0.25)], [0, 0, 0, f32(0.25)], [0, 0, f32(1.0), 0]], 73)
+    divisors = [sign | exponent << 23 | fraction for exponent in (249, 250, 251, 252, 253, 254)
+                for fraction in (0, 0x7FFFFF, 0x2AAAAA) for sign in (0, 0x80000000)]
+    divisors += [0x7F800000, 0xFF800000, 0x7FC00000, 0xFF800001, 0x7FFFFFFF, 0x00000000, 0x80000000,
+                 0x00000001, 0x807FFFFF, 0x00800000, 0x7E800000, 0xFE7FFFFF]
+    rays = []
+    for index, divisor in enumerate(divisors):
+        magnitude = 0x3F800000 if index % 2 == 0 else 0x49800000
+        origin_z = magnitude | (~divisor & 0x80000000)
+        tmin = 0 if index % 3 else f32(-1.0)
+        rays.append(model.Ray(0, 0, origin_z, 0, 0, divisor, tmin, INFINITY))
+    for start in range(0, len(rays), 16):
+        case.command(slot, 1, rays[start:start + 16])
+    slot += 1
+    assert slot <= SLOTS
     return case
 
 
@@ -772,8 +887,33 @@ def reset_core():
         slot += count
     case.new_phase(trigger=16)
 
-    # phase 3: runs to the end
-    for leaf in range(8):
+    # phase 3: fills the slots of the reset sweep, then ends at a reset with valids held
+    sweep_slot = slot
+    case.put_triangle(sweep_slot, [[f32(1.0), 0, 0, 0], [0, f32(1.0), 0, 0], [0, 0, f32(1.0), f32(-5.0)]], 90)
+    sweep_vertices = []
+    for k in range(1, 8):
+        corners, rows = case.scene.triangle()
+        case.put_triangle(sweep_slot + k, rows)
+        sweep_vertices.append(corners)
+    case.command(sweep_slot, 8, case.scene_rays(16, sweep_vertices))
+    slot += 8
+    for leaf in range(7):
+        count = rng.randint(1, 5)
+        case.scene_leaf(slot, count, rng.randint(1, 16))
+        slot += count
+    case.new_phase(trigger=20)
+
+    # phases 4 to 15: a one-ray leaf that starts in the first issue slot after the reset, and a long one-ray
+    # leaf whose tests in tile 0 the next reset cuts, at each offset within the interval
+    for step in range(12):
+        quick = model.Ray(f32(0.25), f32(0.375 - 0.0078125 * step), 0, 0, 0, f32(1.0), 0, INFINITY)
+        case.command(sweep_slot, 1, [quick])
+        case.command(sweep_slot + 1, 7, case.scene_rays(1, sweep_vertices))
+        if step < 11:
+            case.new_phase(trigger=1)
+
+    # the last phase runs to the end
+    for leaf in range(4):
         count = rng.randint(1, 5)
         case.scene_leaf(slot, count, rng.randint(1, 16))
         slot += count
