@@ -162,8 +162,9 @@ operation in each cycle modulo ``TEST_INTERVAL``. This holds only if every test 
 intervals after the previous one, so the dispatcher reads triangles only when a free-running count modulo
 ``TEST_INTERVAL`` is 0, and reads the triangles of a leaf in consecutive slots. Ray loads use the other cycles.
 
-The tile was synthesised with each value of ``FMA_UNITS`` under the same settings (run 01 in ``runs/``).
-Two units come nearest the estimate of 22,000 cells, and give the 1.45 tests per cycle that the block needs.
+The tile was synthesised with each value of ``FMA_UNITS`` under the same settings (run 01 in ``runs/``, on the RTL
+of commit ``c430a6e``). Two units come nearest the estimate of 22,000 cells, 8% over it, and give the 1.45 tests
+per cycle that the block needs.
 
 .. list-table:: Sizing parameter ``FMA_UNITS``
    :header-rows: 1
@@ -175,15 +176,15 @@ Two units come nearest the estimate of 22,000 cells, and give the 1.45 tests per
    * - 1
      - 22
      - 0.73
-     - 16,267
+     - 16,869
    * - 2
      - 11
      - 1.45
-     - 22,949
+     - 23,756
    * - 3
      - 8
      - 2.00
-     - 29,625
+     - 30,640
 
 A test reads each operand inside its own 11-cycle window from the shared triangle and current-ray registers.
 Every operand that a test reads later, and every intermediate value that lives longer than the interval, is held

@@ -35,7 +35,32 @@ constant changed for 1 and 3 (``build/sizing/``).
      - \-
      - 6,671
 
-The estimate is 22,000 tile cells, so ``FMA_UNITS`` = 2, 4.3% over it. The yosys report lines::
+The estimate is 22,000 tile cells, so ``FMA_UNITS`` = 2, 4.3% over it.
+
+After the FMA operands were registered (commit ``c430a6e``) the three values were synthesised again under the same
+settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FMA_UNITS``
+     - Cells
+     - Cell area (um2)
+     - Flops
+   * - 1
+     - 16,869
+     - 2,419
+     - 3,618
+   * - 2
+     - 23,756
+     - 3,281
+     - 4,464
+   * - 3
+     - 30,640
+     - 4,180
+     - 5,204
+
+Two units remain nearest the estimate, now 8% over it. The design is left as it is: neither padded nor cut. The yosys report lines::
 
     22949 3.19E+03 cells          (FMA_UNITS = 2)
     16267 2.32E+03 cells          (FMA_UNITS = 1)
