@@ -9,3 +9,5 @@ top-3,elda_rtu,eb9dfb2,synthesis,,,,,,3069,21036,tile views from tile-3
 top-4,elda_rtu,eb9dfb2,detailed placement,+13.5,0,-0.3 (ideal clock),0.098 GP,not routed,4277.4,26735,tile views with an unbuffered clock arc; tile paths not judged
 top-5,elda_rtu,b0d8f6e,detailed placement,+34.7,0,-1.3 (ideal clock),0.10 GP (routability target not reached),not routed,4131.1,25496,registered strip pins; tile views from tile-4
 top-6,elda_rtu,227d8fd,detailed placement,+11.5,0,-1.3 (ideal clock),0.10 GP (routability target not reached),not routed,4123.7,25530,24 top scan chains; worst path rst_n pipeline register to a row-3 tile
+tile-5,elda_tile,c430a6e,detailed placement,+38.0,0,-10.7 (ideal clock),0.10 GP,not routed,3681,24121,registered FMA operands; 4464 flops in 16 chains of at most 279; utilization 55.6%; SLVT 0.5%
+top-7,elda_rtu,c430a6e,detailed placement,+2.5,0,-1.8 (ideal clock),0.10 GP (routability target not reached),not routed,4104.4,25353,tile views from tile-5; worst path the core reset register to row-3 tile rst_n pins

@@ -15,25 +15,25 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The design is **not signed off**. Both levels are synthesised at full size and placed at 941 ps. Clock trees,
-routing, GDS and the whole sign-off run are not done yet. Figures below come from commit `227d8fd` (RTL and flow) and the runs
+routing, GDS and the whole sign-off run are not done yet. Figures below come from commit `c430a6e` (RTL and flow) and the runs
 named in [runs/runs.csv](runs/runs.csv), unless a row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, tile | 941 ps, WNS >= -47 ps after placement | WNS +36.9 ps, TNS 0 (placed, ideal clocks) | tile-4 |
-| Core clock at SS, top | 941 ps, WNS >= -47 ps after placement | WNS +11.5 ps, TNS 0 (placed, ideal clocks, tile views from the placed tile) | top-6 |
-| Hold at FF | met after the clock tree | not built; -10.7 ps with ideal clocks before hold repair | tile-4 |
+| Core clock at SS, tile | 941 ps, WNS >= -47 ps after placement | WNS +38.0 ps, TNS 0 (placed, ideal clocks) | tile-5 |
+| Core clock at SS, top | 941 ps, WNS >= -47 ps after placement | WNS +2.5 ps, TNS 0 (placed, ideal clocks, tile views from the placed tile) | top-7 |
+| Hold at FF | met after the clock tree | not built; -10.7 ps (tile) and -1.8 ps (top) with ideal clocks before hold repair | tile-5, top-7 |
 | Throughput | at least 1.45 tests per cycle | 1.4545 (`FIGURE tests_per_cycle`) | bench, `signoff run --only bench` |
-| Tile cells | about 22,000 | 22,949 after synthesis (`FMA_UNITS` = 2) | run 01 |
-| Top cells of its own | about 14,000 | 18,646 after synthesis (6,698 flops) | top-6 |
-| Scan chains | at most 300 flops, planned 280 | tile 16 chains, at most 259; top not stitched yet | tile-4 |
-| Utilization in tiles | 58% | 58.0% planned; 55.2% placed after repair | tile-4 |
-| Channels between tiles | at most 10 um | 9.99 um | top-6 |
-| Outline | about 1.1 tall to 1 wide | 1.11 | top-6 |
-| SLVT share | at most 35% of cells | tile 1.4% | tile-4 |
+| Tile cells | about 22,000 | 22,949 at the first synthesis, 23,756 now (`FMA_UNITS` = 2) | run 01 |
+| Top cells of its own | about 14,000 | 18,650 after synthesis (6,698 flops) | top-7 |
+| Scan chains | at most 300 flops, planned 280 | tile 16 chains, at most 279; top 24 chains planned, not stitched yet | tile-5 |
+| Utilization in tiles | 58% | 58.0% planned at the first synthesis, 60.0% on the current RTL; 55.6% placed | tile-5 |
+| Channels between tiles | at most 10 um | 9.99 um, 9.79 um to the strip | top-7 |
+| Outline | about 1.1 tall to 1 wide | 394.24 x 439.40 um, 1.115 | top-7 |
+| SLVT share | at most 35% of cells | tile 0.5% | tile-5 |
 | Skew, insertion delay | 100 ps, 595 ps | not built | - |
 | Static IR drop | 3% per rail (1.0% tile, 2.0% top) | not run | - |
-| Slice registers | within 2 um of their sites after routing | 2,994 at their sites after placement; routing not run | tile-4 |
+| Slice registers | within 2 um of their sites after routing | 3,122 at their sites after placement; routing not run | tile-5 |
 | Layers | tiles to M6, top to M7 | set in the flow; not routed | - |
 
 Closed: the specification and review table, the reference model, the RTL of both levels, the top-level bench with
