@@ -193,6 +193,12 @@ registers. The first and last flags, tmin, tmax and the ray ID travel with each 
 compare-and-update takes one cycle, because the two units can deliver results in consecutive cycles. A first test
 compares against (not found, tmax), and a last test writes the final record into the tile's result queue.
 
+Each multiply-add reads its operands through a multiplexer into an operand register in front of the unit, so a
+dependent operation starts six cycles after the one that it waits for. ``model/schedule.py`` finds the schedule
+and checks the tables typed into ``rtl/elda_tile_schedule.sv``. The compare of a test falls in cycle 41 after its
+start with two units (44 with one, 40 with three), and a last test's record enters the result queue one cycle
+later. The arithmetic units' clock is gated in every cycle in which no test starts and none is in flight.
+
 Result return
 ~~~~~~~~~~~~~
 
@@ -204,7 +210,7 @@ tiles have
 ``RESULT_DEPTH`` outstanding results, so a tile's queue never overflows and its pipeline never stalls.
 
 The result queue depth follows from the return time. A leaf's last triangle is read 11 cycles after the start
-of its last issue slot's interval, and its sixteen results reach the merge 65 to 76 cycles later: about 40
+of its last issue slot's interval, and its sixteen results reach the merge 65 to 76 cycles later: about 42
 cycles of test, 4 of broadcast, up to 16 for one merge port to take sixteen results, and the hops. With
 two-triangle leaves every 22 cycles, the first read of leaf j+3 comes 55 cycles after the last read of leaf j,
 which is too early for a depth of 3, so the leaf period would stretch to about 25 cycles. A depth of 4 allows
