@@ -7,33 +7,6 @@ proc setting {name default} {
   return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
 }
 set level [setting CHECK_LEVEL ""]
-set flow_home [setting FLOW_HOME /opt/orfs/flow]
-set lib_dir $flow_home/platforms/asap7/lib/NLDM
-set libs {}
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    lappend libs {*}[glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-  }
-}
-switch $level {
-  tile {
-    set odb_file [setting CHECK_ODB build/elda_tile/results/3_place.odb]
-    set sdc_file [setting CHECK_SDC constraints/elda_tile.sdc]
-    set macro_count 0
-  }
-  top {
-    set odb_file [setting CHECK_ODB build/elda_rtu/results/3_place.odb]
-    set sdc_file [setting CHECK_SDC constraints/elda_rtu.sdc]
-    set tile_views [setting TILE_VIEWS build/elda_tile/views]
-    lappend libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_256x32.lib $tile_views/elda_tile_slow.lib
-    set macro_count 24
-  }
-  default {
-    puts "FAIL  CHECK_LEVEL is '$level', not tile or top"
-    puts "0 passed, 1 failed"
-    exit 1
-  }
-}
 
 set passed 0
 set failed 0
@@ -50,15 +23,44 @@ proc report {ok text {items {}}} {
   }
 }
 
-# Stop at once when an input is missing
+# Find the slow-corner Liberty that the flow reads
+set lib_dir [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
+set libs {}
 set missing {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    if {[llength $found] != 1} {
+      lappend missing "$lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib* ([llength $found] found)"
+    }
+    lappend libs {*}$found
+  }
+}
+switch $level {
+  tile {
+    set odb_file [setting CHECK_ODB build/elda_tile/results/3_place.odb]
+    set sdc_file [setting CHECK_SDC constraints/elda_tile.sdc]
+    set macro_count 0
+  }
+  top {
+    set odb_file [setting CHECK_ODB build/elda_rtu/results/3_place.odb]
+    set sdc_file [setting CHECK_SDC constraints/elda_rtu.sdc]
+    set tile_views [setting TILE_VIEWS build/elda_tile/views]
+    lappend libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_256x32.lib $tile_views/elda_tile_slow.lib
+    set macro_count 24
+  }
+  default {
+    report 0 "CHECK_LEVEL is '$level', not tile or top"
+    puts "$passed passed, $failed failed"
+    exit 1
+  }
+}
+
+# Stop at once when an input is missing
 foreach file [concat $odb_file $sdc_file $libs] {
   if {![file readable $file]} {
     lappend missing $file
   }
-}
-if {[llength $libs] != [expr {$level eq "top" ? 18 : 15}]} {
-  lappend missing "slow-corner Liberty under $lib_dir ([llength $libs] files found)"
 }
 if {[llength $missing]} {
   report 0 "$level: inputs missing" $missing
@@ -66,7 +68,8 @@ if {[llength $missing]} {
   exit 1
 }
 
-# Judge the constraints of one mode in a session of its own
+# Judge the constraints of one mode in a session of its own. A session keeps
+# what every earlier read_sdc set, so the modes can't share one.
 if {[info exists ::env(CHECK_MODE)]} {
   set mode $::env(CHECK_MODE)
 
@@ -101,6 +104,9 @@ if {[info exists ::env(CHECK_MODE)]} {
   sta::redirect_string_begin
   set broken [catch {read_sdc $sdc_file} error_text]
   set messages [split [string trim [sta::redirect_string_end]] "\n"]
+  # Sort out the warnings of object queries that found nothing (port 0366,
+  # pin 0363, instance 0349, net 0361, clock 0351, library 0353, lib cell
+  # 0354) and of exceptions left without objects (0471 to 0473)
   set unmatched {}
   set warnings {}
   foreach line $messages {

@@ -6,3 +6,6 @@ log_cmd estimate_parasitics -placement
 log_cmd repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin 0
 report_worst_slack -max -digits 1
 report_tns -digits 1
+
+# Join the supply pins of the cells that repair added
+global_connect
