@@ -26,8 +26,8 @@ apb-unit:
 
 # Function checks of the sign-off at both levels
 signoff-function:
-	signoff run signoff/elda_tile.toml --only lock,design,bench,mutants --out build/signoff-ci/elda_tile
-	signoff run signoff/elda_rtu.toml --only lock,design,bench,mutants --out build/signoff-ci/elda_rtu
+	signoff run signoff/elda_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/elda_tile
+	signoff run signoff/elda_rtu.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/elda_rtu
 
 # Constraints before routing: the tile on its placed database, the top on its netlist
 early: tile-place tile-views top-synth
