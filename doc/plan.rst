@@ -398,5 +398,7 @@ Test
 The flops are replaced by scan flops after the floorplan, and chains are stitched by location after global
 placement, with at most 300 flops each (280 planned, so that later fixes fit). A chain never mixes ``clk`` and
 ``pclk``. Each tile's chains run to tile ports and on to top ports, so the top has one ``scan_in`` and one
-``scan_out`` bit for every chain of every level. Clock gates are ICG cells behind ``elda_clock_gate``, opened by
+``scan_out`` bit for every chain of every level. The counts follow the synthesised flops at 280 a chain: the
+tile's 4,464 flops take 16 chains of at most 279 (``TILE_SCAN_CHAINS``), and the top's own 6,698 flops take 24
+(``TOP_SCAN_CHAINS``), so the top has 16 x 16 + 24 = 280 scan ports in each direction. Clock gates are ICG cells behind ``elda_clock_gate``, opened by
 ``test_mode``. In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` = 1 and ``test_mode`` = 1.
