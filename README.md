@@ -37,7 +37,13 @@ named in [runs/runs.csv](runs/runs.csv), unless a row names another.
 | Layers | tiles to M6, top to M7 | set in the flow; not routed | - |
 
 Closed: the specification and review table, the reference model, the RTL of both levels, the top-level bench with
-its workload figure, `signoff run --only lock,design,bench` at both levels, placement of both levels at 941 ps.
+its workload figure, the sign-off's lock, design, bench, coverage and mutant checks at both levels, the early
+sign-off of both levels (SIGNOFF PARTIAL, the best verdict of an early run), placement of both levels at 941 ps,
+and the project's four-state reset check.
+
+Open: scan stitching at the top, the clock trees, routing, GDS, the hand-off views, the whole sign-off run of each
+level, and the project's scan shift, flat timing and clock tree checks. The top's worst placed path is the core
+reset from the strip's one pipeline register to the row-3 tiles (+2.5 ps), which the clock tree can turn negative.
 
 Open items are listed in [signoff/pending](signoff/pending) with their figures.
 
@@ -55,7 +61,8 @@ make ci
 
 This runs the model's self-test, the arithmetic unit benches, the four-state reset check, the sign-off's lock,
 design, bench and mutant checks at both levels, the tile flow through placement, the early sign-off of both
-levels, the floorplan check and the placement gate. `.ci/run` installs what it needs and calls it.
+levels, the floorplan check and the placement gate. `.ci/run` installs what it needs and calls it. On this
+machine (15 cores) a run from an empty build folder takes about 15 minutes (measured on commit `e29f98c`).
 
 ## Build
 
