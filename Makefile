@@ -12,6 +12,7 @@ include tb/unit/unit.mk
 include tb/unit/tile.mk
 include tb/reset_x.mk
 -include scripts/checks.mk
+-include scripts/own_checks.mk
 
 .PHONY: all model-test apb-unit ci ci-flow ci-function early floorplan-check signoff-function
 

@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 TILE_BUILD := build/elda_tile
 TILE_RESULTS := $(TILE_BUILD)/results
 TILE_CONFIG ?= $(CURDIR)/flow/elda_tile/config.mk
-TILE_CORES ?= 4
+TILE_CORES ?= 6
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 has no scan twin, and DFFASRHQN and SDFL have no place in this
@@ -29,7 +29,7 @@ TILE_ORFS_COMMON = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TILE_ORFS = $(TILE_ORFS_COMMON) DONT_USE_CELLS='$(TILE_DONT_USE)'
 TILE_ORFS_SYNTH = $(TILE_ORFS_COMMON) DONT_USE_CELLS='$(TILE_SYNTH_DONT_USE)'
 
-.PHONY: tile-synth tile-floorplan tile-place tile-views
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views
 
 tile-synth:
 	$(TILE_ORFS_SYNTH) synth
@@ -43,6 +43,15 @@ $(TILE_RESULTS)/2_floorplan.odb:
 $(TILE_RESULTS)/3_place.odb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-place
 
+$(TILE_RESULTS)/4_cts.odb:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-cts
+
+$(TILE_RESULTS)/5_route.odb:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-route
+
+$(TILE_RESULTS)/6_final.odb:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-final
+
 # Each stage starts again from the saved database of the stage before
 tile-floorplan: $(TILE_RESULTS)/1_synth.odb
 	$(TILE_ORFS) do-floorplan
@@ -50,11 +59,25 @@ tile-floorplan: $(TILE_RESULTS)/1_synth.odb
 tile-place: $(TILE_RESULTS)/2_floorplan.odb
 	$(TILE_ORFS) do-place
 
-# Write the abstract and one timing view per corner, each in its own session
+tile-cts: $(TILE_RESULTS)/3_place.odb
+	$(TILE_ORFS) do-cts
+
+# Global and detailed routing, antenna repair and fill cells
+tile-route: $(TILE_RESULTS)/4_cts.odb
+	$(TILE_ORFS) do-route
+
+# Final database, extraction, report and GDS
+tile-final: $(TILE_RESULTS)/5_route.odb
+	$(TILE_ORFS) do-finish
+	$(TILE_ORFS) do-gds
+
+# Write the abstract and one timing view per corner, each in its own session,
+# from the final database when it is newer than the placed one
 tile-views: $(TILE_RESULTS)/3_place.odb
 	mkdir -p $(TILE_BUILD)/views
+	source=3_place; test $(TILE_RESULTS)/6_final.odb -nt $(TILE_RESULTS)/3_place.odb && source=6_final; \
 	for corner in slow fast typ; do \
 	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/elda_tile/views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=3_place \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=$$source \
 	    VIEW_DIR=$(CURDIR)/$(TILE_BUILD)/views || exit 1; \
 	done

@@ -18,7 +18,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONF
   OBJECTS_DIR=$(TOP_WORK)/objects NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(if $(TILE_VIEWS),TILE_VIEWS=$(abspath $(TILE_VIEWS)))
 
-.PHONY: top-synth top-floorplan top-place top-place-report
+.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-final
 
 top-synth:
 	@test -n "$(FLOW_HOME)" || { echo "top-synth: FLOW_HOME is not set"; exit 1; }
@@ -43,3 +43,35 @@ endif
 top-place-report:
 	SIGNOFF_MODE=func $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/elda_rtu/report_place.tcl) \
 	  RUN_LOG_NAME_STEM=3_place_report
+
+# Clock trunk, H-tree and tree, then timing repair on the built tree
+top-cts:
+ifeq ($(TOP_RESTART),1)
+	$(TOP_ORFS) do-cts
+else
+	$(TOP_ORFS) cts
+endif
+
+# Global routing alone, to judge congestion and timing before detailed routing
+top-grt:
+ifeq ($(TOP_RESTART),1)
+	$(TOP_ORFS) do-grt
+else
+	$(TOP_ORFS) grt
+endif
+
+# Global and detailed routing, antenna repair and filler cells
+top-route:
+ifeq ($(TOP_RESTART),1)
+	$(TOP_ORFS) do-route
+else
+	$(TOP_ORFS) route
+endif
+
+# Final report and GDS
+top-final:
+ifeq ($(TOP_RESTART),1)
+	$(TOP_ORFS) do-finish do-gds
+else
+	$(TOP_ORFS) finish
+endif

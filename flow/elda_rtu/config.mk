@@ -12,6 +12,7 @@ TILE_VIEWS ?= $(ELDA_ROOT)/build/elda_tile/views
 export TILE_LEF = $(TILE_VIEWS)/elda_tile.lef
 export TILE_LIB_SLOW = $(TILE_VIEWS)/elda_tile_slow.lib
 export TILE_LIB_FAST = $(TILE_VIEWS)/elda_tile_fast.lib
+TILE_GDS ?= $(ELDA_ROOT)/build/elda_tile/results/6_final.gds
 
 # Triangle buffer macros
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
@@ -68,9 +69,43 @@ export PDN_TCL = $(ELDA_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(ELDA_FLOW)/scan_stitch.tcl
+export SCAN_CHAIN_FILE = $(RESULTS_DIR)/elda_rtu_scan_chains.txt
+export SCAN_MAX_LENGTH = 300
 export POST_RESIZE_TCL = $(ELDA_FLOW)/place_repair.tcl
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The trunk and the H-tree are built by script ahead of the tree builder,
+# which then works below their taps. The repair hook reads the constraints
+# again on the built tree, so the flow's own repair after the tree is off.
+export PRE_CTS_TCL = $(ELDA_FLOW)/clock_tree.tcl
+export POST_CTS_TCL = $(ELDA_FLOW)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ELDA_SDC_FILE := $(SDC_FILE)
+export ELDA_SPLIT_GATES = $(ELDA_ROOT)/flow/elda_tile/split_clock_gates.tcl
+export GATE_CLUSTER_SINKS = 32
+export GATE_CLUSTER_SPAN_UM = 40
+export GATE_CLUSTER_CELL = ICGx5_ASAP7_75t_L
+export ELDA_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export ELDA_TRUNK_SPACING = 200
+export ELDA_TAP_BUFFER = BUFx12f_ASAP7_75t_L
+export ELDA_CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export ELDA_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 50 -distance_between_buffers 100
+export ELDA_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export ELDA_DELAY_STEP = 22
+export ELDA_TRIM_PERCENTILE = 90
+export ELDA_LEAF_BUFFER = BUFx4_ASAP7_75t_L
+export ELDA_SRAM_ADVANCE = 40
+export ELDA_BALANCE_TOLERANCE = 8
+export ELDA_TILE_LATENCY = 170
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final layout: the tile's own GDS goes into the top's
+export ADDITIONAL_GDS = $(TILE_GDS)

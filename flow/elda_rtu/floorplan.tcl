@@ -63,15 +63,19 @@ proc tile_index {inst} {
   return $index
 }
 
-# Place the 4 x 4 tile array north of the strip
+# Place the 4 x 4 tile array north of the strip. The tile corners stay on
+# the M5 and M4 track grids, so that the tile pins stand on the top's tracks
+# as they do on the tile's own.
 set tile_master [[lindex $tiles 0] getMaster]
 set tile_width [$tile_master getWidth]
 set tile_height [$tile_master getHeight]
-set pitch_x [expr {(($tile_width + $channel) / $site_width) * $site_width}]
-set pitch_y [expr {(($tile_height + $channel) / $row_height) * $row_height}]
-set array_x [snap [expr {[$die xMin] + $margin + $site_width - 1}] $core_x $site_width]
+set track_x [[$tech findLayer M5] getPitch]
+set track_y [[$tech findLayer M4] getPitch]
+set pitch_x [expr {(($tile_width + $channel) / $track_x) * $track_x}]
+set pitch_y [expr {(($tile_height + $channel) / $track_y) * $track_y}]
+set array_x [expr {(([$die xMin] + $margin + $track_x - 1) / $track_x) * $track_x}]
 set strip_top [snap [expr {[$die yMin] + [to_dbu $::env(ELDA_STRIP_HEIGHT)]}] $core_y $row_height]
-set array_y [expr {$strip_top + ($channel / $row_height) * $row_height}]
+set array_y [expr {(($strip_top + $channel) / $track_y) * $track_y}]
 set placed_indices {}
 foreach inst $tiles {
   set index [tile_index $inst]
@@ -93,6 +97,26 @@ if {$array_right > [$core xMax] || $array_top > [$core yMax]} {
 utl::info FLW 914 [format "floorplan: tiles at pitch %.3f x %.3f um, channels %.3f and %.3f um" \
   [expr {double($pitch_x) / $dbu}] [expr {double($pitch_y) / $dbu}] \
   [expr {double($pitch_x - $tile_width) / $dbu}] [expr {double($pitch_y - $tile_height) / $dbu}]]
+
+# Keep the placer out of the narrow channels beside the tiles. Over a tile
+# the top has only M7, which runs north, so a register placed there would
+# need its horizontal wires to detour through the channels above or below.
+# The blockages are soft: legalisation may still use them.
+set column_lefts {}
+set column_rights {}
+foreach column {0 1 2 3} {
+  lappend column_lefts [expr {$array_x + $column * $pitch_x}]
+  lappend column_rights [expr {$array_x + $column * $pitch_x + $tile_width}]
+}
+set gap_lefts [concat [list [$core xMin]] $column_rights]
+set gap_rights [concat $column_lefts [list [$core xMax]]]
+for {set row 0} {$row < 4} {incr row} {
+  set bottom [expr {$array_y + $row * $pitch_y}]
+  foreach left $gap_lefts right $gap_rights {
+    set blockage [odb::dbBlockage_create $block $left $bottom $right [expr {$bottom + $tile_height}]]
+    $blockage setSoft
+  }
+}
 
 # Name each SRAM by bank and word from its generate labels
 proc sram_key {inst} {

@@ -28,7 +28,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 
 # Floorplan
 # The die has one row more above and below the 278 core rows and four sites
@@ -55,3 +55,34 @@ export PLACE_DENSITY = 0.62
 # stage, so the hook reads its own variable.
 export PLACE_SETUP_MARGIN = 40
 export SLVT_LIMIT_PCT = 35
+
+# Clock tree
+# The flow erases SDC_FILE before the tree's hook reads the constraints again.
+export TILE_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(TILE_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 10
+
+# Each gate copy clocks at most 32 registers within a 40 um half perimeter,
+# which an ICGx5 drives with no buffer below it.
+export GATE_CLUSTER_SINKS = 32
+export GATE_CLUSTER_SPAN_UM = 40
+export GATE_CLUSTER_CELL = ICGx5_ASAP7_75t_L
+
+# The tree is built on the root net alone, up to the gate copies and the
+# free-running registers, so that no gate gets a subtree of its own. Gates
+# are clustered eight to a leaf buffer.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets clk \
+	-macro_clustering_size 8 -macro_clustering_max_diameter 30 \
+	-root_buf BUFx12f_ASAP7_75t_L -apply_ndr none
+
+# Routing
+# Clock nets take M5 and M6, and the tree above the register leaf nets runs
+# there at double spacing.
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/clock_rules.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/route_report.tcl
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/final_report.tcl

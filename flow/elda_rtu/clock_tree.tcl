@@ -1,0 +1,237 @@
+# Elda-RTU clock trunk and H-tree
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set trunk_master [$db findMaster $::env(ELDA_TRUNK_BUFFER)]
+set tap_master [$db findMaster $::env(ELDA_TAP_BUFFER)]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Copy each clock gate for every cluster of its registers, so that gated and
+# free-running registers hang on one tree at the same depth
+source $::env(ELDA_SPLIT_GATES)
+
+# Estimate clock wires on the layers of the trunk, M6 across and M7 up
+set_wire_rc -clock -layers {M6 M7}
+
+# Give the trunk and the H-tree double width and spacing
+create_ndr -name elda_clock -width {*2} -spacing {*2}
+set clock_rule [$block findNonDefaultRule elda_clock]
+
+# Sort the sinks of clk
+set clock_net [[$block findBTerm clk] getNet]
+set tile_pins {}
+set sram_pins {}
+set gate_pins {}
+set flop_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  set name [$master getName]
+  if {$name eq "elda_tile"} {
+    lappend tile_pins $iterm
+  } elseif {[string match fakeram* $name]} {
+    lappend sram_pins $iterm
+  } elseif {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+    lappend gate_pins $iterm
+  } elseif {[string match SDFH* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+    lappend flop_pins $iterm
+  } else {
+    utl::error FLW 970 "clock_tree: clk reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($name), which is no clock pin"
+  }
+}
+if {[llength $tile_pins] != 16} {
+  utl::error FLW 971 "clock_tree: clk reaches [llength $tile_pins] tile clock pins, expected 16"
+}
+utl::info FLW 972 "clock_tree: clk reaches 16 tiles, [llength $sram_pins] SRAMs, [llength $gate_pins] clock gates and [llength $flop_pins] flops"
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Create a clock buffer at a point, on a legal site as near as possible, and
+# return its output net
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set width [$master getWidth]
+  set left [expr {[$core xMin] + round(($x - $width / 2 - [$core xMin]) / double([$site getWidth])) * [$site getWidth]}]
+  set bottom [expr {[$core yMin] + round(($y - [$site getHeight] / 2 - [$core yMin]) / double([$site getHeight])) * [$site getHeight]}]
+  set orient R0
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $bottom} { set orient [$row getOrient] }
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Read the tile grid from the tile clock pins and the tile outlines
+set pin_columns {}
+set pin_rows {}
+set tile_boxes {}
+foreach iterm $tile_pins {
+  lassign [pin_centre $iterm] x y
+  dict lappend pin_columns $x $iterm
+  dict lappend pin_rows $y $iterm
+  lappend tile_boxes [[$iterm getInst] getBBox]
+}
+set pin_xs [lsort -integer [dict keys $pin_columns]]
+set pin_ys [lsort -integer [dict keys $pin_rows]]
+if {[llength $pin_xs] != 4 || [llength $pin_ys] != 4} {
+  utl::error FLW 973 "clock_tree: tile clock pins stand in [llength $pin_xs] columns and [llength $pin_ys] rows, expected 4 and 4"
+}
+set array_bottom [tcl::mathfunc::min {*}[lmap box $tile_boxes { $box yMin }]]
+set column_lefts [lsort -integer -unique [lmap box $tile_boxes { $box xMin }]]
+set column_rights [lsort -integer -unique [lmap box $tile_boxes { $box xMax }]]
+
+# Centre the H-tree on the tile clock pins
+set root_x [expr {([tcl::mathop::+ {*}$pin_xs]) / 4}]
+set root_y [expr {([tcl::mathop::+ {*}$pin_ys]) / 4}]
+
+# Lay the trunk from the pin north in the west margin, east in the channel
+# below the array, north in the channel between tile columns 0 and 1, and
+# east to the root
+set core [$block getCoreArea]
+set trunk_width [$trunk_master getWidth]
+lassign [pin_centre [lindex [[$block findBTerm clk] getBPins] 0]] pin_x pin_y
+set start_x [expr {max($pin_x, [$core xMin] + $trunk_width)}]
+set start_y [expr {max($pin_y, [$core yMin] + $row_height)}]
+set below_array [expr {$array_bottom - round($::env(ELDA_CHANNEL) * $dbu / 2)}]
+set first_channel [expr {([lindex $column_rights 0] + [lindex $column_lefts 1]) / 2}]
+set corners [list [list $start_x $start_y] [list $start_x $below_array] [list $first_channel $below_array] \
+  [list $first_channel $root_y] [list $root_x $root_y]]
+set trunk_length 0
+foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+  incr trunk_length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+}
+
+# Space the trunk buffers evenly, no further apart than the set spacing
+set stages [expr {int(ceil(double($trunk_length) / ($::env(ELDA_TRUNK_SPACING) * $dbu)))}]
+set step [expr {double($trunk_length) / $stages}]
+proc trunk_point {corners distance} {
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length} {
+      set fraction [expr {$length ? $distance / double($length) : 0}]
+      return [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+  return [lindex $corners end]
+}
+set trunk_nets [list $clock_net]
+set net $clock_net
+for {set stage 0} {$stage < $stages} {incr stage} {
+  lassign [trunk_point $corners [expr {$stage * $step}]] x y
+  set net [clock_buffer clock_trunk_$stage $trunk_master $x $y $net]
+  lappend trunk_nets $net
+}
+utl::info FLW 974 [format "clock_tree: trunk of %.1f um with %d buffers every %.1f um" \
+  [expr {double($trunk_length) / $dbu}] $stages [expr {$step / $dbu}]]
+
+# Build the H-tree: root, two column pairs and two row pairs in each, whose
+# buffers drive the clock pins of their four tiles
+set root_net [clock_buffer clock_htree_root $trunk_master $root_x $root_y $net]
+lappend trunk_nets $root_net
+foreach pair {0 1} {
+  set pair_x [expr {([lindex $pin_xs [expr {2 * $pair}]] + [lindex $pin_xs [expr {2 * $pair + 1}]]) / 2}]
+  set pair_net [clock_buffer clock_htree_${pair} $trunk_master $pair_x $root_y $root_net]
+  lappend trunk_nets $pair_net
+  foreach half {0 1} {
+    set rows [lrange $pin_ys [expr {2 * $half}] [expr {2 * $half + 1}]]
+    set half_y [expr {([lindex $rows 0] + [lindex $rows 1]) / 2}]
+    set half_net [clock_buffer clock_htree_${pair}${half} $trunk_master $pair_x $half_y $pair_net]
+    lappend trunk_nets $half_net
+    foreach column [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+      foreach iterm [dict get $pin_columns [lindex $pin_xs $column]] {
+        if {[lindex [pin_centre $iterm] 1] in $rows} {
+          $iterm disconnect
+          $iterm connect $half_net
+        }
+      }
+    }
+  }
+}
+
+# Tap the top's own registers off the last trunk stage: one tap for the flops
+# on the free-running clock, one for the clock gates. Their trees span the
+# strip and the channels, so they need the head start of the H-tree's three
+# levels; the repair hook adds delay to meet the tiles.
+lassign [trunk_point $corners [expr {($stages - 1) * $step}]] tap_x tap_y
+set taps [list [list top $tap_x $tap_y $net]]
+
+# Hand each register to the nearest tap
+proc nearest_tap {taps iterm} {
+  lassign [pin_centre $iterm] x y
+  set best ""
+  set best_distance -1
+  foreach tap $taps {
+    set distance [expr {abs([lindex $tap 1] - $x) + abs([lindex $tap 2] - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best [lindex $tap 0]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+set tap_loads {}
+foreach kind {flop gate} pins [list $flop_pins $gate_pins] {
+  foreach iterm $pins {
+    dict lappend tap_loads "$kind [nearest_tap $taps $iterm]" $iterm
+  }
+}
+
+# Create the taps that have registers, next to the last node of the H-tree
+set tap_nets {}
+foreach tap $taps {
+  lassign $tap node x y input
+  foreach kind {flop gate} offset {1 -1} {
+    if {![dict exists $tap_loads "$kind $node"]} continue
+    set net [clock_buffer clock_${kind}_tap_${node} $tap_master $x [expr {$y + $offset * $row_height}] $input]
+    foreach iterm [dict get $tap_loads "$kind $node"] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend tap_nets $net
+    utl::info FLW 975 "clock_tree: tap [$net getName] drives [llength [dict get $tap_loads "$kind $node"]] ${kind}s"
+  }
+}
+
+# Take the SRAMs off the clock; the repair hook hangs them on the register tree
+set ::elda_sram_clock_pins {}
+foreach iterm $sram_pins {
+  lappend ::elda_sram_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  $iterm disconnect
+}
+
+# Set the trunk and the H-tree as built wires of double width and spacing
+foreach net $trunk_nets {
+  $net setNonDefaultRule $clock_rule
+}
+set ::elda_trunk_nets [lmap net $trunk_nets { $net getName }]
+
+# Legalise the new buffers and hold them where they are
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clock_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Build the tree below the taps, down to the clock gate copies and the
+# free-running flops, and for pclk
+set tree_nets [lmap net $tap_nets { $net getName }]
+lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
+set ::env(CTS_ARGS) [concat $::env(ELDA_CTS_ARGS) [list -buf_list $::env(ELDA_CTS_BUFFERS) \
+  -clk_nets [join $tree_nets " "]]]
+utl::info FLW 976 "clock_tree: [llength $tree_nets] nets for the tree builder"

@@ -1,0 +1,393 @@
+# Scan shift simulation of both levels
+
+cd [file normalize [file join [file dirname [info script]] ..]]
+set start_time [clock seconds]
+
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+
+set passed 0
+set failed 0
+proc report {ok text} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS  $text"
+  } else {
+    incr ::failed
+    puts "FAIL  $text"
+  }
+  flush stdout
+}
+
+proc finish {} {
+  puts "run time [expr {[clock seconds] - $::start_time}] s"
+  puts "$::passed passed, $::failed failed"
+  exit [expr {$::failed || !$::passed ? 1 : 0}]
+}
+
+# Run a tool under a time limit with its output in a log
+proc run_tool {label limit log args} {
+  puts "running $label (time limit $limit s, log $log)"
+  flush stdout
+  set started [clock seconds]
+  set status [catch {exec timeout $limit {*}$args >& $log} message options]
+  set took [expr {[clock seconds] - $started}]
+  if {$status} {
+    set code [lindex [dict get $options -errorcode] end]
+    if {$code eq "124"} {
+      report 0 "$label timed out after $limit s"
+    } else {
+      report 0 "$label stopped with exit status $code after $took s (log $log)"
+    }
+    return 0
+  }
+  puts "  $label took $took s"
+  return 1
+}
+
+set tile_odb [setting TILE_ODB build/elda_tile/results/6_final.odb]
+set top_odb [setting TOP_ODB build/elda_rtu/results/6_final.odb]
+set tile_chain_file [setting TILE_CHAINS build/elda_tile/results/elda_tile_scan_chains.txt]
+set top_chain_file [setting TOP_CHAINS build/elda_rtu/results/elda_rtu_scan_chains.txt]
+set work [file normalize [setting SCAN_SHIFT_DIR build/checks/scan_shift]]
+set levels [setting CHECK_LEVELS "tile top"]
+set threads [setting CHECK_THREADS 3]
+set lib_dir [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
+set chain_limit 300
+set tiles 16
+set cycles 400
+set seed [setting SCAN_SEED 1]
+set write_limit 900
+set build_limit 2400
+set run_limit 900
+set bench tb/elda_scan_shift_tb.sv
+set gate_model tb/models/ICGx1_ASAP7_75t_L.sv
+set sram_models {tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv}
+
+puts "scan shift check: levels '$levels', tile database $tile_odb, top database $top_odb"
+file mkdir $work
+
+# Find the tools and the fixed inputs
+foreach tool {openroad yosys verilator timeout} {
+  if {[auto_execok $tool] eq ""} {
+    report 0 "tool $tool not found"
+    finish
+  }
+}
+foreach file [concat $bench $gate_model $sram_models] {
+  if {![file exists $file]} {
+    report 0 "$file missing"
+    finish
+  }
+}
+
+# Read a chain order file
+proc read_chains {level path} {
+  set chains [dict create]
+  set handle [open $path]
+  set current ""
+  set number 0
+  foreach line [split [read $handle] "\n"] {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[regexp {^chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+)\s*$} $line -> chain in out length]} {
+      if {$in != $chain || $out != $chain || [dict exists $chains $chain]} {
+        report 0 "$level: $path line $number: chain $chain on scan_in\[$in\] and scan_out\[$out\], or listed twice"
+      }
+      dict set chains $chain [list $length {}]
+      set current $chain
+    } elseif {$current ne "" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+      set entry [dict get $chains $current]
+      dict set chains $current [list [lindex $entry 0] [concat [lindex $entry 1] [list [string map {\\ ""} $name]]]]
+    } else {
+      report 0 "$level: $path line $number not understood: '$line'"
+      set current ""
+    }
+  }
+  close $handle
+  return $chains
+}
+
+# Map instance names to masters in a netlist from write_verilog
+proc read_netlist {path} {
+  set cells [dict create]
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s+(\w+)\s+(\\\S+|\w+)\s+\(} $line -> master name]} {
+      dict set cells [string map {\\ ""} [string trimleft $name \\]] $master
+    }
+  }
+  close $handle
+  return $cells
+}
+
+proc scan_width {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {[regexp {\n\s*input \[(\d+):0\] scan_in;} $text -> high]} { return [expr {$high + 1}] }
+  return 0
+}
+
+# Write a level's netlist without the cells that carry no signal
+proc write_netlist {level odb netlist} {
+  file delete $netlist
+  set commands [string map [list @ODB@ $odb @NETLIST@ $netlist] {
+    read_db @ODB@
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        set signal 0
+        foreach mterm [$master getMTerms] {
+          if {[$mterm getSigType] ni {POWER GROUND}} { set signal 1 }
+        }
+        if {!$signal} { lappend physical [$master getName] }
+      }
+    }
+    write_verilog -remove_cells $physical @NETLIST@
+  }]
+  set log [file rootname $netlist]_write.log
+  puts "writing $netlist from $odb"
+  flush stdout
+  set started [clock seconds]
+  set status [catch {exec timeout $::write_limit openroad -no_init -no_splash -exit << $commands >& $log}]
+  set ok [expr {!$status && [file exists $netlist] && [file size $netlist] > 0}]
+  report $ok "$level: netlist written from $odb in [expr {[clock seconds] - $started}] s (log $log)"
+  return $ok
+}
+
+# Write cell models from the kit's Liberty, with the clock gates from the bench model
+proc write_models {level netlists models} {
+  set used [dict create]
+  foreach netlist $netlists {
+    dict for {name master} [read_netlist $netlist] { dict set used $master 1 }
+  }
+  set libs {}
+  foreach vt {LVT RVT SLVT} {
+    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      set found [glob -nocomplain $::lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_$stamp.lib*]
+      if {[llength $found] != 1} {
+        report 0 "$level: [llength $found] Liberty files match asap7sc7p5t_${group}_${vt}_TT_nldm_$stamp.lib* in $::lib_dir"
+        return 0
+      }
+      lappend libs [lindex $found 0]
+    }
+  }
+  set all_models [file rootname $models]_all.v
+  set commands [join [lmap lib $libs { list read_liberty -ignore_miss_func $lib }] "; "]
+  if {![run_tool "$level: yosys read_liberty" $::write_limit [file rootname $models]_yosys.log yosys -q -p "$commands; write_verilog -noattr $all_models"]} {
+    return 0
+  }
+  set handle [open $all_models]
+  set out [open $models w]
+  puts $out "// Cell models for the scan shift check, generated from the ASAP7 Liberty by scripts/check_scan_shift.tcl"
+  set modelled 0
+  set keep 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^module (\w+)\(} $line -> name]} {
+      set keep [dict exists $used $name]
+      if {$keep} {
+        dict unset used $name
+        incr modelled
+      }
+    }
+    if {$keep} { puts $out $line }
+  }
+  close $handle
+  foreach master [dict keys $used] {
+    if {[string match ICG*_ASAP7_75t_* $master] && $master ne "ICGx1_ASAP7_75t_L"} {
+      puts $out "module $master (input CLK, input ENA, input SE, output GCLK);\n  ICGx1_ASAP7_75t_L gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\nendmodule\n"
+      dict unset used $master
+      incr modelled
+    }
+  }
+  close $out
+  foreach known {ICGx1_ASAP7_75t_L elda_tile fakeram_256x128 fakeram7_256x32} { dict unset used $known }
+  report [expr {![dict size $used]}] "$level: $modelled cell models from [llength $libs] Liberty files[expr {[dict size $used] ? ", none for [dict keys $used]" : ""}]"
+  return [expr {![dict size $used]}]
+}
+
+# Judge the listed chains against the netlist
+proc check_order {level chains cells} {
+  set expected [dict create]
+  dict for {chain entry} $chains {
+    lassign $entry length members
+    set wrong {}
+    foreach name $members {
+      if {![dict exists $cells $name]} {
+        lappend wrong "$name missing"
+      } elseif {![string match SDFH* [dict get $cells $name]]} {
+        lappend wrong "$name is [dict get $cells $name]"
+      }
+    }
+    set count [llength $members]
+    set ok [expr {$count == $length && $length > 0 && $length <= $::chain_limit && ![llength $wrong]}]
+    report $ok "$level: chain $chain lists $count scan flops (header $length, at most $::chain_limit)[expr {[llength $wrong] ? ", [llength $wrong] wrong: [lrange $wrong 0 2]" : ""}]"
+    # SDFH has only QN, so every flop of the chain inverts
+    dict set expected $chain [list $length [expr {$length % 2}]]
+  }
+  return $expected
+}
+
+# Build the bench on a level's netlists
+proc build_bench {level directory files chains defines} {
+  set image $directory/obj/Velda_scan_shift_tb
+  file delete -force $directory/obj
+  set ok [run_tool "$level: verilator build" $::build_limit $directory/verilator.log \
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module elda_scan_shift_tb -GCHAINS=$chains -GCYCLES=$::cycles {*}$defines \
+    --x-assign unique --x-initial unique -j $::threads --Mdir $directory/obj {*}$files]
+  set ok [expr {$ok && [file executable $image]}]
+  report $ok "$level: bench built on the netlist ($image)"
+  return [expr {$ok ? $image : ""}]
+}
+
+# Shift through every chain and read back its delay and polarity
+proc shift {level directory image clocks} {
+  set log $directory/shift_$clocks.log
+  set seed $::seed
+  if {![run_tool "$level: shift with clocks '$clocks'" $::run_limit $log \
+      $image +clocks=$clocks +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed]} {
+    return ""
+  }
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\nSCAN end} $text]} {
+    report 0 "$level: shift with clocks '$clocks' ended early (log $log)"
+    return ""
+  }
+  set found [dict create]
+  foreach {line chain delay inverted} [regexp -all -inline -line {^SCAN chain (\d+) delay (\d+) inverted (\d)$} $text] {
+    dict set found $chain [list $delay $inverted]
+  }
+  foreach {line chain} [regexp -all -inline -line {^SCAN chain (\d+) delay none$} $text] {
+    dict set found $chain {0 0}
+  }
+  return $found
+}
+
+proc describe {result} {
+  lassign $result delay inverted
+  if {$delay == 0} { return "scan_out never repeats scan_in" }
+  return "scan_out repeats scan_in after $delay edges[expr {$inverted ? ", inverted" : ""}]"
+}
+
+# Check the tile
+set tile_netlist ""
+set tile_expected {}
+if {"tile" in $levels || "top" in $levels} {
+  puts "Checking the tile"
+  set directory $work/tile
+  file mkdir $directory
+  set ready 1
+  foreach {what path} [list database $tile_odb "chain order" $tile_chain_file] {
+    if {![file exists $path]} {
+      report 0 "tile: $what $path missing"
+      set ready 0
+    }
+  }
+  if {$ready && [write_netlist tile $tile_odb $directory/elda_tile.v]} {
+    set tile_netlist $directory/elda_tile.v
+    set tile_chains [read_chains tile $tile_chain_file]
+    set tile_expected [check_order tile $tile_chains [read_netlist $tile_netlist]]
+    set width [scan_width $tile_netlist]
+    set indices [lsort -integer [dict keys $tile_expected]]
+    report [expr {$width > 0 && [llength $indices] == $width && [lindex $indices 0] == 0 && [lindex $indices end] == $width - 1}] \
+      "tile: [llength $indices] chains listed for scan ports $width wide"
+    set handle [open $tile_netlist]
+    set has_pclk [regexp {\n\s*input pclk;} [read $handle]]
+    close $handle
+    report [expr {!$has_pclk}] "tile: clk is its only clock port, so no chain can mix clk and pclk"
+  }
+  if {"tile" in $levels && $tile_netlist ne "" && [write_models tile [list $tile_netlist] $directory/cells.v]} {
+    set image [build_bench tile $directory \
+      [concat $directory/cells.v $gate_model $tile_netlist $bench] [dict size $tile_expected] {}]
+    if {$image ne ""} {
+      set found [shift tile $directory $image both]
+      if {$found ne ""} {
+        dict for {chain expected} $tile_expected {
+          set result [expr {[dict exists $found $chain] ? [dict get $found $chain] : {0 0}}]
+          report [expr {$result eq $expected}] "tile: chain $chain [describe $result] (listed: [lindex $expected 0] flops, [expr {[lindex $expected 1] ? "inverted" : "upright"}])"
+        }
+      }
+    }
+  }
+}
+
+# Check the top once its chains are stitched
+if {"top" in $levels} {
+  puts "Checking the top"
+  set directory $work/top
+  file mkdir $directory
+  set ready 1
+  if {![file exists $top_chain_file]} {
+    report 0 "top: chains not stitched yet ($top_chain_file missing)"
+    set ready 0
+  }
+  if {![file exists $top_odb]} {
+    report 0 "top: database $top_odb missing"
+    set ready 0
+  }
+  if {$tile_netlist eq ""} {
+    report 0 "top: no tile netlist to link"
+    set ready 0
+  }
+  if {$ready && [write_netlist top $top_odb $directory/elda_rtu.v]} {
+    set top_netlist $directory/elda_rtu.v
+    set top_chains [read_chains top $top_chain_file]
+    set top_expected [check_order top $top_chains [read_netlist $top_netlist]]
+
+    # Expect the tiles' chains on the other ports. The chain file lists only
+    # the top's own chains, and scan_in[16k+j] runs through chain j of tile k
+    # to scan_out[16k+j].
+    set width [scan_width $top_netlist]
+    set tile_chain_count [dict size $tile_expected]
+    set tile_ports [expr {$tiles * $tile_chain_count}]
+    for {set index 0} {$index < $tile_ports} {incr index} {
+      if {[dict exists $top_expected $index]} {
+        report 0 "top: chain $index is listed as the top's own, but scan_in\[$index\] belongs to tile [expr {$index / $tile_chain_count}]"
+      } elseif {[dict exists $tile_expected [expr {$index % $tile_chain_count}]]} {
+        dict set top_expected $index [dict get $tile_expected [expr {$index % $tile_chain_count}]]
+      }
+    }
+    set indices [lsort -integer [dict keys $top_expected]]
+    report [expr {$width > $tile_ports && [llength $indices] == $width && [lindex $indices 0] == 0 && [lindex $indices end] == $width - 1}] \
+      "top: scan ports $width wide: $tile_ports through the tiles, [dict size $top_chains] of the top's own listed"
+    if {[write_models top [list $top_netlist $tile_netlist] $directory/cells.v]} {
+      # Verilate the tile once as a model of its own, because with sixteen
+      # flattened copies the build took 25 minutes instead of 2.5
+      set config [open $directory/hierarchy.vlt w]
+      puts $config "`verilator_config"
+      puts $config "hier_block -module \"elda_tile\""
+      close $config
+      set image [build_bench top $directory \
+        [concat $directory/hierarchy.vlt $directory/cells.v $gate_model $sram_models $tile_netlist $top_netlist $bench] \
+        [dict size $top_expected] {-DELDA_SCAN_TOP --hierarchical}]
+      if {$image ne ""} {
+        set found [shift top $directory $image both]
+        set core_only [shift top $directory $image clk]
+        set apb_only [shift top $directory $image pclk]
+        if {$found ne ""} {
+          dict for {chain expected} $top_expected {
+            set result [expr {[dict exists $found $chain] ? [dict get $found $chain] : {0 0}}]
+            report [expr {$result eq $expected}] "top: chain $chain [describe $result] (listed: [lindex $expected 0] flops, [expr {[lindex $expected 1] ? "inverted" : "upright"}])"
+          }
+        }
+        # Place each chain in the clock that shifts it whole when running alone
+        if {$core_only ne "" && $apb_only ne ""} {
+          dict for {chain expected} $top_expected {
+            set domains {}
+            if {[dict exists $core_only $chain] && [dict get $core_only $chain] eq $expected} { lappend domains clk }
+            if {[dict exists $apb_only $chain] && [dict get $apb_only $chain] eq $expected} { lappend domains pclk }
+            report [expr {[llength $domains] == 1}] \
+              "top: chain $chain shifts whole with [expr {[llength $domains] ? "$domains alone" : "neither clock alone, so it mixes clk and pclk"}]"
+          }
+        }
+      }
+    }
+  }
+}
+
+finish

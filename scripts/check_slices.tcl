@@ -1,0 +1,96 @@
+# Slice registers at their sites after routing
+
+cd [file normalize [file join [file dirname [info script]] ..]]
+set start_time [clock seconds]
+
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set tile_odb [setting TILE_ODB build/elda_tile/results/6_final.odb]
+set site_file [setting SLICE_SITES build/elda_tile/results/elda_tile_slice_sites.txt]
+set distance_limit 2.0
+set shown 20
+
+set passed 0
+set failed 0
+proc report {ok text} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS  $text"
+  } else {
+    incr ::failed
+    puts "FAIL  $text"
+  }
+}
+
+proc finish {} {
+  puts "run time [expr {[clock seconds] - $::start_time}] s"
+  puts "$::passed passed, $::failed failed"
+  exit [expr {$::failed || !$::passed ? 1 : 0}]
+}
+
+puts "slice sites: database $tile_odb, sites $site_file"
+foreach {what path} [list database $tile_odb sites $site_file] {
+  if {![file exists $path]} {
+    report 0 "$what $path missing"
+    finish
+  }
+}
+
+# Read the sites: instance, x and y in um, orientation
+set sites {}
+set unread {}
+set handle [open $site_file]
+set number 0
+foreach line [split [read $handle] "\n"] {
+  incr number
+  if {[regexp {^\s*(#|$)} $line]} continue
+  if {[regexp {^(\S+) (-?[0-9.]+) (-?[0-9.]+) (\S+)$} $line -> name x y orient]} {
+    lappend sites [list $name $x $y $orient]
+  } else {
+    lappend unread $number
+  }
+}
+close $handle
+report [expr {[llength $sites] > 0 && ![llength $unread]}] \
+  "[llength $sites] sites read[expr {[llength $unread] ? ", lines not understood: [lrange $unread 0 9]" : ""}]"
+
+read_db $tile_odb
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+report [expr {[$block getName] eq "elda_tile"}] "database holds [$block getName]"
+
+# Measure each register's distance from its site
+set missing {}
+set distances {}
+set turned 0
+foreach site $sites {
+  lassign $site name x y orient
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend missing $name
+    continue
+  }
+  lassign [$inst getLocation] inst_x inst_y
+  set dx [expr {$inst_x / double($dbu) - $x}]
+  set dy [expr {$inst_y / double($dbu) - $y}]
+  lappend distances [list $name [expr {hypot($dx, $dy)}] $dx $dy [$inst getPlacementStatus]]
+  if {[$inst getOrient] ne $orient} { incr turned }
+}
+report [expr {![llength $missing]}] \
+  "[llength $distances] of [llength $sites] registers found[expr {[llength $missing] ? ", missing: [lrange $missing 0 4]" : ""}]"
+
+set distances [lsort -real -decreasing -index 1 $distances]
+set far [lmap entry $distances { expr {[lindex $entry 1] > $distance_limit ? $entry : [continue]} }]
+set worst [lindex $distances 0]
+report [expr {[llength $distances] && ![llength $far]}] \
+  [format "%d registers over %.1f um from their sites, worst %.3f um (%s)" [llength $far] $distance_limit [lindex $worst 1] [lindex $worst 0]]
+foreach entry [lrange $far 0 [expr {$shown - 1}]] {
+  lassign $entry name distance dx dy status
+  puts [format "        %s moved %.3f um (dx %.3f, dy %.3f), %s" $name $distance $dx $dy $status]
+}
+if {[llength $far] > $shown} { puts "        and [expr {[llength $far] - $shown}] more" }
+set moved [llength [lmap entry $distances { expr {[lindex $entry 1] > 0.0005 ? 1 : [continue]} }]]
+puts "info  $moved registers moved at all, $turned in another orientation than the site's"
+
+finish

@@ -1,0 +1,43 @@
+# Own checks beside the sign-off
+
+# Final databases and sign-off run folders of both levels
+CHECKS_TILE_ODB ?= build/elda_tile/results/6_final.odb
+CHECKS_TOP_ODB ?= build/elda_rtu/results/6_final.odb
+CHECKS_TILE_RUN ?= build/signoff/elda_tile
+CHECKS_TOP_RUN ?= build/signoff/elda_rtu
+CHECKS_THREADS ?= 3
+
+CHECKS_DATABASES = TILE_ODB=$(CHECKS_TILE_ODB) TOP_ODB=$(CHECKS_TOP_ODB)
+CHECKS_RUNS = TILE_SIGNOFF_DIR=$(CHECKS_TILE_RUN) TOP_SIGNOFF_DIR=$(CHECKS_TOP_RUN)
+CHECKS_OPENROAD = openroad -exit -no_init -no_splash
+
+.PHONY: own-checks scan-shift flat-timing clock-tree targets slices
+
+# Shift through every chain of the tile and of the top with its tiles
+scan-shift:
+	$(CHECKS_DATABASES) CHECK_THREADS=$(CHECKS_THREADS) tclsh scripts/check_scan_shift.tcl
+
+# Time setup and hold across both levels in every mode at SS and FF
+flat-timing:
+	$(CHECKS_RUNS) tclsh scripts/check_flat_timing.tcl
+
+# Measure insertion delay, skew and clock-path slew over every register
+clock-tree:
+	$(CHECKS_RUNS) tclsh scripts/check_clock_tree.tcl
+
+# Measure utilisation, channels, outline and SLVT share
+targets:
+	$(CHECKS_DATABASES) $(CHECKS_OPENROAD) scripts/check_targets.tcl
+
+# Hold the slice registers to their sites on the routed tile
+slices:
+	TILE_ODB=$(CHECKS_TILE_ODB) $(CHECKS_OPENROAD) scripts/check_slices.tcl
+
+# Run every check even after one fails, and fail if any did
+own-checks:
+	@failed=""; \
+	for check in scan-shift flat-timing clock-tree targets slices; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
