@@ -11,3 +11,4 @@ top-5,elda_rtu,b0d8f6e,detailed placement,+34.7,0,-1.3 (ideal clock),0.10 GP (ro
 top-6,elda_rtu,227d8fd,detailed placement,+11.5,0,-1.3 (ideal clock),0.10 GP (routability target not reached),not routed,4123.7,25530,24 top scan chains; worst path rst_n pipeline register to a row-3 tile
 tile-5,elda_tile,c430a6e,detailed placement,+38.0,0,-10.7 (ideal clock),0.10 GP,not routed,3681,24121,registered FMA operands; 4464 flops in 16 chains of at most 279; utilization 55.6%; SLVT 0.5%
 top-7,elda_rtu,c430a6e,detailed placement,+2.5,0,-1.8 (ideal clock),0.10 GP (routability target not reached),not routed,4104.4,25353,tile views from tile-5; worst path the core reset register to row-3 tile rst_n pins
+tile-6,elda_tile,e353f6f,GDS,+8.6,0,+6.7,0 (global route),0 (detailed route),3978,26264,clock tree from the west-edge pin with split gates; insertion 158 ps mean after the driver at SS, spread 37 ps; utilization 60%; SLVT 1.2%; antenna 0

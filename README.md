@@ -14,15 +14,17 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesised at full size and placed at 941 ps. Clock trees,
-routing, GDS and the whole sign-off run are not done yet. Figures below come from commit `c430a6e` (RTL and flow) and the runs
+The design is **not signed off**. Both levels are synthesised at full size and placed at 941 ps. The tile has a
+clock tree, is routed without violations and has a GDS (run tile-6). The top's clock tree and routing, and the
+whole sign-off run of each level, are not done yet. Figures below come from commit `c430a6e` (RTL) and `e353f6f` (flow) and the runs
 named in [runs/runs.csv](runs/runs.csv), unless a row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, tile | 941 ps, WNS >= -47 ps after placement | WNS +38.0 ps, TNS 0 (placed, ideal clocks) | tile-5 |
 | Core clock at SS, top | 941 ps, WNS >= -47 ps after placement | WNS +2.5 ps, TNS 0 (placed, ideal clocks, tile views from the placed tile) | top-7 |
-| Hold at FF | met after the clock tree | not built; -10.7 ps (tile) and -1.8 ps (top) with ideal clocks before hold repair | tile-5, top-7 |
+| Core clock at SS, routed tile | 941 ps | WNS +8.6 ps, TNS 0 (flow's own extraction, not the sign-off's) | tile-6 |
+| Hold at FF | met | tile +6.7 ps routed; top -1.8 ps with ideal clocks before hold repair | tile-6, top-7 |
 | Throughput | at least 1.45 tests per cycle | 1.4545 (`FIGURE tests_per_cycle`) | bench, `signoff run --only bench` |
 | Tile cells | about 22,000 | 22,949 at the first synthesis, 23,756 now (`FMA_UNITS` = 2) | run 01 |
 | Top cells of its own | about 14,000 | 18,650 after synthesis (6,698 flops) | top-7 |
@@ -31,18 +33,19 @@ named in [runs/runs.csv](runs/runs.csv), unless a row names another.
 | Channels between tiles | at most 10 um | 9.99 um, 9.79 um to the strip | top-7 |
 | Outline | about 1.1 tall to 1 wide | 394.24 x 439.40 um, 1.115 | top-7 |
 | SLVT share | at most 35% of cells | tile 0.5% | tile-5 |
-| Skew, insertion delay | 100 ps, 595 ps | not built | - |
+| Skew, insertion delay | 100 ps, 595 ps | tile alone: 158 ps mean inside the tile, 37 ps spread; top tree not finished | tile-6 |
 | Static IR drop | 3% per rail (1.0% tile, 2.0% top) | not run | - |
 | Slice registers | within 2 um of their sites after routing | 3,122 at their sites after placement; routing not run | tile-5 |
-| Layers | tiles to M6, top to M7 | set in the flow; not routed | - |
+| Layers | tiles to M6, top to M7 | tile routed to M6; top not routed | tile-6 |
 
 Closed: the specification and review table, the reference model, the RTL of both levels, the top-level bench with
 its workload figure, the sign-off's lock, design, bench, coverage and mutant checks at both levels, the early
 sign-off of both levels (SIGNOFF PARTIAL, the best verdict of an early run), placement of both levels at 941 ps,
 and the project's four-state reset check.
 
-Open: scan stitching at the top, the clock trees, routing, GDS, the hand-off views, the whole sign-off run of each
-level, and the project's scan shift, flat timing and clock tree checks. The top's worst placed path is the core
+Open: the top's clock trunk and H-tree (scripted, not yet meeting the 100 ps skew), the top's routing and GDS,
+the hand-off views, the whole sign-off run of each level, RTL freeze, and running the project's scan shift, flat
+timing, clock tree, target and slice checks (`make own-checks`) on routed databases of both levels. The top's worst placed path is the core
 reset from the strip's one pipeline register to the row-3 tiles (+2.5 ps), which the clock tree can turn negative.
 
 Open items are listed in [signoff/pending](signoff/pending) with their figures.
