@@ -48,7 +48,9 @@ the hand-off views, the whole sign-off run of each level, RTL freeze, and runnin
 timing, clock tree, target and slice checks (`make own-checks`) on routed databases of both levels. The top's worst placed path is the core
 reset from the strip's one pipeline register to the row-3 tiles (+2.5 ps), which the clock tree can turn negative.
 
-Open items are listed in [signoff/pending](signoff/pending) with their figures.
+The first whole sign-off run of the tile (record `runs/06-tile-signoff.rst`) passed every check but parasitics,
+power, ir, electrical (8 slew pins at SS) and record. Those open items are listed in
+[signoff/pending](signoff/pending) with their figures; the top has had no whole run yet.
 
 ## Tools
 
