@@ -16,8 +16,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The design is **not signed off**. Both levels are synthesised at full size and placed at 941 ps. The tile has a
 clock tree, is routed without violations and has a GDS (run tile-6). The top's clock tree and routing, and the
-whole sign-off run of each level, are not done yet. Figures below come from commit `c430a6e` (RTL) and `e353f6f` (flow) and the runs
-named in [runs/runs.csv](runs/runs.csv), unless a row names another.
+top's whole sign-off run, are not done yet. Each figure below names its run, and
+[runs/runs.csv](runs/runs.csv) gives the commit of each run (the RTL of `c430a6e` for the latest runs of both
+levels).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,8 +35,8 @@ named in [runs/runs.csv](runs/runs.csv), unless a row names another.
 | Outline | about 1.1 tall to 1 wide | 394.24 x 439.40 um, 1.115 | top-7 |
 | SLVT share | at most 35% of cells | tile 0.5% | tile-5 |
 | Skew, insertion delay | 100 ps, 595 ps | tile alone: 158 ps mean inside the tile, 37 ps spread; top tree not finished | tile-6 |
-| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | not run | - |
-| Slice registers | within 2 um of their sites after routing | 3,122 at their sites after placement; routing not run | tile-5 |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile: not measured, the sign-off's ir check stopped on a naming fault | tile-6 |
+| Slice registers | within 2 um of their sites after routing | 3,122 at their sites after placement; not yet measured after routing | tile-5 |
 | Layers | tiles to M6, top to M7 | tile routed to M6; top not routed | tile-6 |
 
 Closed: the specification and review table, the reference model, the RTL of both levels, the top-level bench with
@@ -44,9 +45,10 @@ sign-off of both levels (SIGNOFF PARTIAL, the best verdict of an early run), pla
 and the project's four-state reset check.
 
 Open: the top's clock trunk and H-tree (scripted, not yet meeting the 100 ps skew), the top's routing and GDS,
-the hand-off views, the whole sign-off run of each level, RTL freeze, and running the project's scan shift, flat
-timing, clock tree, target and slice checks (`make own-checks`) on routed databases of both levels. The top's worst placed path is the core
-reset from the strip's one pipeline register to the row-3 tiles (+2.5 ps), which the clock tree can turn negative.
+the hand-off views, the top's whole sign-off run, RTL freeze, and running the project's scan shift, flat timing,
+clock tree, target and slice checks (`make own-checks`) on routed databases of both levels. The top's worst
+placed path is the core reset from the strip's one pipeline register to the row-3 tiles (+2.5 ps), which the
+clock tree can turn negative.
 
 The first whole sign-off run of the tile (record `runs/06-tile-signoff.rst`) passed every check but parasitics,
 power, ir, electrical (8 slew pins at SS) and record. Those open items are listed in
