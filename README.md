@@ -52,7 +52,9 @@ clock tree can turn negative.
 
 The first whole sign-off run of the tile (record `runs/06-tile-signoff.rst`) passed every check but parasitics,
 power, ir, electrical (8 slew pins at SS) and record. Those open items are listed in
-[signoff/pending](signoff/pending) with their figures; the top has had no whole run yet.
+[signoff/pending](signoff/pending) with their figures; the top has had no whole run yet. A flat preview of the
+project's own checks on the routed tile and the top after its first clock tree gives 288 ps of skew, up to 958 ps
+of insertion and -194 ps of flat setup slack, also listed there.
 
 ## Tools
 
