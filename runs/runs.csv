@@ -12,3 +12,8 @@ top-6,elda_rtu,227d8fd,detailed placement,+11.5,0,-1.3 (ideal clock),0.10 GP (ro
 tile-5,elda_tile,c430a6e,detailed placement,+38.0,0,-10.7 (ideal clock),0.10 GP,not routed,3681,24121,registered FMA operands; 4464 flops in 16 chains of at most 279; utilization 55.6%; SLVT 0.5%
 top-7,elda_rtu,c430a6e,detailed placement,+2.5,0,-1.8 (ideal clock),0.10 GP (routability target not reached),not routed,4104.4,25353,tile views from tile-5; worst path the core reset register to row-3 tile rst_n pins
 tile-6,elda_tile,e353f6f,GDS,+8.6,0,+6.7,0 (global route),0 (detailed route),3978,26264,clock tree from the west-edge pin with split gates; insertion 158 ps mean after the driver at SS, spread 37 ps; utilization 60%; SLVT 1.2%; antenna 0
+tile-6a,elda_tile,2b8c0d2,clock tree (stopped),-53.1 (after repair),-135.8,-10.8 (hold repair stopped),not routed,not routed,,,stock tree with a subtree under each of the 50 clock gates: registers at 299 to 327 ps at SS; gate enables from the input ports -149.9 ps before repair; RSZ-0060 after 5162 hold buffers
+tile-6b,elda_tile,a95dcb3,detailed route (stopped),,,,0 (global route),6 (Rect Only M5 after 20 passes),,,double-width double-spacing rule on every clock net; clock nets on M4 to M6
+tile-6c,elda_tile,a95dcb3,detailed route (stopped),,,,0 (global route),293 (Rect Only M5 after 7 passes),,,double-width double-spacing rule on the tree nets; clock nets on M5 and M6
+tile-7,elda_tile,3626343,GDS,-18.5,-441.4,+4.9,0 (global route),0 (detailed route),,,scan_out buffer names escaped; slew repaired 10% under the limit from placement on; worst path tile_index to a datapath gate copy enable
+tile-8,elda_tile,059acdc,GDS,+8.1,0,+7.0,0 (global route),0 (detailed route),3980,26272,slew margin after global routing only; sign-off setup +10.8 ps and hold +7.0 ps; insertion 158 ps mean and 176 ps latest after the driver at SS; spread 36 ps; utilization 60.2%; SLVT 1.2%; IR drop 0.40%; every sign-off check passes

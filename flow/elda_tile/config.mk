@@ -81,7 +81,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets clk \
 # Clock nets take M5 and M6, and the tree above the register leaf nets runs
 # there at double spacing.
 export MIN_CLK_ROUTING_LAYER = M5
-export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/clock_rules.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/route_setup.tcl
+
+# Repair slew 10% under the limit after global routing only. The extracted
+# wires gave the enable nets of the clock gate copies up to 1.4% more slew
+# than the estimate. The same margin from placement on moved the whole
+# repair and left the gate enables 18.5 ps short at SS.
+export ROUTE_SLEW_MARGIN = 10
 export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/route_report.tcl
 
 # Final report

@@ -10,12 +10,13 @@ set_routing_layers -signal M2-M6 -clock M5-M6
 global_route -allow_congestion
 
 # Draw the cells and the congestion heat map without wires
-gui::fit
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-gui::set_heatmap RoutingCongestion ShowLegend 1
-save_image -width 900 $::env(CONGESTION_PNG)
+gui::set_heatmap Routing ShowLegend 1
+save_image -area $area -width 480 $::env(CONGESTION_PNG)
 puts "congestion_picture: wrote $::env(CONGESTION_PNG)"
 exit

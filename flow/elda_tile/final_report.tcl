@@ -1,7 +1,6 @@
 # Final timing report
 
-# Annotate the extracted parasitics at each corner by name, since one
-# annotation for both left the fast corner's hold a few ps off
+# Annotate the extracted parasitics at each corner by name
 foreach scene [sta::scenes] {
   read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
 }

@@ -45,7 +45,8 @@ foreach gate $gates {
   if {![llength $members]} continue
   set clusters [split_cluster $members $split_sinks $split_span]
 
-  # Keep the gate for the first cluster and add a copy for each other one
+  # Keep the gate, in the copies' cell, for the first cluster and add a copy
+  # for each other one
   set gate_name [$gate getName]
   $gate swapMaster $split_master
   set master $split_master

@@ -1,4 +1,7 @@
-# Clock routing rules
+# Global route setup
+
+# Give the repair after global routing its own slew margin
+set ::env(SLEW_MARGIN) $::env(ROUTE_SLEW_MARGIN)
 
 # Route the clock tree's own nets, from the clock pin to the gate copies and
 # the leaf buffers, at double spacing on M5 and M6. Leaf nets into register
