@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had not written it and who had only the
 requirements and the plan. Each finding was worked through a concrete case, and the plan was fixed before the
-RTL was written. Findings R15 to R18 were found later while the specification was written, and were given the
-same treatment. The last column names the bench run (``elda_rtu_tb`` plusargs) or the flow check that would fail
+RTL was written. Findings R15 to R19 were found later while the specification was written or the layout was built, and
+were given the same treatment. The last column names the bench run (``elda_rtu_tb`` plusargs) or the flow check that would fail
 without the fix.
 
 .. list-table::
@@ -139,3 +139,11 @@ without the fix.
      - ``hit_ready`` enters one flop and the output register's clock-gate enable (two cells). The queue's
        pointers learn of a transfer one cycle later from the registered copy. The interface states the exception.
      - ``+test=backpressure``, ``+test=random``
+   * - R19
+     - Clock wires at double width on M5 inside the tile: a double-width wire meets a minimum-width via pad in a
+       notched shape, and detailed routing stopped with 6 to 293 Rect Only markers on M5 that 20 passes did not
+       clear.
+     - medium
+     - Tree nets at double spacing and minimum width on M5 and M6, leaf nets at the default rule. The top's
+       trunk on M6 and M7 is to be checked for the same rule.
+     - runs tile-6b, tile-6c and tile-8 (routing and drc checks)

@@ -389,7 +389,10 @@ Clock
 array, and an H-tree in the channels and on M7 reaches the sixteen tile clock pins at the middle of each tile's
 west edge, about 750 um of clock wire from the pin. The trunk and H-tree run on M6 and M7 at double width and
 spacing, with BUFx12f or BUFx16f repeaters every 150 to 200 um, and the flow's clock-wire RC is set to those layers.
-The clock tree builder works below the trunk taps and inside each tile. The top's own registers are balanced to
+The clock tree builder works below the trunk taps and inside each tile. Inside the tile, every clock gate is
+split into copies for clusters of at most 32 registers within 40 um, and the tree nets above the register leaf
+nets run on M5 and M6 at double spacing and minimum width, because double-width M5 wires break the kit's
+rectangles-only rule at minimum-width vias. The top's own registers are balanced to
 the tiles' mean arrival.
 
 Test

@@ -1,5 +1,5 @@
-Tile sign-off run on tile-6
-===========================
+Tile sign-off run on tile-6 (superseded by tile-8)
+==================================================
 
 ``signoff run signoff/elda_tile.toml`` was run once on the routed tile of run tile-6 (RTL of commit ``c430a6e``,
 flow of ``e353f6f``). The verdict was SIGNOFF FAIL. Every check passed except these:
@@ -44,3 +44,6 @@ netlist and the extracted parasitics then name those buffers differently, so the
 the power analysis stops. The fix, which escapes the brackets after the stitch, is written but was not rerun and is
 not part of this record's flow. The slew faults are 8 enable pins of the result queue's clock-gate copies at SS,
 4.5 ps over the limit; the next run gives the gate copies' enable nets a slew repair.
+
+Both faults were fixed in runs tile-7 and tile-8 (``runs/05-tile-routing.rst``). The whole run on tile-8 gives
+SIGNOFF PASS with 27 checks passed, and its figures are recorded in ``runs/signoff.csv``.
