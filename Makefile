@@ -7,6 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/tile.mk
 include flow/top.mk
+include flow/views.mk
 include tb/bench.mk
 include tb/unit/unit.mk
 include tb/unit/tile.mk
@@ -14,10 +15,62 @@ include tb/reset_x.mk
 -include scripts/checks.mk
 -include scripts/own_checks.mk
 
-.PHONY: all model-test apb-unit ci ci-flow ci-function early floorplan-check signoff-function
+.PHONY: all signoff model-test apb-unit ci ci-flow ci-function early floorplan-check signoff-function
 
-# Both levels through placement
-all: tile-place tile-views top-place
+# Both levels to GDS
+all: tile-final tile-views $(TOP_RESULTS)/6_final.gds
+
+# Top stage inputs besides the database before each stage. A change of the
+# tile's views or of the settings file restarts the top from synthesis.
+TOP_SYNTH_INPUTS := $(wildcard rtl/*.sv) constraints/elda_rtu.sdc flow/elda_rtu/config.mk $(TILE_VIEWS_STAMP)
+TOP_FLOORPLAN_INPUTS := $(addprefix flow/elda_rtu/,floorplan.tcl pins.tcl pdn.tcl) flow/common/scan_replace.tcl
+TOP_PLACE_INPUTS := $(addprefix flow/elda_rtu/,scan_stitch.tcl place_repair.tcl)
+TOP_CTS_INPUTS := $(addprefix flow/elda_rtu/,clock_tree.tcl clock_repair.tcl) flow/elda_tile/split_clock_gates.tcl
+TOP_ROUTE_INPUTS := $(addprefix flow/elda_rtu/,global_route.tcl global_route_stage.tcl)
+
+# Rerun each top stage from the saved database of the stage before. The
+# command is kept in a variable, so that make -n prints it and runs nothing.
+TOP_STAGE = $(MAKE) --no-print-directory TOP_RESTART=1
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH_INPUTS)
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_INPUTS)
+	$(TOP_STAGE) top-floorplan
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_INPUTS)
+	$(TOP_STAGE) top-place
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_INPUTS)
+	$(TOP_STAGE) top-cts
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_INPUTS)
+	$(TOP_STAGE) top-route
+
+# Final stage, with the tile's GDS merged into the top's
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.gds &: $(TOP_RESULTS)/5_route.odb $(TILE_RESULTS)/6_final.gds
+	$(TOP_STAGE) top-final
+
+# Write each level's figures to the run record. Its check fails for a level
+# without rows there, which the top is until its first whole run.
+SIGNOFF_RECORD ?= --record
+SIGNOFF_CORES ?= 4
+
+# Sign-off of both levels and the own checks after the rebuild. Each runs
+# even after another fails, and any failure fails the target. The own checks
+# are called through a variable, so that make -n runs no sign-off.
+OWN_CHECKS = $(MAKE) --no-print-directory own-checks
+
+signoff: all
+	@failed=""; \
+	for level in elda_tile elda_rtu; do \
+	  echo "signoff: $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	echo "signoff: own checks"; \
+	$(OWN_CHECKS) || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
+	echo "signoff passed"
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -31,7 +84,7 @@ signoff-function:
 	signoff run signoff/elda_rtu.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/elda_rtu
 
 # Constraints before routing: the tile on its placed database, the top on its netlist
-early: tile-place tile-views top-synth
+early: tile-place tile-views-placed top-synth
 	signoff run signoff/elda_tile.toml --early $(TILE_RESULTS)/3_place.odb
 	signoff run signoff/elda_rtu.toml --early $(TOP_RESULTS)/1_2_yosys.v
 

@@ -54,7 +54,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# The timing views are written with CLOCK_PORT_DRIVER=0, because
+# write_timing_model would add the clock driver's delay to every arc.
+if {![info exists ::env(CLOCK_PORT_DRIVER)] || $::env(CLOCK_PORT_DRIVER)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk pclk}]
+}
 set_load 4 [all_outputs]
 
 # Budgets against the mean clock arrival at the registers
@@ -128,16 +133,16 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $raw_resets
 # Skip hold on the raw resets, which have no clock to hold against.
 set_false_path -hold -from $raw_resets
 
-# Clock domain crossings
-if {$sdc_mode ne "shift"} {
-  # Bound clk to pclk paths to one core period. The clocks are asynchronous,
-  # and every such path ends in a synchroniser or in held data that a
-  # synchronised flag qualifies.
-  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-  # Bound pclk to clk paths likewise.
-  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-  # Skip hold from clk to pclk, which has no fixed phase to check against.
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-  # Skip hold from pclk to clk likewise.
-  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-}
+# Clock domain crossings, in shift mode too: there the clocks share a period
+# and phase at the pins but not their trees, and no scan chain crosses
+# between them.
+# Bound clk to pclk paths to one core period. The clocks are asynchronous,
+# and every such path ends in a synchroniser or in held data that a
+# synchronised flag qualifies.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Bound pclk to clk paths likewise.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Skip hold from clk to pclk, which has no fixed phase to check against.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# Skip hold from pclk to clk likewise.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -3,6 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 TILE_BUILD := build/elda_tile
 TILE_RESULTS := $(TILE_BUILD)/results
+TILE_VIEWS ?= $(TILE_BUILD)/views
 TILE_CONFIG ?= $(CURDIR)/flow/elda_tile/config.mk
 TILE_CORES ?= 6
 
@@ -29,55 +30,45 @@ TILE_ORFS_COMMON = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TILE_ORFS = $(TILE_ORFS_COMMON) DONT_USE_CELLS='$(TILE_DONT_USE)'
 TILE_ORFS_SYNTH = $(TILE_ORFS_COMMON) DONT_USE_CELLS='$(TILE_SYNTH_DONT_USE)'
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views
+# Inputs of each stage besides the database before it. The settings file is
+# an input of synthesis, so a change there restarts the tile from the start:
+# give make -o flow/elda_tile/config.mk to keep the stages that it leaves alone.
+TILE_RTL := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/elda_tile.json)
+TILE_SYNTH_INPUTS := $(TILE_RTL) designs/elda_tile.json constraints/elda_tile.sdc flow/elda_tile/config.mk
+TILE_FLOORPLAN_INPUTS := $(addprefix flow/elda_tile/,pins.tcl slice_grid.tcl post_floorplan.tcl pdn.tcl post_pdn.tcl) \
+	flow/common/scan_replace.tcl
+TILE_PLACE_INPUTS := $(addprefix flow/elda_tile/,elda_slice_place.tcl post_global_place.tcl post_resize.tcl) \
+	flow/common/scan_stitch.tcl
+TILE_CTS_INPUTS := $(addprefix flow/elda_tile/,pre_cts.tcl split_clock_gates.tcl post_cts.tcl)
+TILE_ROUTE_INPUTS := flow/elda_tile/route_setup.tcl
 
-tile-synth:
-	$(TILE_ORFS_SYNTH) synth
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final
 
-$(TILE_RESULTS)/1_synth.odb:
-	$(TILE_ORFS_SYNTH) synth
+tile-synth: $(TILE_RESULTS)/1_synth.odb
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+tile-place: $(TILE_RESULTS)/3_place.odb
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_RESULTS)/6_final.gds
 
-$(TILE_RESULTS)/2_floorplan.odb:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-floorplan
+# Run each stage again from the saved database of the stage before
+$(TILE_RESULTS)/1_synth.odb: $(TILE_SYNTH_INPUTS)
+	$(TILE_ORFS_SYNTH) do-yosys-canonicalize do-yosys do-1_synth
 
-$(TILE_RESULTS)/3_place.odb:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-place
-
-$(TILE_RESULTS)/4_cts.odb:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-cts
-
-$(TILE_RESULTS)/5_route.odb:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-route
-
-$(TILE_RESULTS)/6_final.odb:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-final
-
-# Each stage starts again from the saved database of the stage before
-tile-floorplan: $(TILE_RESULTS)/1_synth.odb
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_FLOORPLAN_INPUTS)
 	$(TILE_ORFS) do-floorplan
 
-tile-place: $(TILE_RESULTS)/2_floorplan.odb
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_PLACE_INPUTS)
 	$(TILE_ORFS) do-place
 
-tile-cts: $(TILE_RESULTS)/3_place.odb
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_CTS_INPUTS)
 	$(TILE_ORFS) do-cts
 
 # Global and detailed routing, antenna repair and fill cells
-tile-route: $(TILE_RESULTS)/4_cts.odb
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_ROUTE_INPUTS)
 	$(TILE_ORFS) do-route
 
 # Final database, extraction, report and GDS
-tile-final: $(TILE_RESULTS)/5_route.odb
+$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.gds &: $(TILE_RESULTS)/5_route.odb
 	$(TILE_ORFS) do-finish
 	$(TILE_ORFS) do-gds
-
-# Write the abstract and one timing view per corner, each in its own session,
-# from the final database when it is newer than the placed one
-tile-views: $(TILE_RESULTS)/3_place.odb
-	mkdir -p $(TILE_BUILD)/views
-	source=3_place; test $(TILE_RESULTS)/6_final.odb -nt $(TILE_RESULTS)/3_place.odb && source=6_final; \
-	for corner in slow fast typ; do \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/elda_tile/views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=$$source \
-	    VIEW_DIR=$(CURDIR)/$(TILE_BUILD)/views || exit 1; \
-	done

@@ -18,7 +18,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONF
   OBJECTS_DIR=$(TOP_WORK)/objects NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(if $(TILE_VIEWS),TILE_VIEWS=$(abspath $(TILE_VIEWS)))
 
-.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-final
+.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-detail-route top-final
 
 top-synth:
 	@test -n "$(FLOW_HOME)" || { echo "top-synth: FLOW_HOME is not set"; exit 1; }
@@ -52,21 +52,21 @@ else
 	$(TOP_ORFS) cts
 endif
 
-# Global routing alone, to judge congestion and timing before detailed routing
-top-grt:
-ifeq ($(TOP_RESTART),1)
-	$(TOP_ORFS) do-grt
-else
-	$(TOP_ORFS) grt
-endif
+# Global routing in the project's own stage script, then the flow's detailed
+# routing, antenna repair and filler cells
+TOP_GRT_SCRIPT := $(abspath flow/elda_rtu/global_route_stage.tcl)
 
-# Global and detailed routing, antenna repair and filler cells
-top-route:
-ifeq ($(TOP_RESTART),1)
-	$(TOP_ORFS) do-route
-else
-	$(TOP_ORFS) route
-endif
+top-grt:
+	rm -f $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_GRT_SCRIPT) RUN_LOG_NAME_STEM=5_1_grt
+	test -f $(TOP_RESULTS)/5_1_grt.odb
+
+top-route: top-grt
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Detailed routing alone, from the saved global routes
+top-detail-route:
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final report and GDS
 top-final:

@@ -204,6 +204,56 @@ if {$split} {
   estimate_parasitics -placement
 }
 
+# Give each register clocked ahead of the others its own buffer on the
+# flop tap's net, so that its group can be trimmed to an earlier arrival
+set early_count 0
+foreach name $::env(ELDA_EARLY_FLOPS) {
+  set flop [$block findInst $name]
+  if {$flop eq "NULL"} {
+    utl::error FLW 989 "clock_repair: no register $name to clock early"
+  }
+  set name "clock_early_[incr early_count]"
+  set early [odb::dbInst_create $block [$db findMaster $::env(ELDA_LEAF_BUFFER)] $name]
+  set early_net [odb::dbNet_create $block "${name}_clk"]
+  $early_net setSigType CLOCK
+  [$early findITerm A] connect [$block findNet clock_flop_tap_top_clk]
+  [$early findITerm Y] connect $early_net
+  set pin [$flop findITerm CLK]
+  $pin disconnect
+  $pin connect $early_net
+  $early setLocation {*}[$flop getLocation]
+  $early setPlacementStatus PLACED
+
+  # Give the scan link out of it a net of its own, which hold repair can pad
+  # without delaying the register's functional fanout. Placement repair may
+  # have put the link behind the buffers of that fanout.
+  set output [[$flop findITerm QN] getNet]
+  set links {}
+  set nets [list $output]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend links $iterm
+      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  foreach iterm $links {
+    set link [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "${name}_scan"]
+    set link_net [odb::dbNet_create $block "${name}_scan_link"]
+    [$link findITerm A] connect $output
+    [$link findITerm Y] connect $link_net
+    $iterm disconnect
+    $iterm connect $link_net
+    $link setLocation {*}[[$iterm getInst] getLocation]
+    $link setPlacementStatus PLACED
+  }
+}
+
 # Group the top's registers by their last clock stage: the registers of each
 # clock gate, and the flops or SRAM of each leaf net of the free-running tree.
 # Each group is trimmed at the input of that stage.
@@ -231,8 +281,13 @@ foreach net [$block getNets] {
       }
     }
     if {[llength $registers]} {
-      set first [[[lindex $registers 0] getInst] getMaster]
-      set advance [expr {[string match fakeram* [$first getName]] ? $::env(ELDA_SRAM_ADVANCE) : 0}]
+      set first [[lindex $registers 0] getInst]
+      set advance 0
+      if {[string match fakeram* [[$first getMaster] getName]]} {
+        set advance $::env(ELDA_SRAM_ADVANCE)
+      } elseif {[$first getName] in $::env(ELDA_EARLY_FLOPS)} {
+        set advance $::env(ELDA_EARLY_ADVANCE)
+      }
       lappend groups [list [$driver findITerm A] $registers $advance]
     }
   }
@@ -240,7 +295,9 @@ foreach net [$block getNets] {
 
 # Trim the groups to a common arrival: the given percentile of the group
 # means, weighted by register count. Each SRAM is clocked ahead of it by the
-# set advance, which both its 50 ps hold and its read path want.
+# set advance, which both its 50 ps hold and its read path want, and so is the
+# core reset register, whose wires to the far tiles are the longest in the
+# top.
 set means [lmap group $groups { mean_arrival [lindex $group 1] }]
 set weighted {}
 foreach group $groups mean $means {
@@ -289,7 +346,8 @@ foreach group $groups total $totals entry $history {
 close $report
 
 # Meet the tiles: delay the H-tree when the top's registers come later than
-# the tiles' registers, or the taps when they come earlier
+# the tiles' registers, as far as the tile pins' budget allows, or the taps
+# when they come earlier
 set top_registers {}
 foreach group $groups {
   if {![lindex $group 2]} { lappend top_registers {*}[lindex $group 1] }
@@ -299,8 +357,17 @@ for {set round 0} {$round < 10} {incr round} {
   set tile_target [expr {[mean_arrival $tile_pins] + $tile_latency}]
   set gap [expr {$top_mean - $tile_target}]
   if {abs($gap) <= $::env(ELDA_BALANCE_TOLERANCE)} break
-  set count [expr {max(1, round(abs($gap) / $step))}]
+  set count [expr {max(1, round(abs($gap) / $::env(ELDA_DELAY_STEP)))}]
   if {$gap > 0} {
+    set latest_pin [tcl::mathfunc::max {*}[lmap iterm $tile_pins {
+      late_arrival "[[$iterm getInst] getName]/clk"
+    }]]
+    set count [expr {min($count, int(($::env(ELDA_TILE_PIN_BUDGET) - $latest_pin) / $::env(ELDA_DELAY_STEP)))}]
+    if {$count <= 0} {
+      utl::warn FLW 990 [format "clock_repair: the tile pins at %.1f ps leave no room under the %s ps budget; the top's registers stay %.1f ps later" \
+        $latest_pin $::env(ELDA_TILE_PIN_BUDGET) $gap]
+      break
+    }
     insert_delays [[$block findInst clock_htree_root] findITerm A] $count
   } else {
     foreach kind {flop gate} {
@@ -360,7 +427,6 @@ report_clock_latency -clocks pclk
 # Repair setup and hold at both corners on the built tree
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-if {[info exists ::env(ELDA_DEBUG_SNAPSHOT)]} { write_db $::env(RESULTS_DIR)/4_0_pre_repair.odb; write_sdc $::env(RESULTS_DIR)/4_0_pre_repair.sdc }
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -163,12 +163,13 @@ foreach pair {0 1} {
   }
 }
 
-# Tap the top's own registers off the last trunk stage: one tap for the flops
-# on the free-running clock, one for the clock gates. Their trees span the
-# strip and the channels, so they need the head start of the H-tree's three
-# levels; the repair hook adds delay to meet the tiles.
-lassign [trunk_point $corners [expr {($stages - 1) * $step}]] tap_x tap_y
-set taps [list [list top $tap_x $tap_y $net]]
+# Tap the top's own registers off the trunk at the set stage: one tap for the
+# flops on the free-running clock, one for the clock gates. Their trees span
+# the strip and the channels and are deeper than the H-tree, so they need a
+# head start; the repair hook adds delay to meet the tiles.
+set tap_stage $::env(ELDA_TAP_STAGE)
+lassign [trunk_point $corners [expr {$tap_stage * $step}]] tap_x tap_y
+set taps [list [list top $tap_x $tap_y [lindex $trunk_nets [expr {$tap_stage + 1}]]]]
 
 # Hand each register to the nearest tap
 proc nearest_tap {taps iterm} {

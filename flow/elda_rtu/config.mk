@@ -90,6 +90,7 @@ export GATE_CLUSTER_CELL = ICGx5_ASAP7_75t_L
 export ELDA_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export ELDA_TRUNK_SPACING = 200
 export ELDA_TAP_BUFFER = BUFx12f_ASAP7_75t_L
+export ELDA_TAP_STAGE = 1
 export ELDA_CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export ELDA_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
   -sink_clustering_max_diameter 50 -distance_between_buffers 100
@@ -98,14 +99,20 @@ export ELDA_DELAY_STEP = 22
 export ELDA_TRIM_PERCENTILE = 90
 export ELDA_LEAF_BUFFER = BUFx4_ASAP7_75t_L
 export ELDA_SRAM_ADVANCE = 40
+export ELDA_EARLY_FLOPS = core_rst_n$$_DFF_P_
+export ELDA_EARLY_ADVANCE = 100
 export ELDA_BALANCE_TOLERANCE = 8
 export ELDA_TILE_LATENCY = 170
+export ELDA_TILE_PIN_BUDGET = 380
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Global routing runs in the project's own stage script
+# (global_route_stage.tcl, called from top.mk) in place of the flow's.
 
 # Final layout: the tile's own GDS goes into the top's
 export ADDITIONAL_GDS = $(TILE_GDS)

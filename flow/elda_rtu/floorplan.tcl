@@ -64,18 +64,27 @@ proc tile_index {inst} {
 }
 
 # Place the 4 x 4 tile array north of the strip. The tile corners stay on
-# the M5 and M4 track grids, so that the tile pins stand on the top's tracks
-# as they do on the tile's own.
+# the site and row grid and on the M5 and M4 track grids, so that the tile
+# pins stand on the top's tracks as they do on the tile's own. The common
+# grid, from the die origin, is 0.432 um across and 2.16 um up.
+proc common_step {first second} {
+  set step $first
+  while {$step % $second} { incr step $first }
+  return $step
+}
 set tile_master [[lindex $tiles 0] getMaster]
 set tile_width [$tile_master getWidth]
 set tile_height [$tile_master getHeight]
-set track_x [[$tech findLayer M5] getPitch]
-set track_y [[$tech findLayer M4] getPitch]
-set pitch_x [expr {(($tile_width + $channel) / $track_x) * $track_x}]
-set pitch_y [expr {(($tile_height + $channel) / $track_y) * $track_y}]
-set array_x [expr {(([$die xMin] + $margin + $track_x - 1) / $track_x) * $track_x}]
+set grid_x [common_step $site_width [[$tech findLayer M5] getPitch]]
+set grid_y [common_step $row_height [[$tech findLayer M4] getPitch]]
+if {$core_x % $site_width || $core_y % $row_height} {
+  utl::error FLW 919 "floorplan: the core origin is off the site and row grid counted from the die origin"
+}
+set pitch_x [expr {(($tile_width + $channel) / $grid_x) * $grid_x}]
+set pitch_y [expr {(($tile_height + $channel) / $grid_y) * $grid_y}]
+set array_x [expr {(([$die xMin] + $margin + $grid_x - 1) / $grid_x) * $grid_x}]
 set strip_top [snap [expr {[$die yMin] + [to_dbu $::env(ELDA_STRIP_HEIGHT)]}] $core_y $row_height]
-set array_y [expr {(($strip_top + $channel) / $track_y) * $track_y}]
+set array_y [expr {(($strip_top + $channel) / $grid_y) * $grid_y}]
 set placed_indices {}
 foreach inst $tiles {
   set index [tile_index $inst]

@@ -203,6 +203,12 @@ foreach {clock chains} [list clk $clk_chains pclk $pclk_chains] {
   }
 }
 
+# Name a port's buffer without brackets, which netlists and parasitics would
+# escape differently
+proc scan_port_name {bterm} {
+  return [string map {[ _ ] {}} [$bterm getName]]
+}
+
 # Give a scan input port a buffer at its pin
 proc scan_input_net {bterm} {
   set block [ord::get_db_block]
@@ -211,8 +217,8 @@ proc scan_input_net {bterm} {
     set port_net [odb::dbNet_create $block [$bterm getName]]
     $bterm connect $port_net
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "[$bterm getName]_buffer"]
-  set net [odb::dbNet_create $block "[$bterm getName]_buffered"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "[scan_port_name $bterm]_buffer"]
+  set net [odb::dbNet_create $block "[scan_port_name $bterm]_buffered"]
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $net
   set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -230,7 +236,7 @@ proc scan_drive_output {bterm net} {
       odb::dbInst_destroy [$iterm getInst]
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "[$bterm getName]_buffer"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "[scan_port_name $bterm]_buffer"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
   set box [[lindex [$bterm getBPins] 0] getBBox]

@@ -1,0 +1,59 @@
+# Elda-RTU top global routing stage
+
+# The flow's own stage runs its incremental routes without -allow_congestion,
+# so it stops at any overflow left after the first route. Run the same steps
+# here and carry the few overflows to the detailed router.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+source [file join [file dirname [info script]] global_route.tcl]
+
+# Find pin access, then route
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+  -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Repair slew, load and timing on the global routes
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# Report on the global routes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_guides $::env(RESULTS_DIR)/route.guide
+
+# Restore the tile's master class
+set tile_master [[ord::get_db] findMaster elda_tile]
+$tile_master setType BLOCK
+
+# Route the trunk and H-tree at minimum width and double spacing, as the
+# tile's tree. Double-width wires break the kit's rectangles-only rule at
+# their vias and its rule against short wires of an even multiple of the
+# minimum width (M5.W.3, M6.W.3).
+set block [ord::get_db_block]
+set clock_rule [$block findNonDefaultRule elda_clock]
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set layer_rule [$clock_rule getLayerRule $layer]
+  if {$layer_rule ne "NULL"} { $layer_rule setWidth [$layer getWidth] }
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -1,0 +1,70 @@
+# Timing and hand-off views
+
+VIEWS_SCRIPT := flow/common/write_views.tcl
+VIEWS_DIR ?= build/views
+VIEWS_CORNERS := slow fast
+
+# Write views of one level in one session a corner:
+# $(call write_views,flow command,folder,source stage,corners,kinds)
+write_views = for corner in $(4); do \
+	  $(1) run RUN_SCRIPT=$(abspath $(VIEWS_SCRIPT)) RUN_LOG_NAME_STEM=views_$$corner \
+	    LOG_DIR=$(abspath $(2))/logs CORNERS=$$corner VIEW_SOURCE=$(3) \
+	    VIEW_DIR=$(abspath $(2)) VIEW_KINDS='$(5)' || exit 1; \
+	done
+
+.PHONY: tile-views tile-views-placed views tile-handoff top-handoff
+
+# Tile views for the top, from the routed tile
+TILE_VIEWS_STAMP := $(TILE_VIEWS)/routed.stamp
+
+tile-views: $(TILE_VIEWS_STAMP)
+
+$(TILE_VIEWS_STAMP): $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(VIEWS_SCRIPT) constraints/elda_tile.sdc
+	rm -f $@
+	$(call write_views,$(TILE_ORFS),$(TILE_VIEWS),6_final,slow fast typ,lib lef)
+	touch $@
+
+# Write views of the placed tile for the early checks, which run before the
+# tile is routed. Views newer than the placement, routed ones too, are kept.
+tile-views-placed: $(TILE_RESULTS)/3_place.odb
+	if [ $(TILE_VIEWS)/elda_tile.lef -nt $(TILE_RESULTS)/3_place.odb ]; then \
+	  echo "tile-views-placed: keeping the views in $(TILE_VIEWS), which are newer than the placement"; \
+	else \
+	  rm -f $(TILE_VIEWS_STAMP); \
+	  $(call write_views,$(TILE_ORFS),$(TILE_VIEWS),3_place,slow fast typ,lib lef); \
+	fi
+
+# Hand-off views of both levels
+views: tile-handoff top-handoff
+
+TILE_HANDOFF := $(VIEWS_DIR)/elda_tile
+TILE_HANDOFF_FILES := $(addprefix $(TILE_HANDOFF)/elda_tile,.lef .v $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
+
+tile-handoff: $(TILE_HANDOFF_FILES) $(TILE_HANDOFF)/elda_tile.gds $(TILE_HANDOFF)/elda_tile.sdc
+
+$(TILE_HANDOFF_FILES) &: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(VIEWS_SCRIPT) constraints/elda_tile.sdc
+	$(call write_views,$(TILE_ORFS),$(TILE_HANDOFF),6_final,$(VIEWS_CORNERS),lib lef verilog spef)
+
+$(TILE_HANDOFF)/elda_tile.gds: $(TILE_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TILE_HANDOFF)/elda_tile.sdc: constraints/elda_tile.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+TOP_HANDOFF := $(VIEWS_DIR)/elda_rtu
+TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/elda_rtu,.lef .v $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
+
+top-handoff: $(TOP_HANDOFF_FILES) $(TOP_HANDOFF)/elda_rtu.gds $(TOP_HANDOFF)/elda_rtu.sdc
+
+$(TOP_HANDOFF_FILES) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(VIEWS_SCRIPT) constraints/elda_rtu.sdc
+	$(call write_views,$(TOP_ORFS),$(TOP_HANDOFF),6_final,$(VIEWS_CORNERS),lib lef verilog spef)
+
+$(TOP_HANDOFF)/elda_rtu.gds: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF)/elda_rtu.sdc: constraints/elda_rtu.sdc
+	mkdir -p $(@D)
+	cp $< $@
