@@ -1,30 +1,6 @@
 # Scan shift simulation of both levels
 
-cd [file normalize [file join [file dirname [info script]] ..]]
-set start_time [clock seconds]
-
-proc setting {name default} {
-  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
-}
-
-set passed 0
-set failed 0
-proc report {ok text} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS  $text"
-  } else {
-    incr ::failed
-    puts "FAIL  $text"
-  }
-  flush stdout
-}
-
-proc finish {} {
-  puts "run time [expr {[clock seconds] - $::start_time}] s"
-  puts "$::passed passed, $::failed failed"
-  exit [expr {$::failed || !$::passed ? 1 : 0}]
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 # Run a tool under a time limit with its output in a log
 proc run_tool {label limit log args} {
@@ -53,7 +29,6 @@ set top_chain_file [setting TOP_CHAINS build/elda_rtu/results/elda_rtu_scan_chai
 set work [file normalize [setting SCAN_SHIFT_DIR build/checks/scan_shift]]
 set levels [setting CHECK_LEVELS "tile top"]
 set threads [setting CHECK_THREADS 3]
-set lib_dir [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
 set chain_limit 300
 set tiles 16
 set cycles 400
@@ -227,6 +202,25 @@ proc check_order {level chains cells} {
     # SDFH has only QN, so every flop of the chain inverts
     dict set expected $chain [list $length [expr {$length % 2}]]
   }
+
+  # Find the flops of the netlist that no chain lists, or that two list
+  set listed [dict create]
+  set repeated {}
+  dict for {chain entry} $chains {
+    foreach name [lindex $entry 1] {
+      if {[dict exists $listed $name]} { lappend repeated $name }
+      dict set listed $name $chain
+    }
+  }
+  set flops 0
+  set unlisted {}
+  dict for {name master} $cells {
+    if {![regexp {^(SDF|DFF|ASYNC_DFF)} $master]} continue
+    incr flops
+    if {![dict exists $listed $name]} { lappend unlisted "$name ($master)" }
+  }
+  report [expr {$flops > 0 && ![llength $unlisted] && ![llength $repeated]}] \
+    "$level: $flops flops in the netlist, [llength $unlisted] on no listed chain[expr {[llength $unlisted] ? " such as [lrange $unlisted 0 2]" : ""}], [llength $repeated] listed twice[expr {[llength $repeated] ? " such as [lrange $repeated 0 2]" : ""}]"
   return $expected
 }
 
@@ -259,11 +253,19 @@ proc shift {level directory image clocks} {
     return ""
   }
   set found [dict create]
-  foreach {line chain delay inverted} [regexp -all -inline -line {^SCAN chain (\d+) delay (\d+) inverted (\d)$} $text] {
-    dict set found $chain [list $delay $inverted]
+  set unread {}
+  foreach line [regexp -all -inline -line {^SCAN chain .*$} $text] {
+    if {[regexp {^SCAN chain (\d+) delay (\d+) inverted (\d)$} $line -> chain delay inverted]} {
+      dict set found $chain [list $delay $inverted]
+    } elseif {[regexp {^SCAN chain (\d+) delay none$} $line -> chain]} {
+      dict set found $chain {0 0}
+    } else {
+      lappend unread $line
+    }
   }
-  foreach {line chain} [regexp -all -inline -line {^SCAN chain (\d+) delay none$} $text] {
-    dict set found $chain {0 0}
+  if {[llength $unread]} {
+    report 0 "$level: [llength $unread] chain lines of the shift with clocks '$clocks' not understood, such as '[lindex $unread 0]' (log $log)"
+    return ""
   }
   return $found
 }
@@ -274,6 +276,26 @@ proc describe {result} {
   return "scan_out repeats scan_in after $delay edges[expr {$inverted ? ", inverted" : ""}]"
 }
 
+# Judge each chain's delay and polarity against its listed length
+proc judge_chains {level expected found} {
+  dict for {chain listed} $expected {
+    set result [expr {[dict exists $found $chain] ? [dict get $found $chain] : {0 0}}]
+    report [expr {$result eq $listed}] "$level: chain $chain [describe $result] (listed: [lindex $listed 0] flops, [expr {[lindex $listed 1] ? "inverted" : "upright"}])"
+  }
+}
+
+# Report each input file that is missing
+proc inputs_present {level files} {
+  set present 1
+  foreach {what path} $files {
+    if {![file exists $path]} {
+      report 0 "$level: $what $path missing"
+      set present 0
+    }
+  }
+  return $present
+}
+
 # Check the tile
 set tile_netlist ""
 set tile_expected {}
@@ -281,13 +303,7 @@ if {"tile" in $levels || "top" in $levels} {
   puts "Checking the tile"
   set directory $work/tile
   file mkdir $directory
-  set ready 1
-  foreach {what path} [list database $tile_odb "chain order" $tile_chain_file] {
-    if {![file exists $path]} {
-      report 0 "tile: $what $path missing"
-      set ready 0
-    }
-  }
+  set ready [inputs_present tile [list database $tile_odb "chain order" $tile_chain_file]]
   if {$ready && [write_netlist tile $tile_odb $directory/elda_tile.v]} {
     set tile_netlist $directory/elda_tile.v
     set tile_chains [read_chains tile $tile_chain_file]
@@ -306,12 +322,7 @@ if {"tile" in $levels || "top" in $levels} {
       [concat $directory/cells.v $gate_model $tile_netlist $bench] [dict size $tile_expected] {}]
     if {$image ne ""} {
       set found [shift tile $directory $image both]
-      if {$found ne ""} {
-        dict for {chain expected} $tile_expected {
-          set result [expr {[dict exists $found $chain] ? [dict get $found $chain] : {0 0}}]
-          report [expr {$result eq $expected}] "tile: chain $chain [describe $result] (listed: [lindex $expected 0] flops, [expr {[lindex $expected 1] ? "inverted" : "upright"}])"
-        }
-      }
+      if {$found ne ""} { judge_chains tile $tile_expected $found }
     }
   }
 }
@@ -321,15 +332,7 @@ if {"top" in $levels} {
   puts "Checking the top"
   set directory $work/top
   file mkdir $directory
-  set ready 1
-  if {![file exists $top_chain_file]} {
-    report 0 "top: chains not stitched yet ($top_chain_file missing)"
-    set ready 0
-  }
-  if {![file exists $top_odb]} {
-    report 0 "top: database $top_odb missing"
-    set ready 0
-  }
+  set ready [inputs_present top [list "chain order (written when the chains are stitched)" $top_chain_file database $top_odb]]
   if {$tile_netlist eq ""} {
     report 0 "top: no tile netlist to link"
     set ready 0
@@ -369,12 +372,7 @@ if {"top" in $levels} {
         set found [shift top $directory $image both]
         set core_only [shift top $directory $image clk]
         set apb_only [shift top $directory $image pclk]
-        if {$found ne ""} {
-          dict for {chain expected} $top_expected {
-            set result [expr {[dict exists $found $chain] ? [dict get $found $chain] : {0 0}}]
-            report [expr {$result eq $expected}] "top: chain $chain [describe $result] (listed: [lindex $expected 0] flops, [expr {[lindex $expected 1] ? "inverted" : "upright"}])"
-          }
-        }
+        if {$found ne ""} { judge_chains top $top_expected $found }
         # Place each chain in the clock that shifts it whole when running alone
         if {$core_only ne "" && $apb_only ne ""} {
           dict for {chain expected} $top_expected {

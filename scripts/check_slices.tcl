@@ -1,33 +1,11 @@
 # Slice registers at their sites after routing
 
-cd [file normalize [file join [file dirname [info script]] ..]]
-set start_time [clock seconds]
+source [file join [file dirname [info script]] check_common.tcl]
 
-proc setting {name default} {
-  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
-}
 set tile_odb [setting TILE_ODB build/elda_tile/results/6_final.odb]
 set site_file [setting SLICE_SITES build/elda_tile/results/elda_tile_slice_sites.txt]
 set distance_limit 2.0
 set shown 20
-
-set passed 0
-set failed 0
-proc report {ok text} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS  $text"
-  } else {
-    incr ::failed
-    puts "FAIL  $text"
-  }
-}
-
-proc finish {} {
-  puts "run time [expr {[clock seconds] - $::start_time}] s"
-  puts "$::passed passed, $::failed failed"
-  exit [expr {$::failed || !$::passed ? 1 : 0}]
-}
 
 puts "slice sites: database $tile_odb, sites $site_file"
 foreach {what path} [list database $tile_odb sites $site_file] {
@@ -55,7 +33,10 @@ close $handle
 report [expr {[llength $sites] > 0 && ![llength $unread]}] \
   "[llength $sites] sites read[expr {[llength $unread] ? ", lines not understood: [lrange $unread 0 9]" : ""}]"
 
-read_db $tile_odb
+if {[catch {read_db $tile_odb} message] || [ord::get_db_block] eq "NULL"} {
+  report 0 "database $tile_odb cannot be read ($message)"
+  finish
+}
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 report [expr {[$block getName] eq "elda_tile"}] "database holds [$block getName]"
@@ -80,6 +61,24 @@ foreach site $sites {
 report [expr {![llength $missing]}] \
   "[llength $distances] of [llength $sites] registers found[expr {[llength $missing] ? ", missing: [lrange $missing 0 4]" : ""}]"
 
+# Find fixed registers that the site file does not list, as a file cut short
+# at a line end would leave them unchecked
+set listed [dict create]
+foreach site $sites { dict set listed [lindex $site 0] 1 }
+set fixed 0
+set unlisted {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED} || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  incr fixed
+  if {![dict exists $listed [$inst getName]]} { lappend unlisted [$inst getName] }
+}
+report [expr {$fixed > 0 && ![llength $unlisted]}] \
+  "$fixed fixed registers in the database, [llength $unlisted] of them without a site[expr {[llength $unlisted] ? ", such as [lrange $unlisted 0 2]" : ""}]"
+
+if {![llength $distances]} {
+  report 0 "no register measured"
+  finish
+}
 set distances [lsort -real -decreasing -index 1 $distances]
 set far [lmap entry $distances { expr {[lindex $entry 1] > $distance_limit ? $entry : [continue]} }]
 set worst [lindex $distances 0]

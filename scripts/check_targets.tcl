@@ -1,11 +1,7 @@
 # Layout targets of both levels
 
-cd [file normalize [file join [file dirname [info script]] ..]]
-set start_time [clock seconds]
+source [file join [file dirname [info script]] check_common.tcl]
 
-proc setting {name default} {
-  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
-}
 set tile_odb [setting TILE_ODB build/elda_tile/results/6_final.odb]
 set top_odb [setting TOP_ODB build/elda_rtu/results/6_final.odb]
 set top_config [setting TOP_CONFIG flow/elda_rtu/config.mk]
@@ -21,34 +17,21 @@ set channel_limit 10.0
 set slvt_limit 35.0
 set tiles_expected 16
 
-set passed 0
-set failed 0
-proc report {ok text} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS  $text"
-  } else {
-    incr ::failed
-    puts "FAIL  $text"
-  }
-}
-
-proc finish {} {
-  puts "run time [expr {[clock seconds] - $::start_time}] s"
-  puts "$::passed passed, $::failed failed"
-  exit [expr {$::failed || !$::passed ? 1 : 0}]
-}
-
-proc open_block {level path} {
+proc open_block {level path design} {
   if {![file exists $path]} {
     report 0 "$level: database $path missing"
     return ""
   }
   set db [odb::dbDatabase_create]
-  odb::read_db $db $path
-  set block [[$db getChip] getBlock]
-  puts "$level: read $path ([$block getName])"
-  return $block
+  if {[catch {
+    odb::read_db $db $path
+    set block [[$db getChip] getBlock]
+  } message]} {
+    report 0 "$level: database $path cannot be read ($message)"
+    return ""
+  }
+  report [expr {[$block getName] eq $design}] "$level: $path holds [$block getName] ($design)"
+  return [expr {[$block getName] eq $design ? $block : ""}]
 }
 
 proc um {block value} {
@@ -64,16 +47,26 @@ proc is_tap {master} {
   return [string match TAPCELL* [$master getName]]
 }
 
-# Count the cells with a signal pin and the SLVT ones among them
-proc vt_count {block} {
+# Count the cells with a signal pin and the SLVT ones among them. A cell of
+# no known flavour fails, because it would count as not SLVT unseen.
+proc vt_count {level block} {
   set cells 0
   set slvt 0
+  set unknown {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [physical_only $master] || [is_tap $master]} continue
     incr cells
-    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+    switch -glob -- [$master getName] {
+      *_ASAP7_75t_SL { incr slvt }
+      *_ASAP7_75t_L -
+      *_ASAP7_75t_R {}
+      default { lappend unknown [$master getName] }
+    }
   }
+  set unknown [lsort -unique $unknown]
+  report [expr {$cells > 0 && ![llength $unknown]}] \
+    "$level: $cells cells with a signal pin, each of them LVT, RVT or SLVT[expr {[llength $unknown] ? ", except [llength $unknown] masters such as [lrange $unknown 0 2]" : ""}]"
   return [list $cells $slvt]
 }
 
@@ -83,7 +76,7 @@ proc share {part whole} {
 
 # Check the tile
 puts "Checking the tile"
-set tile [open_block tile $tile_odb]
+set tile [open_block tile $tile_odb elda_tile]
 if {$tile ne ""} {
   set core [$tile getCoreArea]
   set area 0.0
@@ -96,14 +89,14 @@ if {$tile ne ""} {
   report [expr {abs($utilisation - $utilisation_target) <= $utilisation_band}] \
     [format "tile: utilisation %.1f%% (cells and taps over a %.2f x %.2f um core, %.0f%% within %.1f points)" \
       $utilisation [um $tile [$core dx]] [um $tile [$core dy]] $utilisation_target $utilisation_band]
-  lassign [vt_count $tile] tile_cells tile_slvt
+  lassign [vt_count tile $tile] tile_cells tile_slvt
   report [expr {$tile_cells > 0 && [share $tile_slvt $tile_cells] <= $slvt_limit}] \
     [format "tile: %d of %d cells SLVT, %.1f%% (at most %.0f%%)" $tile_slvt $tile_cells [share $tile_slvt $tile_cells] $slvt_limit]
 }
 
 # Check the top
 puts "Checking the top"
-set top [open_block top $top_odb]
+set top [open_block top $top_odb elda_rtu]
 if {$top ne ""} {
   set die [$top getDieArea]
   set aspect [expr {double([$die dy]) / [$die dx]}]
@@ -151,7 +144,7 @@ if {$top ne ""} {
         [llength $gaps] $strip $narrowest $widest $channel_limit]
   }
 
-  lassign [vt_count $top] top_cells top_slvt
+  lassign [vt_count top $top] top_cells top_slvt
   report [expr {$top_cells > 0 && [share $top_slvt $top_cells] <= $slvt_limit}] \
     [format "top: %d of %d cells of its own SLVT, %.1f%% (at most %.0f%%)" $top_slvt $top_cells [share $top_slvt $top_cells] $slvt_limit]
   if {$tile ne ""} {

@@ -17,11 +17,11 @@ CHECKS_OPENROAD = openroad -exit -no_init -no_splash
 scan-shift:
 	$(CHECKS_DATABASES) CHECK_THREADS=$(CHECKS_THREADS) tclsh scripts/check_scan_shift.tcl
 
-# Time setup and hold across both levels in every mode at SS and FF
+# Check the tile's parasitics, then time both levels flat in every mode at SS and FF
 flat-timing:
 	$(CHECKS_RUNS) tclsh scripts/check_flat_timing.tcl
 
-# Measure insertion delay, skew and clock-path slew over every register
+# Measure insertion delay, skew and clock-path slew of the tile alone and flat
 clock-tree:
 	$(CHECKS_RUNS) tclsh scripts/check_clock_tree.tcl
 
