@@ -293,10 +293,12 @@ Top outline
 ~~~~~~~~~~~
 
 The die holds four tile columns, channels of at most 10 um and a 92 um control strip. The strip height is the
-84 um SRAM height plus 4 um of rows above and below. The tile pitch is snapped down to the site and row grid, so
-that no channel exceeds 10 um (9.99 um in both directions). With 5 um margins on the west, east and north edges,
-the die is 2 x 5 + 4 x 88.56 + 3 x 9.99 wide and 92 + 10 + 4 x 75.6 + 3 x 9.99 + 5 tall, about 394 x 439 um, 1.11
-tall to 1 wide. The flow computes it from the tile's LEF.
+84 um SRAM height plus 4 um of rows above and below. With 5 um margins on the west, east and north edges and 10 um
+channels, the die is 2 x 5 + 4 x 88.56 + 3 x 10 wide and 92 + 10 + 4 x 75.6 + 3 x 10 + 5 tall, 394.24 x 439.40 um,
+1.115 tall to 1 wide. The flow computes it from the tile's LEF. Every tile corner lies on the grid that the sites,
+the rows and the M4 and M5 tracks share (0.432 um across and 2.16 um up from the die origin), so that the tile pins
+stand on the top's tracks. The tile pitch is the largest multiple of that grid that keeps the channels within
+10 um: 98.496 x 84.240 um, which leaves channels of 9.936 um between columns and 8.640 um between rows.
 
 The eight SRAMs stand in the middle of the strip. Bank 0 word k (MY, pins east) and bank 1 word k (R0, pins
 west) face each other across a 15 um gap that holds the bank multiplexer for word k. The two ID SRAMs stack in one
