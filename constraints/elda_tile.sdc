@@ -85,10 +85,12 @@ set_input_delay {*}$outside -min 0 [get_ports result_out_ready]
 set control_inputs [get_ports {rst_n tile_index[*]}]
 set_input_delay {*}$outside -max $input_budget $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
-# Skip timing from tile_index. The top ties each tile's index pins to tie
+# Allow tile_index two periods. The top ties each tile's index pins to tie
 # cells, and its floorplan script stops (FLW-0911) unless every bit is tied,
 # so no path from these pins ever switches.
-set_false_path -from [get_ports {tile_index[*]}]
+set_max_delay [expr {2 * $period}] -from [get_ports {tile_index[*]}]
+# Skip hold on tile_index likewise.
+set_false_path -hold -from [get_ports {tile_index[*]}]
 
 # Scan ports
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]

@@ -17,3 +17,11 @@ tile-6b,elda_tile,a95dcb3,detailed route (stopped),,,,0 (global route),6 (Rect O
 tile-6c,elda_tile,a95dcb3,detailed route (stopped),,,,0 (global route),293 (Rect Only M5 after 7 passes),,,double-width double-spacing rule on the tree nets; clock nets on M5 and M6
 tile-7,elda_tile,3626343,GDS,-18.5,-441.4,+4.9,0 (global route),0 (detailed route),,,scan_out buffer names escaped; slew repaired 10% under the limit from placement on; worst path tile_index to a datapath gate copy enable
 tile-8,elda_tile,059acdc,GDS,+8.1,0,+7.0,0 (global route),0 (detailed route),3980,26272,slew margin after global routing only; sign-off setup +10.8 ps and hold +7.0 ps; insertion 158 ps mean and 176 ps latest after the driver at SS; spread 36 ps; utilization 60.2%; SLVT 1.2%; IR drop 0.40%; every sign-off check passes
+top-8,elda_rtu,06744f1,detailed placement,+6.3,0,-0.4 (ideal clock),0.10 GP,not routed,4133.6,25530,own scan chains stitched: 12 x 280 and 11 x 281 on clk and 247 on pclk
+top-9,elda_rtu,06744f1,clock tree (failed),-209 (before repair),,,,not routed,,,taps at the last H-tree nodes; placed-tile views with a 141 fF clock pin; tile pins at 443-451 ps; hold repair stopped with RSZ-0060 after 9061 buffers
+top-10,elda_rtu,06744f1,clock tree,+10.4,0,+10.0 (10 ps margin),,not routed,,,stand-in tile views with 170 ps inside; gates split 32 to 314; taps on the trunk; group trimming; register skew 197 to 94 ps
+top-11,elda_rtu,06744f1,global route (failed),,,,,not routed,,,DRT-0073 no access point: tile corners off the M4 and M5 tracks
+top-12,elda_rtu,06744f1,global route (not converged),,,,15444 congested cells (iteration 5),not routed,,,broadcast launch registers placed beside the tiles where no horizontal layer exists; soft blockages added
+top-13,elda_rtu,06744f1,global route (not converged),,,,506899 FastRoute / 31572 CUGR,not routed,,,FastRoute gives no capacity over the tiles and routes them on M3 and M5 (M7 3% used)
+top-14,elda_rtu,06744f1,clock tree,+12.1,0,+10.0 (10 ps margin),,not routed,,,routed-tile views; tap on the last trunk stage; tile pins 394-395 ps (budget 380); 3524 hold buffers
+top-15,elda_rtu,06744f1,clock tree,+14.8,0,+10.0 (10 ps margin),,not routed,,,tap on the second trunk stage; SRAMs 40 ps and core reset 100 ps early; tile pins 377 ps; 1355 delay and 3580 hold buffers
