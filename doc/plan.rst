@@ -389,15 +389,22 @@ Clock
 
 ``clk`` enters at the south-west corner. A scripted trunk of placed buffers runs from the pin to the centre of the
 array, and an H-tree in the channels and on M7 reaches the sixteen tile clock pins at the middle of each tile's
-west edge, about 750 um of clock wire from the pin. The trunk and H-tree run on M6 and M7 at double width and
-spacing, with BUFx12f or BUFx16f repeaters every 150 to 200 um, and the flow's clock-wire RC is set to those layers.
-The clock tree builder works below the trunk taps and inside each tile. Inside the tile, every clock gate is
-split into copies for clusters of at most 32 registers within 40 um, and the tree nets above the register leaf
-nets run on M5 and M6 at double spacing and minimum width, because double-width M5 wires break the kit's
-rectangles-only rule at minimum-width vias. The top's own registers are balanced to
-the tiles' mean arrival.
+west edge, about 750 um of clock wire from the pin. The trunk and H-tree use BUFx16f repeaters about every 200 um,
+the flow's clock-wire RC is set to M6 and M7, and the global router keeps every clock net on those two layers.
+The clock tree builder works below the trunk taps and inside each tile. Every clock gate is split into copies
+for clusters of at most 32 registers within 40 um, so that gated and free-running registers sit at one depth of
+the tree. Tree nets above the register leaf nets run at double spacing and minimum width at both levels, because
+double-width wires break the kit's rectangles-only rule at minimum-width vias (review finding R19).
+
+The top's own registers hang on a tap at the second trunk stage, ahead of the H-tree, because their tree is
+deeper than the H-tree's last leg. After the tree, each group of registers behind one last clock stage is trimmed
+with delay buffers to a common arrival at SS, and the H-tree or the taps get delay until the top's mean arrival
+meets the tiles' mean register arrival, within the 380 ps budget to the tile pins. The SRAMs are clocked 40 ps
+ahead of that for their hold and read path, and the core reset register 130 ps ahead, because its wires to the
+far tile rows are the top's longest.
 
 Test
+----Test
 ----
 
 The flops are replaced by scan flops after the floorplan, and chains are stitched by location after global
@@ -407,3 +414,14 @@ placement, with at most 300 flops each (280 planned, so that later fixes fit). A
 tile's 4,464 flops take 16 chains of at most 279 (``TILE_SCAN_CHAINS``), and the top's own 6,698 flops take 24
 (``TOP_SCAN_CHAINS``), so the top has 16 x 16 + 24 = 280 scan ports in each direction. Clock gates are ICG cells behind ``elda_clock_gate``, opened by
 ``test_mode``. In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` = 1 and ``test_mode`` = 1.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``8c801eb``. Its RTL is that of commit ``c430a6e``, unchanged since, and every later
+change to ``rtl/`` needs a reason from a report, a review finding or a failing test. The outlines at the freeze
+are those derived above from 58% utilization at the first synthesis: the tile is 88.560 x 75.60 um (core 88.128 x
+75.06 um) and the die 394.24 x 439.40 um. Registering the FMA operands added 3% of cells after the outline was
+set, so the same rule gives 60.0% for the frozen RTL, and the routed tile measures 60.2%. An outline derived
+again at 58% would be 288 rows tall (88.560 x 78.30 um) and the die 394.24 x 450.20 um, 1.142 tall to 1 wide.
+The outline was kept, because the routed tile meets timing and routes cleanly at 60.2%.

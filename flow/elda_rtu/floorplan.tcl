@@ -155,7 +155,10 @@ set id_height [[[lindex $id_srams 0] getMaster] getHeight]
 set group_width [expr {3 * (2 * $row_width + $bank_gap) + $bank_gap + $id_width}]
 set centre_x [expr {($array_x + $array_right) / 2}]
 set sram_x [snap [expr {$centre_x - $group_width / 2}] $core_x $site_width]
-set sram_y [snap [expr {([$die yMin] + $strip_top - $row_sram_height) / 2}] $core_y $row_height]
+# Keep the SRAM origins on the common grid too. Their M4 pins then stand on
+# the top's M4 tracks; at 3.78 um up they lay 36 nm off the tracks, and the
+# detailed router found no path into bank 0 word 0 (DRT-0255).
+set sram_y [snap [expr {([$die yMin] + $strip_top - $row_sram_height) / 2}] [$die yMin] $grid_y]
 for {set word 0} {$word < 3} {incr word} {
   set bank0 [dict get $srams "0,$word"]
   $bank0 setOrient MY
@@ -168,11 +171,11 @@ for {set word 0} {$word < 3} {incr word} {
   set sram_x [snap [expr {$sram_x + 2 * $row_width + $bank_gap + $site_width - 1}] $core_x $site_width]
 }
 set id_x [snap [expr {$sram_x + $bank_gap}] $core_x $site_width]
-set id_y [snap [expr {$sram_y + ($row_sram_height - 2 * $id_height) / 2}] $core_y $row_height]
+set id_y [snap [expr {$sram_y + ($row_sram_height - 2 * $id_height) / 2}] [$die yMin] $grid_y]
 foreach bank {0 1} {
   set inst [dict get $srams "$bank,3"]
   $inst setOrient R0
-  $inst setLocation $id_x [expr {$id_y + $bank * (($id_height + $row_height - 1) / $row_height) * $row_height}]
+  $inst setLocation $id_x [expr {$id_y + $bank * (($id_height + $grid_y - 1) / $grid_y) * $grid_y}]
   $inst setPlacementStatus FIRM
 }
 if {[$inst getBBox] ne "" && [[$inst getBBox] yMax] > $strip_top} {

@@ -30,8 +30,12 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# Repair setup only. Hold at FF misses on 770 endpoints by up to 68 ps
+# (run top-21), from the top's own tree coming late at FF against the
+# tiles. The resizer added one buffer a minute on the global routes, and
+# buffers on those data paths would only hide the clock's skew.
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
