@@ -25,3 +25,11 @@ top-12,elda_rtu,06744f1,global route (not converged),,,,15444 congested cells (i
 top-13,elda_rtu,06744f1,global route (not converged),,,,506899 FastRoute / 31572 CUGR,not routed,,,FastRoute gives no capacity over the tiles and routes them on M3 and M5 (M7 3% used)
 top-14,elda_rtu,06744f1,clock tree,+12.1,0,+10.0 (10 ps margin),,not routed,,,routed-tile views; tap on the last trunk stage; tile pins 394-395 ps (budget 380); 3524 hold buffers
 top-15,elda_rtu,06744f1,clock tree,+14.8,0,+10.0 (10 ps margin),,not routed,,,tap on the second trunk stage; SRAMs 40 ps and core reset 100 ps early; tile pins 377 ps; 1355 delay and 3580 hold buffers
+top-16,elda_rtu,ce37cbd (hooks of a10ad79 in progress),global route (not converged),,,,45984 CUGR,not routed,,,narrow M7 straps; CUGR; resizer repair skipped
+top-17,elda_rtu,ce37cbd (hooks of a10ad79 in progress),global route (stopped),,,,7,not routed,,,tile routed over as a core cell; GRT-0116 on the 7 overflows
+top-18,elda_rtu,ce37cbd (hooks of a10ad79 in progress),global route (stopped),,,,7,not routed,,,GRT-0232 in the flow's incremental route after repair
+top-19,elda_rtu,ce37cbd (hooks of a10ad79 in progress),global route (stopped),,,,7,not routed,,,GRT-0116 in the flow's incremental route after power recovery
+top-20,elda_rtu,a10ad79,global route (stopped in hold repair),+10.4,0,-166 (FF),7,not routed,,,own global routing stage; clock nets on every layer; hold repair one buffer per iteration
+top-21,elda_rtu,a10ad79 (clock layers of 25528ff),global route (stopped in hold repair),-23.8,,-68 (FF),52,not routed,,,clock nets on M6 and M7; row-3 tile rst_n setup; 770 hold endpoints at FF
+top-22,elda_rtu,1a91463 (stage of 25528ff),detailed route (failed),-24.4,-47.2,-85.4 (FF),52,DRT-0255,,,setup repair only; SRAM pins 36 nm off the M4 tracks
+tile-9,elda_tile,1a91463,GDS (clean rebuild),+9.2,0,+2.8,0 (global route),0 (detailed route),3961,,clean checkout; sign-off FAIL on setup -4.7 ps (12 paths tile_index to datapath gate-copy enables); every other check passes

@@ -49,3 +49,8 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+[[crossing]]
+scheme = "static"
+from = ["tile_index"]
+reason = "the top ties every tile_index bit to a tie cell, and its floorplan script stops unless each bit is tied"
