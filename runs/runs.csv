@@ -33,3 +33,4 @@ top-20,elda_rtu,a10ad79,global route (stopped in hold repair),+10.4,0,-166 (FF),
 top-21,elda_rtu,a10ad79 (clock layers of 25528ff),global route (stopped in hold repair),-23.8,,-68 (FF),52,not routed,,,clock nets on M6 and M7; row-3 tile rst_n setup; 770 hold endpoints at FF
 top-22,elda_rtu,1a91463 (stage of 25528ff),detailed route (failed),-24.4,-47.2,-85.4 (FF),52,DRT-0255,,,setup repair only; SRAM pins 36 nm off the M4 tracks
 tile-9,elda_tile,1a91463,GDS (clean rebuild),+9.2,0,+2.8,0 (global route),0 (detailed route),3961,,clean checkout; sign-off FAIL on setup -4.7 ps (12 paths tile_index to datapath gate-copy enables); every other check passes
+tile-10,elda_tile,8c801eb,GDS (clean rebuild),+10.8,0,+5.4,0 (global route),0 (detailed route),3951,,clean checkout; tile_index bounded by two periods; whole sign-off SIGNOFF PASS (setup +11.5 ps; hold +5.4 ps; IR 0.41%; 11.71 mW)

@@ -14,49 +14,56 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. The tile is: its whole sign-off run gives SIGNOFF PASS (run tile-8, figures in
-`runs/signoff.csv`). Both levels are synthesised at full size and placed at 941 ps, and the tile is routed without
-violations with a GDS. The top's clock tree and routing, and the
-top's whole sign-off run, are not done yet. Each figure below names its run, and
-[runs/runs.csv](runs/runs.csv) gives the commit of each run (the RTL of `c430a6e` for the latest runs of both
-levels).
+The design is **not signed off**. The tile is: a rebuild from a clean checkout (run tile-10, commit `8c801eb`)
+gives SIGNOFF PASS in its whole sign-off run, with the figures in `runs/signoff.csv`. The RTL is frozen (see
+[doc/plan.rst](doc/plan.rst), section RTL freeze). The top is routed globally over the tiles on M7 and is being
+taken through detailed routing to GDS in run top-23; its whole sign-off run and the project's own checks on the
+routed top are the open items. Each figure below names its run, and [runs/runs.csv](runs/runs.csv) gives the
+commit of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, tile | 941 ps, WNS >= -47 ps after placement | WNS +38.0 ps, TNS 0 (placed, ideal clocks) | tile-5 |
-| Core clock at SS, top | 941 ps, WNS >= -47 ps after placement | WNS +2.5 ps, TNS 0 (placed, ideal clocks, tile views from the placed tile) | top-7 |
-| Core clock at SS, routed tile | 941 ps | sign-off setup slack +10.8 ps (flow's own extraction +8.1 ps) | tile-8 |
-| Hold at FF | met | tile +7.0 ps at sign-off; top -1.8 ps with ideal clocks before hold repair | tile-8, top-7 |
-| Throughput | at least 1.45 tests per cycle | 1.4545 (`FIGURE tests_per_cycle`) | bench, `signoff run --only bench` |
-| Tile cells | about 22,000 | 22,949 at the first synthesis, 23,756 now (`FMA_UNITS` = 2) | run 01 |
+| Core clock at SS, tile | 941 ps | sign-off setup slack +11.5 ps | tile-10 |
+| Hold at FF, tile | met | sign-off hold slack +5.4 ps | tile-10 |
+| Core clock at SS, top | 941 ps | -8.5 ps on global routes after repair (two row-3 tile reset pins missed by 23.8 ps in top-21) | top-23 |
+| Hold at FF, top | met | -77.7 ps on global routes, not repaired (the top's own tree comes late at FF) | top-23 |
+| Throughput | at least 1.45 tests per cycle | 1.4545 (`FIGURE tests_per_cycle`) | tile-10 sign-off bench |
+| Tile cells | about 22,000 | 22,949 at the first synthesis, 23,756 at the freeze (`FMA_UNITS` = 2) | run 01, tile-10 |
 | Top cells of its own | about 14,000 | 18,650 after synthesis (6,698 flops) | top-7 |
-| Scan chains | at most 300 flops, planned 280 | tile 16 chains, at most 279; top 24 chains planned, not stitched yet | tile-5 |
-| Utilization in tiles | 58% | 58.0% planned at the first synthesis, 60.0% on the current RTL; 60.2% routed | tile-8 |
-| Channels between tiles | at most 10 um | 9.99 um, 9.79 um to the strip | top-7 |
-| Outline | about 1.1 tall to 1 wide | 394.24 x 439.40 um, 1.115 | top-7 |
-| SLVT share | at most 35% of cells | tile 1.2% | tile-8 |
-| Skew, insertion delay | 100 ps, 595 ps | tile alone: 140 to 176 ps inside the tile (mean 158, budget 170 for the mean), 36 ps spread; flat with the top's first tree 288 ps skew, 958 ps insertion | tile-8, own checks |
-| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.40% (limit 1.0%) at 11.7 mW; top not run | tile-8 |
-| Slice registers | within 2 um of their sites after routing | 3,122 at 0.000 um from their sites on the routed tile | tile-8 |
-| Layers | tiles to M6, top to M7 | tile routed to M6; top not routed | tile-8 |
+| Scan chains | at most 300 flops, planned 280 | tile 16 chains of 279; top 12 of 280, 11 of 281 on `clk` and 1 of 247 on `pclk` | tile-10, top-8 |
+| Utilization in tiles | 58% | 58.0% planned at the first synthesis; 60.2% routed on the frozen RTL | tile-8 (own check) |
+| Channels between tiles | at most 10 um | 9.936 um between columns, 8.640 um between rows | top-23 floorplan |
+| Outline | about 1.1 tall to 1 wide | 394.24 x 439.40 um, 1.115 | top-23 floorplan |
+| SLVT share | at most 35% of cells | tile 1.2% | tile-8 (own check) |
+| Skew, insertion delay | 100 ps, 595 ps | tile alone 153.0 to 188.7 ps after its driver at SS (mean 166.4, budget 170); flat on the top's tree with estimated parasitics 504 to 821 ps, skew 317 ps | tile-10, own check on top-21's tree |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.41% at 11.71 mW; top not run | tile-10 |
+| Slice registers | within 2 um of their sites after routing | 3,122 at 0.000 um | tile-8 (own check) |
+| Layers | tiles to M6, top to M7 | tile routed to M6; top routed globally to M7 | tile-10, top-23 |
 
-Closed: the specification and review table, the reference model, the RTL of both levels, the top-level bench with
-its workload figure, the sign-off's lock, design, bench, coverage and mutant checks at both levels, the early
-sign-off of both levels (SIGNOFF PARTIAL, the best verdict of an early run), placement of both levels at 941 ps,
-and the project's four-state reset check.
+Closed: the specification and review table, the reference model, the RTL of both levels and its freeze, the
+top-level bench with its workload figure, the sign-off's function checks at both levels (coverage 100% of lines
+and branches at both levels, no exclusion), the early sign-off of both levels, the tile to GDS with SIGNOFF PASS
+from a clean checkout, the top's scan chains, clock trunk and H-tree, and global routing of the top over the tiles
+(60 overflows left, all single jogs), the make targets to GDS, views and sign-off, and the project's four-state
+reset check.
 
-Open: the top's clock trunk and H-tree (scripted, not yet meeting the 100 ps skew), the top's routing and GDS,
-the hand-off views, the top's whole sign-off run, RTL freeze, and running the project's scan shift, flat timing,
-clock tree, target and slice checks (`make own-checks`) on routed databases of both levels. The top's worst
-placed path is the core reset from the strip's one pipeline register to the row-3 tiles (+2.5 ps), which the
-clock tree can turn negative.
+Open:
 
-The tile's first whole sign-off run (tile-6, `runs/06-tile-signoff.rst`) failed on parasitics, power and ir (one
-naming fault of the scan port buffers) and on 8 slew pins; runs tile-7 and tile-8 fixed both (`runs/05-tile-routing.rst`).
-The tile's clock-tree nets route at double spacing and minimum width, not double width: double-width M5 wires
-broke the kit's rectangles-only rule. A flat preview of the project's own checks on the routed tile and the top
-after its first clock tree gives 288 ps of skew, up to 958 ps of insertion and -194 ps of flat setup slack; these
-stand in [signoff/pending](signoff/pending). The top has had no whole sign-off run yet.
+- The top's detailed routing, GDS and whole sign-off run (run top-23 in progress), and the project's own checks
+  on the routed top (`make own-checks`).
+- Hold at FF at the top. The top's own registers hang on a branch whose long wires keep their delay at FF, while
+  the buffered H-tree to the tiles speeds up, so tile outputs into the hit merge miss hold by up to 78 ps at FF
+  after the tree was balanced at SS. The resizer places about one hold buffer a minute on global routes, so hold
+  is not repaired there. The fix belongs in the tree (balance at both corners, shorter wires before the top's own
+  tree).
+- Skew and insertion delay over the flat design (317 ps and 821 ps on the top's tree with estimated parasitics,
+  against 100 ps and 595 ps), listed in [signoff/pending](signoff/pending).
+- Tile utilization: 60.2% against 58%, because the outline was set from the first synthesis and the FMA operands
+  were registered later (plan, section RTL freeze).
+
+The records of the runs are in `runs/`: the top's clock tree and routing in `runs/06-top-clock-and-routing.rst`
+(FastRoute closes every layer over a block master, so the global routing stage treats the tile as a core cell
+while it runs), and the clean rebuild in `runs/07-clean-rebuild.rst`.
 
 ## Tools
 
@@ -79,13 +86,17 @@ machine (15 cores) a run from an empty build folder takes about 15 minutes (meas
 
 | Command | Result |
 |---|---|
-| `make` | both levels through placement, and the tile's views for the top |
+| `make` | both levels to GDS: the tile, its timing views for the top (one corner a session, from the routed tile), then the top |
+| `make signoff` | `make`, then `signoff run` on the tile and on the top, then the project's own checks; fails if any of them fails |
+| `make views` | hand-off views of both levels in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
+| `make own-checks` | scan shift through every chain, flat timing, flat clock tree, layout targets and the slice check |
 | `make bench` | the top-level bench, every run |
 | `make unit` | the multiply-add and reciprocal benches against the model's vectors |
 | `make reset-x` | the four-state reset check in Icarus |
-| `make tile-place`, `make top-place` | one level through placement |
 
-Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before a long run.
+Each stage is a file rule on its saved database, so `make` restarts from the stage whose inputs changed. Make
+`build/` a link to a folder outside the checkout (for example under `/var/cache`) before a long run. On this
+machine the tile takes about 45 minutes to GDS and the top about an hour and a half.
 
 ## Layout of the repository
 
