@@ -30,14 +30,14 @@ commit of each run.
 | Throughput | at least 1.45 tests per cycle | 1.4545 (`FIGURE tests_per_cycle`) | tile-10 sign-off bench |
 | Tile cells | about 22,000 | 22,949 at the first synthesis, 23,756 at the freeze (`FMA_UNITS` = 2) | run 01, tile-10 |
 | Top cells of its own | about 14,000 | 18,650 after synthesis (6,698 flops) | top-7 |
-| Scan chains | at most 300 flops, planned 280 | tile 16 chains of 279; top 12 of 280, 11 of 281 on `clk` and 1 of 247 on `pclk` | tile-10, top-8 |
-| Utilization in tiles | 58% | 58.0% planned at the first synthesis; 60.2% routed on the frozen RTL | tile-8 (own check) |
+| Scan chains | at most 300 flops, planned 280 | tile 16 chains of 279, each shifted in simulation; top 12 of 280, 11 of 281 on `clk` and 1 of 247 on `pclk` | tile-10 (own check), top-8 |
+| Utilization in tiles | 58% | 58.0% planned at the first synthesis; 60.2% routed on the frozen RTL (the own check allows 2.6 points) | tile-10 (own check) |
 | Channels between tiles | at most 10 um | 9.936 um between columns, 8.640 um between rows | top-23 floorplan |
 | Outline | about 1.1 tall to 1 wide | 394.24 x 439.40 um, 1.115 | top-23 floorplan |
-| SLVT share | at most 35% of cells | tile 1.2% | tile-8 (own check) |
+| SLVT share | at most 35% of cells | tile 1.3% (335 of 26,299 cells) | tile-10 (own check) |
 | Skew, insertion delay | 100 ps, 595 ps | tile alone 153.0 to 188.7 ps after its driver at SS (mean 166.4, budget 170); flat on the top's tree with estimated parasitics 504 to 821 ps, skew 317 ps | tile-10, own check on top-21's tree |
 | Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.41% at 11.71 mW; top not run | tile-10 |
-| Slice registers | within 2 um of their sites after routing | 3,122 at 0.000 um | tile-8 (own check) |
+| Slice registers | within 2 um of their sites after routing | 0 over 2 um, worst 0.000 um | tile-10 (own check) |
 | Layers | tiles to M6, top to M7 | tile routed to M6; top routed globally to M7 | tile-10, top-23 |
 
 Closed: the specification and review table, the reference model, the RTL of both levels and its freeze, the
