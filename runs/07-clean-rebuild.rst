@@ -65,6 +65,17 @@ Coverage in run tile-10 is 100% of 270 lines and 90 branches, with no exclusion,
 Top
 ---
 
-Run top-23 (commit ``25528ff``) rebuilds the top on the views of run tile-10, with the SRAM origins on the M4
-track grid and the core reset register clocked 130 ps early. Its figures are in ``runs/runs.csv`` and in the
-top's sign-off record.
+Run top-23 (commit ``25528ff``) rebuilt the top on the views of run tile-10, with the SRAM origins on the M4
+track grid and the core reset register clocked 130 ps early. Global routing left 60 overflows (48 on M6, 11 on
+M7), and setup after repair on the global routes was -8.5 ps at SS, with hold at -77.7 ps at FF, not repaired.
+No pin is off the tracks now (no DRT-0419). Detailed routing took 1 h 35 min on 8 threads: 12,060 violations
+after the first pass, 1,050, 538 and 39 after the next three, and 11 at the end::
+
+    Viol/Layer          M2     M6
+    Metal Spacing        4      0
+    Short                0      7
+
+All 11 lie on two nets at the west edge of the column-0 tiles (x 5.17 to 5.48 um): the ``test_mode`` net to the
+tiles of rows 1 to 3 (``net24031``, from ``place24032``), which runs north in the 5 um west margin, and one
+broadcast net into the row-0 tile. Both enter the tile outline by up to 0.3 um, where the tile's M6 supply pins
+end at its west edge. They are left for an ECO round on the routed database.

@@ -16,9 +16,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The design is **not signed off**. The tile is: a rebuild from a clean checkout (run tile-10, commit `8c801eb`)
 gives SIGNOFF PASS in its whole sign-off run, with the figures in `runs/signoff.csv`. The RTL is frozen (see
-[doc/plan.rst](doc/plan.rst), section RTL freeze). The top is routed globally over the tiles on M7 and is being
-taken through detailed routing to GDS in run top-23; its whole sign-off run and the project's own checks on the
-routed top are the open items. Each figure below names its run, and [runs/runs.csv](runs/runs.csv) gives the
+[doc/plan.rst](doc/plan.rst), section RTL freeze). The top is routed to M7 in run top-23 (commit `25528ff`,
+from a clean checkout on the tile-10 views) with 11 detailed-routing violations left at the west edge of the
+column-0 tiles; its GDS, whole sign-off run and the project's own checks on the routed top are the open items. Each figure below names its run, and [runs/runs.csv](runs/runs.csv) gives the
 commit of each run.
 
 | Target | Specification | Measured | Run |
@@ -38,7 +38,7 @@ commit of each run.
 | Skew, insertion delay | 100 ps, 595 ps | tile alone 153.0 to 188.7 ps after its driver at SS (mean 166.4, budget 170); flat on the top's tree with estimated parasitics 504 to 821 ps, skew 317 ps | tile-10, own check on top-21's tree |
 | Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.41% at 11.71 mW; top not run | tile-10 |
 | Slice registers | within 2 um of their sites after routing | 0 over 2 um, worst 0.000 um | tile-10 (own check) |
-| Layers | tiles to M6, top to M7 | tile routed to M6; top routed globally to M7 | tile-10, top-23 |
+| Layers | tiles to M6, top to M7 | tile routed to M6; top routed to M7 (11 violations left) | tile-10, top-23 |
 
 Closed: the specification and review table, the reference model, the RTL of both levels and its freeze, the
 top-level bench with its workload figure, the sign-off's function checks at both levels (coverage 100% of lines
@@ -49,8 +49,9 @@ reset check.
 
 Open:
 
-- The top's detailed routing, GDS and whole sign-off run (run top-23 in progress), and the project's own checks
-  on the routed top (`make own-checks`).
+- The top's GDS and whole sign-off run, and the project's own checks on the routed top (`make own-checks`). The
+  top's detailed routing leaves 11 violations (4 M2 spacing, 7 M6 shorts) where the `test_mode` net and one
+  broadcast net enter the west edge of the column-0 tiles.
 - Hold at FF at the top. The top's own registers hang on a branch whose long wires keep their delay at FF, while
   the buffered H-tree to the tiles speeds up, so tile outputs into the hit merge miss hold by up to 78 ps at FF
   after the tree was balanced at SS. The resizer places about one hold buffer a minute on global routes, so hold
