@@ -50,3 +50,36 @@ what = "unread_input"
 names = ["apb_paddr[1]", "apb_paddr[0]",
   "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are one bit wide and word aligned, so the byte offset and the upper write bits are ignored"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.control_enable", "u_apb.idle_now", "u_apb.u_snapshot_handshake.acknowledge_toggle", "u_apb.u_snapshot_handshake.request_toggle"]
+reason = "single-bit levels and handshake toggles, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "raw core reset into its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb.u_apb_reset_sync.stage1"]
+reason = "raw APB reset into its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb.core_in_reset", "u_apb.u_apb_reset_sync.reset_n"]
+reason = "each domain's reset state, seen by the other domain through a synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.tests_held", "u_apb.levels_held", "u_apb.leaves_held", "u_apb.hits_held"]
+to = ["u_apb.tests_snapshot", "u_apb.levels_snapshot", "u_apb.leaves_snapshot", "u_apb.hits_snapshot"]
+reason = "counter copies held in the core domain, loaded on the synchronised snapshot toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.apb_prdata[30]", "scan_in"]
+reason = "scan chain links, which shift only in the shift mode, where both clocks run in phase"

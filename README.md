@@ -7,7 +7,7 @@ affine matrix with two pipelined FP32 multiply-add units and one reciprocal, and
 the block tests 1.45 triangles per cycle. It is built for ASAP7 at 1.0625 GHz (941 ps) at the SS corner with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed top level: sixteen tiles above the control strip with the eight SRAMs](doc/images/elda_rtu_placed.png)
+![Routed top level (run top-23): sixteen tiles under the M7 wires, above the control strip with the eight SRAMs](doc/images/elda_rtu_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
