@@ -16,17 +16,19 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The design is **not signed off**. The tile is: a rebuild from a clean checkout (run tile-10, commit `8c801eb`)
 gives SIGNOFF PASS in its whole sign-off run, with the figures in `runs/signoff.csv`. The RTL is frozen (see
-[doc/plan.rst](doc/plan.rst), section RTL freeze). The top is routed to M7 in run top-23 (commit `25528ff`,
-from a clean checkout on the tile-10 views) with 11 detailed-routing violations left at the west edge of the
-column-0 tiles; its GDS, whole sign-off run and the project's own checks on the routed top are the open items. Each figure below names its run, and [runs/runs.csv](runs/runs.csv) gives the
+[doc/plan.rst](doc/plan.rst), section RTL freeze). The top is built by `make` from a clean checkout to GDS in run
+top-23 (commit `25528ff`, on the tile-10 views), and its first whole sign-off run gives SIGNOFF FAIL, with each
+failing check listed in [signoff/pending](signoff/pending) and recorded in `runs/08-top-signoff.rst`: setup
+-54.3 ps and hold -65.9 ps at FF, data and clock slew, one unbounded scan link between the clocks, VSS drop
+3.73%, and 11 routing violations (one of them an LVS short) at the column-0 tile edge. Each figure below names its run, and [runs/runs.csv](runs/runs.csv) gives the
 commit of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, tile | 941 ps | sign-off setup slack +11.5 ps | tile-10 |
 | Hold at FF, tile | met | sign-off hold slack +5.4 ps | tile-10 |
-| Core clock at SS, top | 941 ps | -8.5 ps on global routes after repair (two row-3 tile reset pins missed by 23.8 ps in top-21) | top-23 |
-| Hold at FF, top | met | -77.7 ps on global routes, not repaired (the top's own tree comes late at FF) | top-23 |
+| Core clock at SS, top | 941 ps | sign-off setup slack -54.3 ps (SRAM read to the column-3 launch registers, 197 endpoints) | top-23 |
+| Hold at FF, top | met | sign-off hold slack -65.9 ps at FF (668 endpoints), not repaired (the top's own tree comes late at FF) | top-23 |
 | Throughput | at least 1.45 tests per cycle | 1.4545 (`FIGURE tests_per_cycle`) | tile-10 sign-off bench |
 | Tile cells | about 22,000 | 22,949 at the first synthesis, 23,756 at the freeze (`FMA_UNITS` = 2) | run 01, tile-10 |
 | Top cells of its own | about 14,000 | 18,650 after synthesis (6,698 flops) | top-7 |
@@ -36,9 +38,9 @@ commit of each run.
 | Outline | about 1.1 tall to 1 wide | 394.24 x 439.40 um, 1.115 | top-23 floorplan |
 | SLVT share | at most 35% of cells | tile 1.3% (335 of 26,299 cells) | tile-10 (own check) |
 | Skew, insertion delay | 100 ps, 595 ps | tile alone 153.0 to 188.7 ps after its driver at SS (mean 166.4, budget 170); flat on the top's tree with estimated parasitics 504 to 821 ps, skew 317 ps | tile-10, own check on top-21's tree |
-| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.41% at 11.71 mW; top not run | tile-10 |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.41% at 11.71 mW; top VSS 3.73% (VDD passes) | tile-10, top-23 |
 | Slice registers | within 2 um of their sites after routing | 0 over 2 um, worst 0.000 um | tile-10 (own check) |
-| Layers | tiles to M6, top to M7 | tile routed to M6; top routed to M7 (11 violations left) | tile-10, top-23 |
+| Layers | tiles to M6, top to M7 | tile routed to M6; top routed to M7 (11 violations left, 1 LVS short) | tile-10, top-23 |
 
 Closed: the specification and review table, the reference model, the RTL of both levels and its freeze, the
 top-level bench with its workload figure, the sign-off's function checks at both levels (coverage 100% of lines
@@ -49,9 +51,12 @@ reset check.
 
 Open:
 
-- The top's GDS and whole sign-off run, and the project's own checks on the routed top (`make own-checks`). The
-  top's detailed routing leaves 11 violations (4 M2 spacing, 7 M6 shorts) where the `test_mode` net and one
-  broadcast net enter the west edge of the column-0 tiles.
+- The top's sign-off failures (run top-23, `runs/08-top-signoff.rst`): setup on the SRAM read path to column 3,
+  slew on broadcast nets after detailed routing (no repair on the routed database yet), clock slew in the hit
+  merge, a scan link from `clk` into a `pclk` register, VSS drop, and 11 routing violations at the west edge of
+  the column-0 tiles where the `test_mode` net enters the tile outline. The sign-off configuration's own faults
+  found there (unread APB bits, the crossing list) are fixed and pass when run alone.
+- The project's own checks on the routed top (`make own-checks`) have not been run.
 - Hold at FF at the top. The top's own registers hang on a branch whose long wires keep their delay at FF, while
   the buffered H-tree to the tiles speeds up, so tile outputs into the hit merge miss hold by up to 78 ps at FF
   after the tree was balanced at SS. The resizer places about one hold buffer a minute on global routes, so hold
