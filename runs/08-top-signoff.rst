@@ -21,9 +21,10 @@ its own). The verdict was SIGNOFF FAIL. The failing checks, with the tool's own 
     routing      fail rules/Short/M6: 7, rules/Metal_Spacing/M2: 4 (net24031 and g_column[0].u_bcast.near_data[101] at the column-0 tile edge)
 
 Passed: size, placement, design, equiv, grid, parasitics, corners, macros, bench (16 of 16), power, gatesim,
-coverage (100% of lines and branches), exceptions, sdc and rtl. Not applicable: frozen, rebuilt, antenna (the kit
-has no antenna rules) and lock (the run was made in a clone without the locked copy beside it). DRC and mutants:
-see the end of this record.
+coverage (100% of lines and branches), exceptions, sdc, rtl, mutants, drc, levels and goals, 19 in all. Not
+applicable: frozen, rebuilt, faults, record, antenna (the kit has no antenna rules) and lock (the run was made in a
+clone without the locked copy beside it). The run took 32 minutes on 10 cores, DRC alone 1,909 s on 352 of the
+die's 1,760 windows. The figures are in ``runs/signoff.csv`` (top power 237.9 mW, 46,817 timed endpoints).
 
 Diagnosis and what follows
 --------------------------
