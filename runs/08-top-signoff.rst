@@ -49,3 +49,33 @@ Diagnosis and what follows
 - constrained: a scan link from a ``clk`` register into the SI pin of an APB snapshot register on ``pclk``, which
   the set_max_delay between the clocks does not bound. The chain stitch must not join the two clocks there; this
   was not yet traced.
+
+The project's own checks
+------------------------
+
+``make own-checks`` was run in the same clone after the sign-off run, on both routed databases and the sign-off
+run folders of tile-10 and top-23. Scan shift, layout targets and slices pass; flat timing and the flat clock tree
+fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - 627 passed, 0 failed: the 16 tile chains of 279 and every one of the top's 280 chains (256 through the
+       tiles, 23 of 280 or 281 on ``clk``, 1 of 247 on ``pclk``) repeat their input after their length
+   * - flat timing
+     - setup -54.3 ps func SS (226 endpoints); hold -77.8 ps func SS, -65.9 ps func FF (962 endpoints), the same
+       in shift
+   * - flat clock tree
+     - insertion 407.3 to 636.3 ps at SS (limit 595 ps), skew 229.0 ps (limit 100 ps) over 77,875 registers; at
+       FF 240.0 to 432.1 ps and 192.1 ps; worst clock-path slew 417.7 ps at the hit merge
+   * - targets
+     - die 1.115 tall to 1 wide, 25 channels of 8.640 to 9.936 um, tile utilization 60.2%, SLVT 1.3% of the
+       design's 452,823 cells (1.9% of the top's own, 1.3% of the tile's)
+   * - slices
+     - 3,122 registers, none over 2 um from its site, worst 0.000 um
+
+The latest register is in the hit merge, behind the clock pins that also break the clock slew limit, so the same
+repair serves both.

@@ -32,12 +32,12 @@ commit of each run.
 | Throughput | at least 1.45 tests per cycle | 1.4545 (`FIGURE tests_per_cycle`) | tile-10 sign-off bench |
 | Tile cells | about 22,000 | 22,949 at the first synthesis, 23,756 at the freeze (`FMA_UNITS` = 2) | run 01, tile-10 |
 | Top cells of its own | about 14,000 | 18,650 after synthesis (6,698 flops) | top-7 |
-| Scan chains | at most 300 flops, planned 280 | tile 16 chains of 279, each shifted in simulation; top 12 of 280, 11 of 281 on `clk` and 1 of 247 on `pclk` | tile-10 (own check), top-8 |
+| Scan chains | at most 300 flops, planned 280 | tile 16 chains of 279; top 12 of 280, 11 of 281 on `clk` and 1 of 247 on `pclk`; all 280 shifted in simulation on the routed netlists | tile-10, top-23 (own check) |
 | Utilization in tiles | 58% | 58.0% planned at the first synthesis; 60.2% routed on the frozen RTL (the own check allows 2.6 points) | tile-10 (own check) |
 | Channels between tiles | at most 10 um | 9.936 um between columns, 8.640 um between rows | top-23 floorplan |
 | Outline | about 1.1 tall to 1 wide | 394.24 x 439.40 um, 1.115 | top-23 floorplan |
-| SLVT share | at most 35% of cells | tile 1.3% (335 of 26,299 cells) | tile-10 (own check) |
-| Skew, insertion delay | 100 ps, 595 ps | tile alone 153.0 to 188.7 ps after its driver at SS (mean 166.4, budget 170); flat on the top's tree with estimated parasitics 504 to 821 ps, skew 317 ps | tile-10, own check on top-21's tree |
+| SLVT share | at most 35% of cells | 1.3% of the design's 452,823 cells (tile 1.3%, the top's own 1.9%) | tile-10, top-23 (own check) |
+| Skew, insertion delay | 100 ps, 595 ps | tile alone 153.0 to 188.7 ps after its driver at SS (mean 166.4, budget 170); flat 407.3 to 636.3 ps from the corner pin, skew 229.0 ps | tile-10, top-23 (own check) |
 | Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.41% at 11.71 mW; top VSS 3.73% (VDD passes) | tile-10, top-23 |
 | Slice registers | within 2 um of their sites after routing | 0 over 2 um, worst 0.000 um | tile-10 (own check) |
 | Layers | tiles to M6, top to M7 | tile routed to M6; top routed to M7 (11 violations left, 1 LVS short) | tile-10, top-23 |
@@ -46,7 +46,7 @@ Closed: the specification and review table, the reference model, the RTL of both
 top-level bench with its workload figure, the sign-off's function checks at both levels (coverage 100% of lines
 and branches at both levels, no exclusion), the early sign-off of both levels, the tile to GDS with SIGNOFF PASS
 from a clean checkout, the top's scan chains, clock trunk and H-tree, and global routing of the top over the tiles
-(60 overflows left, all single jogs), the make targets to GDS, views and sign-off, and the project's four-state
+(60 overflows left, which detailed routing resolved but for 11 violations), the make targets to GDS, views and sign-off, and the project's four-state
 reset check.
 
 Open:
@@ -56,14 +56,14 @@ Open:
   merge, a scan link from `clk` into a `pclk` register, VSS drop, and 11 routing violations at the west edge of
   the column-0 tiles where the `test_mode` net enters the tile outline. The sign-off configuration's own faults
   found there (unread APB bits, the crossing list) are fixed and pass when run alone.
-- The project's own checks on the routed top (`make own-checks`) have not been run.
+- The project's own checks on the routed top (run top-23): scan shift through all 280 chains, layout targets and
+  slices pass; flat timing (setup -54.3 ps, hold -77.8 ps) and the flat clock tree (insertion up to 636.3 ps,
+  skew 229.0 ps) fail, as listed in the pending list.
 - Hold at FF at the top. The top's own registers hang on a branch whose long wires keep their delay at FF, while
-  the buffered H-tree to the tiles speeds up, so tile outputs into the hit merge miss hold by up to 78 ps at FF
-  after the tree was balanced at SS. The resizer places about one hold buffer a minute on global routes, so hold
+  the buffered H-tree to the tiles speeds up, so after the tree was balanced at SS the flat hold slack is
+  -77.8 ps at SS and -65.9 ps at FF (962 endpoints at FF). The resizer places about one hold buffer a minute on global routes, so hold
   is not repaired there. The fix belongs in the tree (balance at both corners, shorter wires before the top's own
   tree).
-- Skew and insertion delay over the flat design (317 ps and 821 ps on the top's tree with estimated parasitics,
-  against 100 ps and 595 ps), listed in [signoff/pending](signoff/pending).
 - Tile utilization: 60.2% against 58%, because the outline was set from the first synthesis and the FMA operands
   were registered later (plan, section RTL freeze).
 
