@@ -46,8 +46,9 @@ Closed: the specification and review table, the reference model, the RTL of both
 top-level bench with its workload figure, the sign-off's function checks at both levels (coverage 100% of lines
 and branches at both levels, no exclusion), the early sign-off of both levels, the tile to GDS with SIGNOFF PASS
 from a clean checkout, the top's scan chains, clock trunk and H-tree, and global routing of the top over the tiles
-(60 overflows left, which detailed routing resolved but for 11 violations), the make targets to GDS, views and sign-off, and the project's four-state
-reset check.
+(60 overflows left, which detailed routing resolved but for 11 violations), the make targets to GDS, views and sign-off (`make` and `make views` ran from a clean
+checkout for runs tile-10 and top-23; the parts of `make signoff` ran one by one there, not yet as one command),
+and the project's four-state reset check.
 
 Open:
 
@@ -102,7 +103,7 @@ machine (15 cores) a run from an empty build folder takes about 15 minutes (meas
 
 Each stage is a file rule on its saved database, so `make` restarts from the stage whose inputs changed. Make
 `build/` a link to a folder outside the checkout (for example under `/var/cache`) before a long run. On this
-machine the tile takes about 45 minutes to GDS and the top about an hour and a half.
+machine the tile took about 35 minutes to GDS (run tile-10, 6 threads) and the top 2 h 15 min, 1 h 35 min of it in detailed routing (run top-23, 8 threads). The whole sign-off run takes about 15 minutes for the tile and 32 minutes for the top on 10 cores, and the own checks about 10 minutes.
 
 ## Layout of the repository
 
