@@ -87,7 +87,7 @@ make ci
 This runs the model's self-test, the arithmetic unit benches, the four-state reset check, the sign-off's lock,
 design, bench and mutant checks at both levels, the tile flow through placement, the early sign-off of both
 levels, the floorplan check and the placement gate. `.ci/run` installs what it needs and calls it. On this
-machine (15 cores) a run from an empty build folder takes about 15 minutes (measured on commit `e29f98c`).
+machine (15 cores) a run from an empty build folder takes about 12 minutes (measured on commit `87dc4b6`).
 
 ## Build
 
