@@ -6,11 +6,10 @@ set tile_odb [setting TILE_ODB build/elda_tile/results/6_final.odb]
 set top_odb [setting TOP_ODB build/elda_rtu/results/6_final.odb]
 set top_config [setting TOP_CONFIG flow/elda_rtu/config.mk]
 
-# The tile outline was sized for 58% with a 10% allowance for the clock tree
-# and repair buffers on top of the scan netlist. The band is half that
-# allowance either way: 58 * 0.05 / 1.10 = 2.6 points.
+# The tile outline is sized for 58% on the routed cells of the frozen RTL,
+# so the routed tile must land within one point of it
 set utilisation_target 58.0
-set utilisation_band [expr {$utilisation_target * 0.05 / 1.10}]
+set utilisation_band 1.0
 set aspect_low 1.05
 set aspect_high 1.15
 set channel_limit 10.0

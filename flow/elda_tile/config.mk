@@ -31,10 +31,15 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export HOLD_SLACK_MARGIN = 10
 
 # Floorplan
-# The die has one row more above and below the 278 core rows and four sites
+# The die has one row more above and below the 288 core rows and four sites
 # more on either side, so that the rails end inside it and carry no pins.
-export DIE_AREA = 0 0 88.560 75.60
-export CORE_AREA = 0.216 0.27 88.344 75.33
+# The core is sized for the specification's 58% utilization on the frozen RTL:
+# the routed tile of run tile-10 held 3,982 um2 of cells and taps on a
+# 88.128 x 75.06 um core (60.2%), and 288 rows of 0.27 um give 88.128 x 77.76
+# um (58.1%). The tile grows in height, not width, so that the slice columns,
+# the broadcast pin map and the distance from the SRAMs to column 3 stay.
+export DIE_AREA = 0 0 88.560 78.30
+export CORE_AREA = 0.216 0.27 88.344 78.03
 export FOOTPRINT_TCL = $(TILE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/post_floorplan.tcl
 export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
