@@ -7,6 +7,9 @@ module elda_bcast_column
   input  logic                   rst_n,
   input  logic                   test_mode,
 
+  // reset of the column's four tiles, one cycle after rst_n
+  output logic                   tile_rst_n,
+
   // beat for the launch register
   input  logic                   load,
   input  logic                   beat_kind,
@@ -35,7 +38,16 @@ module elda_bcast_column
   logic launch_clk;
   logic repeat_clk;
 
+  // Reset register of the column's tiles. Synthesis would merge the four
+  // columns' copies of this register, and of the valid registers below, into
+  // one, which then drives the whole array; keep gives each column its own.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    tile_rst_n <= rst_n;
+  end
+
   // launch register at the foot of the column
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n)
       near_valid <= 1'b0;
@@ -59,6 +71,7 @@ module elda_bcast_column
   end
 
   // repeater register between rows 1 and 2
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n)
       far_valid <= 1'b0;

@@ -116,6 +116,7 @@ module elda_rtu
   logic                                   beat_last;
   logic [3:0]                             beat_tile;
   logic [TRI_BITS-1:0]                    beat_data;
+  logic [TILE_COLUMNS-1:0]                tile_rst_n;
   logic [TILE_COLUMNS-1:0]                near_valid;
   logic [TILE_COLUMNS-1:0]                near_kind;
   logic [TILE_COLUMNS-1:0]                near_first;
@@ -158,7 +159,8 @@ module elda_rtu
   logic                               idle;
 
   // Synchronise the core reset and register it once more in the strip.
-  // That register feeds every tile and every flop of the strip.
+  // That register feeds every flop of the strip and a reset register in
+  // each column's broadcast block, which feeds the column's four tiles.
   elda_reset_sync u_core_reset_sync (
     .clk         (clk),
     .raw_reset_n (rst_n),
@@ -307,6 +309,7 @@ module elda_rtu
       .clk        (clk),
       .rst_n      (core_rst_n),
       .test_mode  (test_mode),
+      .tile_rst_n (tile_rst_n[column]),
       .load       (beat_load),
       .beat_kind  (beat_kind),
       .beat_first (beat_first),
@@ -397,7 +400,7 @@ module elda_rtu
 
       elda_tile u_tile (
         .clk               (clk),
-        .rst_n             (core_rst_n),
+        .rst_n             (tile_rst_n[column]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
         .scan_in           (scan_in[TILE*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
