@@ -49,11 +49,39 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Move a point off the SRAMs and their halo, sideways to the nearest free x,
+# so that buffers meant for the strip land in the multiplexer gaps
+proc clear_of_macros {x y} {
+  set block [ord::get_db_block]
+  set halo [expr {round(1.5 * [$block getDefUnits])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "elda_tile"} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set step [expr {[$block getDefUnits] / 2}]
+  for {set move 0} {$move < 200} {incr move} {
+    foreach candidate [list [expr {$x - $move * $step}] [expr {$x + $move * $step}]] {
+      set inside 0
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$candidate > $x0 && $candidate < $x1 && $y > $y0 && $y < $y1} { set inside 1 }
+      }
+      if {!$inside} { return [list $candidate $y] }
+    }
+  }
+  return [list $x $y]
+}
+
 # Create a clock buffer at a point, on a legal site as near as possible, and
 # return its output net
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
+  lassign [clear_of_macros $x $y] x y
   set site [[lindex [$block getRows] 0] getSite]
   set width [$master getWidth]
   set left [expr {[$core xMin] + round(($x - $width / 2 - [$core xMin]) / double([$site getWidth])) * [$site getWidth]}]
@@ -96,9 +124,9 @@ set column_rights [lsort -integer -unique [lmap box $tile_boxes { $box xMax }]]
 set root_x [expr {([tcl::mathop::+ {*}$pin_xs]) / 4}]
 set root_y [expr {([tcl::mathop::+ {*}$pin_ys]) / 4}]
 
-# Lay the trunk from the pin north in the west margin, east in the channel
-# below the array, north in the channel between tile columns 0 and 1, and
-# east to the root
+# Run the lead from the pin north in the west margin and east in the channel
+# below the array to the fork in the first channel. From the fork one branch
+# runs north and east to the H-tree root, the other into the strip.
 set core [$block getCoreArea]
 set trunk_width [$trunk_master getWidth]
 lassign [pin_centre [lindex [[$block findBTerm clk] getBPins] 0]] pin_x pin_y
@@ -106,17 +134,15 @@ set start_x [expr {max($pin_x, [$core xMin] + $trunk_width)}]
 set start_y [expr {max($pin_y, [$core yMin] + $row_height)}]
 set below_array [expr {$array_bottom - round($::env(ELDA_CHANNEL) * $dbu / 2)}]
 set first_channel [expr {([lindex $column_rights 0] + [lindex $column_lefts 1]) / 2}]
-set corners [list [list $start_x $start_y] [list $start_x $below_array] [list $first_channel $below_array] \
-  [list $first_channel $root_y] [list $root_x $root_y]]
-set trunk_length 0
-foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
-  incr trunk_length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+set lead [list [list $start_x $start_y] [list $start_x $below_array] [list $first_channel $below_array]]
+proc path_length {corners} {
+  set length 0
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    incr length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $length
 }
-
-# Space the trunk buffers evenly, no further apart than the set spacing
-set stages [expr {int(ceil(double($trunk_length) / ($::env(ELDA_TRUNK_SPACING) * $dbu)))}]
-set step [expr {double($trunk_length) / $stages}]
-proc trunk_point {corners distance} {
+proc path_point {corners distance} {
   foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
     lassign $from x0 y0
     lassign $to x1 y1
@@ -129,30 +155,53 @@ proc trunk_point {corners distance} {
   }
   return [lindex $corners end]
 }
+
+# Space the lead's buffers evenly from the pin, with the fork buffer at its end
+set lead_length [path_length $lead]
+set stages [expr {max(1, int(ceil(double($lead_length) / ($::env(ELDA_TRUNK_SPACING) * $dbu))))}]
 set trunk_nets [list $clock_net]
 set net $clock_net
 for {set stage 0} {$stage < $stages} {incr stage} {
-  lassign [trunk_point $corners [expr {$stage * $step}]] x y
+  lassign [path_point $lead [expr {$stage * double($lead_length) / $stages}]] x y
   set net [clock_buffer clock_trunk_$stage $trunk_master $x $y $net]
   lappend trunk_nets $net
 }
-utl::info FLW 974 [format "clock_tree: trunk of %.1f um with %d buffers every %.1f um" \
-  [expr {double($trunk_length) / $dbu}] $stages [expr {$step / $dbu}]]
+set fork_net [clock_buffer clock_fork $trunk_master $first_channel $below_array $net]
+lappend trunk_nets $fork_net
+
+# Drive the H-tree root through one buffer half way along the array branch
+set branch [list [list $first_channel $below_array] [list $first_channel $root_y] [list $root_x $root_y]]
+lassign [path_point $branch [expr {[path_length $branch] / 2}]] x y
+set net [clock_buffer clock_branch $trunk_master $x $y $fork_net]
+lappend trunk_nets $net
+utl::info FLW 974 [format "clock_tree: lead of %.1f um with %d buffers, array branch of %.1f um" \
+  [expr {double($lead_length) / $dbu}] $stages [expr {double([path_length $branch]) / $dbu}]]
 
 # Build the H-tree: root, two column pairs and two row pairs in each, whose
-# buffers drive the clock pins of their four tiles
+# buffers drive the clock pins of their four tiles. The top's registers in
+# the channels hang on taps beside the H-tree nodes at the same depth as the
+# tile pins' first buffer: under each row-pair node, and under a second
+# buffer at each column-pair node for the channel between rows 1 and 2.
+set column_centres [lmap left $column_lefts right $column_rights { expr {($left + $right) / 2} }]
+set tap_points {}
 set root_net [clock_buffer clock_htree_root $trunk_master $root_x $root_y $net]
 lappend trunk_nets $root_net
 foreach pair {0 1} {
   set pair_x [expr {([lindex $pin_xs [expr {2 * $pair}]] + [lindex $pin_xs [expr {2 * $pair + 1}]]) / 2}]
   set pair_net [clock_buffer clock_htree_${pair} $trunk_master $pair_x $root_y $root_net]
   lappend trunk_nets $pair_net
+  set middle_net [clock_buffer clock_htree_${pair}m $trunk_master $pair_x [expr {$root_y - $row_height}] $pair_net]
+  lappend trunk_nets $middle_net
+  foreach column [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    lappend tap_points [list m$column [lindex $column_centres $column] $root_y $middle_net]
+  }
   foreach half {0 1} {
     set rows [lrange $pin_ys [expr {2 * $half}] [expr {2 * $half + 1}]]
     set half_y [expr {([lindex $rows 0] + [lindex $rows 1]) / 2}]
     set half_net [clock_buffer clock_htree_${pair}${half} $trunk_master $pair_x $half_y $pair_net]
     lappend trunk_nets $half_net
     foreach column [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+      lappend tap_points [list h$half$column [lindex $column_centres $column] $half_y $half_net]
       foreach iterm [dict get $pin_columns [lindex $pin_xs $column]] {
         if {[lindex [pin_centre $iterm] 1] in $rows} {
           $iterm disconnect
@@ -163,15 +212,34 @@ foreach pair {0 1} {
   }
 }
 
-# Tap the top's own registers off the trunk at the set stage: one tap for the
-# flops on the free-running clock, one for the clock gates. Their trees span
-# the strip and the channels and are deeper than the H-tree, so they need a
-# head start; the repair hook adds delay to meet the tiles.
-set tap_stage $::env(ELDA_TAP_STAGE)
-lassign [trunk_point $corners [expr {$tap_stage * $step}]] tap_x tap_y
-set taps [list [list top $tap_x $tap_y [lindex $trunk_nets [expr {$tap_stage + 1}]]]]
+# Build the strip's tree from the fork with as many buffers as the array
+# branch: its centre, two column-pair nodes and a node under each column,
+# which feeds taps in the lower and upper halves of the strip
+set strip_bottom [$core yMin]
+set strip_middle [expr {($strip_bottom + $below_array) / 2}]
+set strip_quarter [expr {($below_array - $strip_bottom) / 4}]
+set strip_x [expr {([lindex $column_centres 0] + [lindex $column_centres 3]) / 2}]
+set strip_net [clock_buffer clock_strip_root $trunk_master $strip_x $strip_middle $fork_net]
+lappend trunk_nets $strip_net
+foreach pair {0 1} {
+  set left [lindex $column_centres [expr {2 * $pair}]]
+  set right [lindex $column_centres [expr {2 * $pair + 1}]]
+  set pair_net [clock_buffer clock_strip_${pair} $trunk_master [expr {($left + $right) / 2}] $strip_middle $strip_net]
+  lappend trunk_nets $pair_net
+  foreach column [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    set x [lindex $column_centres $column]
+    set column_net [clock_buffer clock_strip_${pair}${column} $trunk_master $x $strip_middle $pair_net]
+    lappend trunk_nets $column_net
+    foreach part {l u} offset {-1 1} {
+      set y [expr {$strip_middle + $offset * $strip_quarter}]
+      set part_net [clock_buffer clock_strip_${column}${part} $trunk_master $x $y $column_net]
+      lappend trunk_nets $part_net
+      lappend tap_points [list s$column$part $x $y $part_net]
+    }
+  }
+}
 
-# Hand each register to the nearest tap
+# Hand each of the top's registers to the nearest tap point
 proc nearest_tap {taps iterm} {
   lassign [pin_centre $iterm] x y
   set best ""
@@ -188,13 +256,13 @@ proc nearest_tap {taps iterm} {
 set tap_loads {}
 foreach kind {flop gate} pins [list $flop_pins $gate_pins] {
   foreach iterm $pins {
-    dict lappend tap_loads "$kind [nearest_tap $taps $iterm]" $iterm
+    dict lappend tap_loads "$kind [nearest_tap $tap_points $iterm]" $iterm
   }
 }
 
-# Create the taps that have registers, next to the last node of the H-tree
+# Create a flop tap and a gate tap at each point that has registers
 set tap_nets {}
-foreach tap $taps {
+foreach tap $tap_points {
   lassign $tap node x y input
   foreach kind {flop gate} offset {1 -1} {
     if {![dict exists $tap_loads "$kind $node"]} continue

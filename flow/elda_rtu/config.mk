@@ -90,7 +90,6 @@ export GATE_CLUSTER_CELL = ICGx5_ASAP7_75t_L
 export ELDA_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export ELDA_TRUNK_SPACING = 200
 export ELDA_TAP_BUFFER = BUFx12f_ASAP7_75t_L
-export ELDA_TAP_STAGE = 1
 export ELDA_CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export ELDA_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
   -sink_clustering_max_diameter 50 -distance_between_buffers 100
@@ -98,9 +97,12 @@ export ELDA_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export ELDA_DELAY_STEP = 22
 export ELDA_TRIM_PERCENTILE = 90
 export ELDA_LEAF_BUFFER = BUFx4_ASAP7_75t_L
+export ELDA_LEAF_SINKS = 16
+export ELDA_LEAF_SPAN_UM = 30
 export ELDA_SRAM_ADVANCE = 40
-export ELDA_EARLY_FLOPS = core_rst_n$$_DFF_P_
-export ELDA_EARLY_ADVANCE = 130
+# Flops of one tile at the first synthesis, the weight of a tile when the
+# register groups are trimmed to a common arrival
+export ELDA_TILE_FLOPS = 4136
 export ELDA_BALANCE_TOLERANCE = 8
 export ELDA_TILE_LATENCY = 170
 export ELDA_TILE_PIN_BUDGET = 380
@@ -108,8 +110,12 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # Routing layers
+# Clock nets keep to M6 and M7, the layers of the clock wire estimate that
+# built and balanced the tree. On the default layers the long wire from the
+# trunk tap to the top's own tree took 108 ps at FF (run top-21).
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M6
 
 # Global routing runs in the project's own stage script
 # (global_route_stage.tcl, called from top.mk) in place of the flow's.

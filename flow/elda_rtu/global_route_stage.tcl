@@ -7,11 +7,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source [file join [file dirname [info script]] global_route.tcl]
 
-# Keep the clock nets on M6 and M7, the layers of the clock wire estimate
-# that built and balanced the tree. On the default layers the long wire from
-# the trunk tap to the top's own tree took 108 ps at FF, and hold at FF read
-# -171 ps against -34 ps after the tree.
-set_routing_layers -clock M6-M7
+# Keep the clock nets on the layers of the flow's setting
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Find pin access, then route
 pin_access
