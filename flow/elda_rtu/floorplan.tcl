@@ -183,12 +183,16 @@ if {[$inst getBBox] ne "" && [[$inst getBBox] yMax] > $strip_top} {
 }
 
 # Keep the top's wires off M1 to M6 over the tiles, which route up to M6.
-# M4 and M5 stay open at the tile edge for access to the tile pins.
+# M4 and M5 stay open at the tile edge for access to the tile pins. The
+# layers without tile pins reach a little beyond the edge, since wires and
+# via ends of the top's nets right at the edge shorted to the tile's M6
+# supply pins and broke the M2 spacing to its obstruction (run top-23).
 set pin_access [to_dbu 0.5]
+set edge_halo [to_dbu 0.2]
 foreach inst $tiles {
   set box [$inst getBBox]
   foreach layer_name {M1 M2 M3 M4 M5 M6} {
-    set inset [expr {$layer_name in {M4 M5} ? $pin_access : 0}]
+    set inset [expr {$layer_name in {M4 M5} ? $pin_access : -$edge_halo}]
     odb::dbObstruction_create $block [$tech findLayer $layer_name] \
       [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
       [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
