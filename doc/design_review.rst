@@ -4,8 +4,11 @@ Design review
 The plan was reviewed before any design work by reviewers who had not written it and who had only the
 requirements and the plan. Each finding was worked through a concrete case, and the plan was fixed before the
 RTL was written. Findings R15 to R19 were found later while the specification was written or the layout was built, and
-were given the same treatment. The last column names the bench run (``elda_rtu_tb`` plusargs) or the flow check that would fail
-without the fix.
+were given the same treatment. Findings R20 to R28 come from the routed top of run top-23, its sign-off run and its
+netlist. Findings R29 to R33 come from a review of the changed plan sections (clock structure and read path) by
+a reviewer who had only the requirements and those sections, before the top was rebuilt; the delays in them are hand
+estimates. The last column names the bench run (``elda_rtu_tb`` plusargs) or the flow check that would fail without the
+fix. Where that run is still to be made, the column says what is planned and is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +150,109 @@ without the fix.
      - Tree nets at double spacing and minimum width on M5 and M6, leaf nets at the default rule. The top's
        trunk on M6 and M7 is to be checked for the same rule.
      - runs tile-6b, tile-6c and tile-8 (routing and drc checks)
+   * - R20
+     - The routed tile of run tile-10 fills 60.2% of its core against the specification's 58%. The outline was set
+       from the first synthesis, and registering the FMA operands later added 3% of cells.
+     - high
+     - Outline derived again at 58% on the frozen RTL: 288 core rows, tile 88.560 x 78.30 um, die 394.24 x
+       450.20 um. The band of the own utilization check is narrowed to 57 to 59%.
+     - tile and top rebuilt on the new outline, floorplan check and own targets check at 57 to 59% (open)
+   * - R21
+     - The top's global routing stage treats the tile as a core cell, so FastRoute sees capacity on M1 to M6 over
+       the tiles, which detailed routing cannot use. In run top-23 setup went from -8.5 ps at global routing to
+       -54.3 ps routed, 245 broadcast pins were over the slew limit after detailed routing, and detailed routing
+       took 1 h 35 min.
+     - high
+     - M1 to M6 are blocked over the tile outlines for global routing.
+     - top run with the blockage: overflow, setup and slew at global routing against the routed figures, and the
+       time of detailed routing (open)
+   * - R22
+     - The SRAM read path to the column-3 launch registers misses setup by 54.3 ps at SS on 197 endpoints (run
+       top-23). It crosses the strip from the bank-0 word-1 SRAM to the east column. The figure rests on the
+       SRAM's typical-only model and is an estimate.
+     - high
+     - Not decided yet. The global routes of the same run gave -8.5 ps on this path (R21).
+     - sign-off setup at SS on the next top run (open)
+   * - R23
+     - The flat clock tree of run top-23 has an insertion delay of 636.3 ps (limit 595 ps) and a skew of 229.0 ps
+       (limit 100 ps), hold misses by 65.9 ps at FF and 85.3 ps in shift, and 24 clock pins in the hit merge have
+       a slew of 377.7 ps. The top's own registers hang on two taps of the trunk with deep subtrees, whose long
+       wires keep their delay at FF while the buffered H-tree speeds up.
+     - high
+     - Regional taps of the same kind as the H-tree, balanced at SS and FF. The core reset register, clocked
+       130 ps early, is replaced by one reset register per tile column (RTL).
+     - own flat clock tree and flat timing checks, sign-off clocks and slack at SS and FF, ``+test=reset_core``
+       on the changed RTL (open)
+   * - R24
+     - A scan chain mixes the clocks: a ``clk`` register drives ``u_apb.leaves_snapshot[36]/SI`` on ``pclk``, a
+       link that the bound between the clocks does not cover (run top-23).
+     - high
+     - The stitch must keep ``clk`` and ``pclk`` apart, as the specification requires. The cause is not yet
+       traced.
+     - sign-off constrained check and the floorplan check's chains by clock (open)
+   * - R25
+     - VSS drops 3.73% at the top against its 2.0% share, in the channel between tile rows 0 and 1, while VDD
+       drops 1.33% on straps of the same pitch (run top-23).
+     - medium
+     - Not decided yet. The vias from M7 to the VSS straps and tile pins in that channel are to be checked.
+     - sign-off IR check of the next top run (open)
+   * - R26
+     - An LVS short of VDD to ``test_mode`` and 11 routing violations (7 M6 shorts, 4 M2 spacing) at the west edge
+       of the column-0 tiles, where ``test_mode`` and one broadcast net enter the tile outline by up to 0.3 um (run
+       top-23).
+     - medium
+     - Not decided yet. The run record leaves them to an ECO round on the routed database.
+     - sign-off routing and LVS checks (open)
+   * - R27
+     - The top's own size after synthesis is 18,650 cells and 6,698 flops against the planned 14,000 and 5,600
+       (run top-23).
+     - low
+     - None in the design, since every register serves the function. The plan gives the measured size by unit.
+     - count by unit from the synthesized netlist of the next top run (open)
+   * - R28
+     - Synthesis merged the four columns' ``near_valid`` and ``far_valid`` registers into one flop each, in column
+       3, which drove all 16 tiles. The flop list of the top-23 netlist holds only
+       ``g_column[3].u_bcast.near_valid`` and ``far_valid``.
+     - medium
+     - A keep attribute on each column's valid registers, which are reset by the column reset register (R23).
+     - flop list of the next top synthesis: one ``near_valid`` and one ``far_valid`` in each column (open)
+   * - R29
+     - Registers that drive tile pins, such as the launch registers below row 0, hang on strip taps while the
+       tiles hang on the H-tree. The two branches share only the lead, and the array branch carries more wire,
+       which keeps its delay at FF while the strip's delay buffers speed up. A hand estimate gives the launch to
+       tile input paths -5 to -20 ps of hold at FF.
+     - high
+     - Hold at FF is repaired after the tree on these paths, and the repair hook reports the group means at SS
+       and FF. If the flat hold at FF still misses there, the launch and repeater registers move to array taps.
+     - hold at FF in the tree stage and in sign-off of run top-24 (open)
+   * - R30
+     - The 40 ps SRAM clock advance is built by delay buffers trimmed at SS, so it is about half at FF, while the
+       SRAM's 50 ps hold does not scale. Short paths into the SRAM inputs are marginal at FF, and the write
+       paths had only about 10 ps of setup slack at SS in run top-23.
+     - medium
+     - Hold into the SRAM pins is repaired at both corners. The advance is reported by SRAM beside the skew at SS
+       and FF. Registering the write side in the gaps would be an RTL change and is not made.
+     - SRAM pin hold at FF and write setup at SS in run top-24 (open)
+   * - R31
+     - The column reset register may be placed at the foot of its column, so that the row-3 tiles are still
+       about 300 um away and the tile's 450 ps ``rst_n`` budget is overdrawn by up to 40 ps.
+     - medium
+     - The placer puts the register by timing; its position and the slack to the row-3 tiles are read after
+       placement, and it is given a region in the column's middle if it lands at the foot.
+     - placed position and ``rst_n`` setup in run top-24 (open)
+   * - R32
+     - Every read bit has loads in all four columns, so about 1,100 wires cross the strip from west to east,
+       over the SRAMs on M6 alone, beside the M6 straps. Run top-23's global routes detoured the broadcast
+       nets over the SRAMs in steps, and the detailed routes of those nets missed the slew limit.
+     - medium
+     - The strip's M6 use and overflow are read at global routing, and slew on the routed nets is repaired by
+       the ECO stage with extracted parasitics.
+     - global routing congestion in the strip and sign-off electrical of run top-24 (open)
+   * - R33
+     - The rows in the column channels and margins are supplied only through the M7 straps that fall inside
+       each channel. Clock nodes, delay buffers and repeaters sit there.
+     - low
+     - The M7 strap pitch of 5.4 um puts strap pairs in every 9.936 um channel. The IR map of the rebuilt grid
+       on the top-23 database put the worst drop of both nets (1.38% and 1.33%) in the channel between columns
+       1 and 2, under the top's 2.0% share.
+     - sign-off IR check of run top-24 (open)

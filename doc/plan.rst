@@ -234,14 +234,18 @@ Clock domains and resets
 
 Every flip-flop has a synchronous reset or none, because the ASAP7 scan flop has no asynchronous reset. Each raw
 reset enters a two-flop synchroniser (``elda_reset_sync``) in its own domain. The synchronised core reset passes
-one pipeline register in the strip and reaches each tile's ``rst_n``, synchronous to ``clk`` there. Valid, full,
+one pipeline register in the strip, which resets the strip, and one more register in each column's broadcast
+block (``tile_rst_n``), which resets the column's four tiles one cycle later. The column register halves the
+longest reset wire, which ran from the strip to the row-3 tiles and was the worst path of runs top-7 and top-21.
+The tiles leave reset one cycle after the strip, and the strip needs more than one cycle to pass a command to
+the broadcast, so no beat reaches a tile in reset. Valid, full,
 first and last flags run on the ungated clock. Every clock gate in front of registers that have a reset includes
 the reset in its enable. Data registers without a reset, such as the pin registers of the fill, command and ray
 ports, are gated by their load condition alone.
 
 The minimum reset length is counted from the last register that the reset must clear. ``rst_n`` needs two cycles
-in the synchroniser, one in the strip's pipeline register and one more for a clock gate to open, after which one
-active edge clears every register. That is five cycles; the specification asks for 16 ``clk`` cycles to leave
+in the synchroniser, one in the strip's pipeline register, one in the column register and one more for a clock
+gate to open, after which one active edge clears every register. That is six cycles; the specification asks for 16 ``clk`` cycles to leave
 margin for the clock gates' latches and the output registers. ``presetn`` needs two ``pclk`` cycles in its
 synchroniser and one edge; the specification asks for 8 ``pclk`` cycles, which also covers the snapshot
 handshake's synchronisers on the ``clk`` side (at least 40 ``clk`` cycles).
@@ -261,10 +265,17 @@ The tile outline follows from the first synthesis of the complete tile (flat, AB
 10% for the clock tree and repair 3,836 um2, which at 58% utilization needs a core of 6,614 um2.
 
 The core width is set by the 32 bit-slice columns: 88.128 um is 204 x 0.432 um, so it lies on both the 0.054 um
-site grid and the 0.048 um M5 track grid, and each slice column is 2.754 um wide. The core height is
+site grid and the 0.048 um M5 track grid, and each slice column is 2.754 um wide. The core height was
 6,614 / 88.128 = 75.05 um, rounded up to 278 rows of 0.27 um (75.06 um), for a planned utilization of 58.0%. The die
 adds one row above and below and four sites on either side, so that the M1 and M2 rails end inside the tile and only
-the M6 straps are supply pins. The tile is 88.560 x 75.60 um.
+the M6 straps are supply pins.
+
+The frozen RTL registers the FMA operands, which added 3% of cells after that estimate, and the routed tile of
+run tile-10 measured 60.2% on that core (3,982 um2 of cells and taps). The outline is therefore derived again
+from the routed cells of the frozen RTL: 3,982 / 0.58 = 6,866 um2, or 77.91 um of height at the same width,
+rounded up to 288 rows (77.76 um) for 58.1%. The tile grows in height rather than width, so that the slice
+columns, the broadcast pin map and the distance from the SRAMs to column 3 stay as they are, and the die comes
+out 1.142 tall to 1 wide, within the specification's "about 1.1". The tile is 88.560 x 78.30 um.
 
 .. list-table:: Tile pins
    :header-rows: 1
@@ -294,11 +305,12 @@ Top outline
 
 The die holds four tile columns, channels of at most 10 um and a 92 um control strip. The strip height is the
 84 um SRAM height plus 4 um of rows above and below. With 5 um margins on the west, east and north edges and 10 um
-channels, the die is 2 x 5 + 4 x 88.56 + 3 x 10 wide and 92 + 10 + 4 x 75.6 + 3 x 10 + 5 tall, 394.24 x 439.40 um,
-1.115 tall to 1 wide. The flow computes it from the tile's LEF. Every tile corner lies on the grid that the sites,
-the rows and the M4 and M5 tracks share (0.432 um across and 2.16 um up from the die origin), so that the tile pins
-stand on the top's tracks. The tile pitch is the largest multiple of that grid that keeps the channels within
-10 um: 98.496 x 84.240 um, which leaves channels of 9.936 um between columns and 8.640 um between rows.
+channels, the die is 2 x 5 + 4 x 88.56 + 3 x 10 wide and 92 + 10 + 4 x 78.3 + 3 x 10 + 5 tall, 394.24 x 450.20 um
+(177,487 um2), 1.142 tall to 1 wide. The flow computes it from the tile's LEF. Every tile corner lies on the grid
+that the sites, the rows and the M4 and M5 tracks share (0.432 um across and 2.16 um up from the die origin), so
+that the tile pins stand on the top's tracks. The tile pitch is the largest multiple of that grid that keeps the
+channels within 10 um: 98.496 x 86.400 um, which leaves channels of 9.936 um between columns and 8.100 um between
+rows.
 
 The eight SRAMs stand in the middle of the strip. Bank 0 word k (MY, pins east) and bank 1 word k (R0, pins
 west) face each other across a 15 um gap that holds the bank multiplexer for word k. The two ID SRAMs stack in one
@@ -326,6 +338,72 @@ on M7 only.
      - M5
      - ``scan_en``, ``test_mode`` and ``scan_in`` west of the SRAMs; ``scan_out``, ``pclk``, ``presetn`` and
        ``apb_*`` east of them.
+
+Top size
+~~~~~~~~
+
+The top's own logic is 18,650 cells and 6,698 flops after synthesis in run top-23 (commit ``25528ff``), against
+the plan's 14,000 cells and 5,600 flops. The counts are taken from the synthesized netlist of the top in that run
+(``results/1_2_yosys.v``), and their totals match its synthesis report (``reports/synth_stat.txt``, 18,674 cells
+with the 16 tiles and 8 SRAMs). Flops are counted by instance-name prefix. Each logic cell is counted with the unit
+whose registers, clock-gate enables or SRAM inputs it feeds through the fewest cells, each flop's output inverter
+with its flop, and a cell that feeds only tile pins or output ports with the register that drives it. The
+difference lies in the registers outside the broadcast columns (3,312 flops against about 2,200), where the fill
+path, the APB counters with their held and snapshot copies and the eight 138-bit results of the hit merge and queue
+take the most, and in the 4,520 inverters that the kit's flops need because they have an inverted output only.
+
+.. list-table:: The top's own size by unit (run top-23)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Unit
+     - Cells
+     - Flops
+   * - Broadcast launch registers of the four columns, with the triangle and ray select in front of them
+       (one ``near_valid`` for all four, review finding R28)
+     - 5,085
+     - 1,693
+   * - Broadcast repeater registers of the four columns (one ``far_valid`` for all four)
+     - 3,389
+     - 1,693
+   * - Fill path: pin, repeater and four buffer entries of 139 bits, credits
+     - 1,322
+     - 849
+   * - Triangle buffer: SRAM addresses, enables and write data, read bank
+     - 846
+     - 1
+   * - Hit merge
+     - 737
+     - 558
+   * - Hit queue
+     - 1,995
+     - 563
+   * - Command queue
+     - 546
+     - 249
+   * - Ray intake
+     - 637
+     - 298
+   * - Dispatcher
+     - 1,042
+     - 118
+   * - APB registers, with their synchronisers and the snapshot handshake
+     - 2,961
+     - 670
+   * - Clock gates
+     - 32
+     - 0
+   * - Other: core reset synchroniser and pipeline register (6 cells, 3 flops), three flops without a source name on
+       the leaf-start logic of the command queue and dispatcher (26 cells, 3 flops), tie cells and the 24
+       ``scan_out`` buffers of the top's own chains (26 cells)
+     - 58
+     - 6
+   * - Total
+     - 18,650
+     - 6,698
+   * - Plan
+     - 14,000
+     - 5,600
 
 Power
 ~~~~~
@@ -382,7 +460,8 @@ uncertainty).
        neighbouring tiles.
    * - ``rst_n``, ``tile_index`` in
      - 450 ps
-     - ``rst_n`` leaves the strip's reset pipeline register and travels up to about 350 um, about 300 ps buffered.
+     - ``rst_n`` leaves the column's reset register, placed between the strip and the column's tiles, and travels
+       up to about 200 um, about 200 ps buffered.
 
 Clock
 -----
@@ -396,15 +475,28 @@ for clusters of at most 32 registers within 40 um, so that gated and free-runnin
 the tree. Tree nets above the register leaf nets run at double spacing and minimum width at both levels, because
 double-width wires break the kit's rectangles-only rule at minimum-width vias (review finding R19).
 
-The top's own registers hang on a tap at the second trunk stage, ahead of the H-tree, because their tree is
-deeper than the H-tree's last leg. After the tree, each group of registers behind one last clock stage is trimmed
-with delay buffers to a common arrival at SS, and the H-tree or the taps get delay until the top's mean arrival
-meets the tiles' mean register arrival, within the 380 ps budget to the tile pins. The SRAMs are clocked 40 ps
-ahead of that for their hold and read path, and the core reset register 130 ps ahead, because its wires to the
-far tile rows are the top's longest.
+The trunk has two branches. A lead of buffers runs from the pin north in the west margin and east in the channel
+below the array to a fork buffer in the channel between tile columns 0 and 1. From the fork one buffer half way
+drives the H-tree root, and the root, the column-pair nodes and the row-pair nodes reach the tile pins. The other
+branch is a tree of the same buffers over the strip: a root over the strip's middle, two column-pair nodes and
+one node under each tile column, which feeds a node in the lower and in the upper half of the strip. The tile
+pins hang on the row-pair nodes, six buffers from the pin. The top's registers hang on regional taps one buffer
+deeper: under each row-pair node (the channels between rows 0 and 1 and between rows 2 and 3), under a second
+buffer at each column-pair node (the channel between rows 1 and 2), and under the eight strip nodes. Every
+register goes to its nearest tap, with one tap for free-running registers and one for the clock gates at each
+point, and the tree builder builds the local tree below each tap. Both branches have the same number of BUFx16f
+stages with 50 to 150 um of wire between them, so the top's registers and the tiles' see trees of the same kind,
+whose delay scales alike from SS to FF.
+
+After the tree, each group of registers behind one last clock stage, and each tile with its own insertion delay
+from its Liberty view, is trimmed with delay buffers to a common arrival at SS: first each tap by what nine in
+ten of its groups lack, then each group. A tile pin is delayed only within its 380 ps budget. The repair hook
+reports the group means and the skew at SS and FF. The SRAMs are clocked 40 ps ahead of the registers, for
+their 50 ps hold and their read path; the SRAM write paths have about 10 ps of setup slack at that advance
+(run top-23), so it cannot grow. Registers that the tree builder leaves on a net that also feeds tree cells get
+leaf buffers of their own, in clusters of at most 16 registers within 30 um.
 
 Test
-----Test
 ----
 
 The flops are replaced by scan flops after the floorplan, and chains are stitched by location after global
@@ -418,10 +510,9 @@ tile's 4,464 flops take 16 chains of at most 279 (``TILE_SCAN_CHAINS``), and the
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``8c801eb``. Its RTL is that of commit ``c430a6e``, unchanged since, and every later
-change to ``rtl/`` needs a reason from a report, a review finding or a failing test. The outlines at the freeze
-are those derived above from 58% utilization at the first synthesis: the tile is 88.560 x 75.60 um (core 88.128 x
-75.06 um) and the die 394.24 x 439.40 um. Registering the FMA operands added 3% of cells after the outline was
-set, so the same rule gives 60.0% for the frozen RTL, and the routed tile measures 60.2%. An outline derived
-again at 58% would be 288 rows tall (88.560 x 78.30 um) and the die 394.24 x 450.20 um, 1.142 tall to 1 wide.
-The outline was kept, because the routed tile meets timing and routes cleanly at 60.2%.
+The RTL is frozen at commit ``8c801eb``. Its RTL is that of commit ``c430a6e``, and every later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test. Since the freeze, one change was made:
+the column reset registers and the per-column valid registers of the broadcast (review findings R23 and R28).
+The outlines are those derived above at 58% on the routed cells of the frozen RTL: the tile is 88.560 x 78.30 um
+(core 88.128 x 77.76 um) and the die 394.24 x 450.20 um. The first outline (88.560 x 75.60 um, die 394.24 x
+439.40 um) gave 60.2% in the routed tile of run tile-10 and was replaced.
