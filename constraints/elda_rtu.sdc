@@ -109,12 +109,27 @@ if {$sdc_mode eq "shift"} {
 }
 
 # Scan ports
+# The stitch puts the pclk flops on the last chain, so its ports are timed
+# on pclk and no chain path crosses the clocks.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_edge -max 3000 $scan_inputs
-set_input_delay {*}$core_edge -min 0 $scan_inputs
-set_output_delay {*}$core_edge -max 3000 $scan_outputs
-set_output_delay {*}$core_edge -min 0 $scan_outputs
+set apb_chain [expr {[llength $scan_inputs] - 1}]
+set core_chains {}
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
+  lappend core_chains $chain
+}
+set core_scan_inputs [get_ports [lmap chain $core_chains { string cat "scan_in\[" $chain "\]" }]]
+set core_scan_outputs [get_ports [lmap chain $core_chains { string cat "scan_out\[" $chain "\]" }]]
+set apb_scan_inputs [get_ports "scan_in\[$apb_chain\]"]
+set apb_scan_outputs [get_ports "scan_out\[$apb_chain\]"]
+set_input_delay {*}$core_edge -max 3000 $core_scan_inputs
+set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+set_output_delay {*}$core_edge -max 3000 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+set_input_delay {*}$apb_edge -max 3000 $apb_scan_inputs
+set_input_delay {*}$apb_edge -min 0 $apb_scan_inputs
+set_output_delay {*}$apb_edge -max 3000 $apb_scan_outputs
+set_output_delay {*}$apb_edge -min 0 $apb_scan_outputs
 if {$sdc_mode ne "shift"} {
   # Ignore scan_in outside shift mode: scan_en is low, so no flop takes it.
   set_false_path -from $scan_inputs

@@ -66,15 +66,16 @@ proc read_chains {level path} {
   foreach line [split [read $handle] "\n"] {
     incr number
     if {[regexp {^\s*(#|$)} $line]} continue
-    if {[regexp {^chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+)\s*$} $line -> chain in out length]} {
+    if {[regexp {^chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+)(?: (\w+))?\s*$} $line -> chain in out length clock]} {
       if {$in != $chain || $out != $chain || [dict exists $chains $chain]} {
         report 0 "$level: $path line $number: chain $chain on scan_in\[$in\] and scan_out\[$out\], or listed twice"
       }
-      dict set chains $chain [list $length {}]
+      dict set chains $chain [list $length {} $clock]
       set current $chain
     } elseif {$current ne "" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
       set entry [dict get $chains $current]
-      dict set chains $current [list [lindex $entry 0] [concat [lindex $entry 1] [list [string map {\\ ""} $name]]]]
+      lset entry 1 [concat [lindex $entry 1] [list [string map {\\ ""} $name]]]
+      dict set chains $current $entry
     } else {
       report 0 "$level: $path line $number not understood: '$line'"
       set current ""
@@ -224,6 +225,151 @@ proc check_order {level chains cells} {
   return $expected
 }
 
+# Walk each listed chain on the database from its scan_in port, and trace every
+# flop's clock pin back through buffers, inverters and clock gates to a port
+proc trace_chain_clocks {level odb chains directory} {
+  set trace $directory/chain_clocks.txt
+  file delete $trace
+  set commands [string map [list @ODB@ $odb @TRACE@ $trace @CHAINS@ [dict keys $chains]] {
+    read_db @ODB@
+    set block [ord::get_db_block]
+    set out [open @TRACE@ w]
+
+    proc source_inst {net} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+      }
+      return ""
+    }
+
+    proc clock_port {inst} {
+      set net [[$inst findITerm CLK] getNet]
+      for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver [source_inst $net]
+        if {$driver eq ""} { return "undriven:[$net getName]" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+          set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+          set net [[$driver findITerm A] getNet]
+        } else {
+          return "cell:[$driver getName]"
+        }
+      }
+      return "unresolved"
+    }
+
+    # Find the SI pins and scan outputs that a link net reaches through buffers and inverters
+    proc link_sinks {net} {
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend sinks [list flop $inst]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          set next [[$inst findITerm Y] getNet]
+          if {$next ne "NULL"} { lappend sinks {*}[link_sinks $next] }
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[string match {scan_out\[*} [$bterm getName]]} { lappend sinks [list port [$bterm getName]] }
+      }
+      return $sinks
+    }
+
+    foreach chain {@CHAINS@} {
+      set bterm [$block findBTerm "scan_in\[$chain\]"]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        puts $out "END $chain no net on scan_in\[$chain\]"
+        continue
+      }
+      set sinks [link_sinks [$bterm getNet]]
+      set end ""
+      for {set count 0} {$count <= 100000} {incr count} {
+        set flops [lsearch -all -inline -index 0 $sinks flop]
+        set ports [lmap sink [lsearch -all -inline -index 0 $sinks port] { lindex $sink 1 }]
+        if {[llength $flops] > 1 || ([llength $flops] && [llength $ports])} {
+          set end "forks after $count flops"
+          break
+        }
+        if {![llength $flops]} {
+          set end [expr {[llength $ports] ? "port [join $ports]" : "open after $count flops"}]
+          break
+        }
+        set flop [lindex $flops 0 1]
+        puts $out "FLOP $chain [$flop getName] [clock_port $flop]"
+        set sinks [link_sinks [[$flop findITerm QN] getNet]]
+      }
+      puts $out "END $chain [expr {$end eq "" ? "loops" : $end}]"
+    }
+    close $out
+  }]
+  set log $directory/chain_clocks.log
+  puts "tracing the clocks of [dict size $chains] chains on $odb"
+  flush stdout
+  set started [clock seconds]
+  set status [catch {exec timeout $::write_limit openroad -no_init -no_splash -exit << $commands >& $log}]
+  set complete [expr {!$status && [file exists $trace]}]
+  if {$complete} {
+    set handle [open $trace]
+    set lines [split [string trim [read $handle]] "\n"]
+    close $handle
+    set complete [expr {[llength [lsearch -all $lines {END *}]] == [dict size $chains]}]
+  }
+  report $complete "$level: chains traced on $odb in [expr {[clock seconds] - $started}] s (log $log, trace $trace)"
+  if {!$complete} { return }
+
+  set traced [dict create]
+  set ends [dict create]
+  foreach line $lines {
+    if {[regexp {^FLOP (\d+) (\S+) (\S+)$} $line -> chain name clock]} {
+      dict lappend traced $chain [list [string map {\\ ""} $name] $clock]
+    } elseif {[regexp {^END (\d+) (.*)$} $line -> chain end]} {
+      dict set ends $chain $end
+    } else {
+      report 0 "$level: trace line not understood: '$line'"
+    }
+  }
+
+  # Judge each chain: one clock port for all its flops, the one listed if
+  # any, and the listed flops in the listed order up to scan_out
+  dict for {chain entry} $chains {
+    lassign $entry length members listed_clock
+    set flops [expr {[dict exists $traced $chain] ? [dict get $traced $chain] : {}}]
+    set counts [dict create]
+    set first [dict create]
+    foreach flop $flops {
+      lassign $flop name clock
+      dict incr counts $clock
+      if {![dict exists $first $clock]} { dict set first $clock $name }
+    }
+    set clocks [dict keys $counts]
+    set names [lmap flop $flops { lindex $flop 0 }]
+    set problems {}
+    if {[llength $clocks] > 1} {
+      lappend problems "mixes clocks: [join [lmap clock $clocks { format "%d on %s from %s" [dict get $counts $clock] $clock [dict get $first $clock] }] {, }]"
+    } elseif {[llength $clocks] == 1 && [lindex $clocks 0] ni {clk pclk}} {
+      lappend problems "clock pins traced to [lindex $clocks 0], not to clk or pclk"
+    }
+    if {$listed_clock ne "" && $clocks ne [list $listed_clock]} {
+      lappend problems "listed on $listed_clock"
+    }
+    if {[dict get $ends $chain] ne "port scan_out\[$chain\]"} {
+      lappend problems "ends [dict get $ends $chain]"
+    }
+    if {$names ne $members} {
+      lappend problems "differs from the listed order"
+    }
+    report [expr {[llength $flops] && ![llength $problems]}] \
+      "$level: chain $chain on the database holds [llength $flops] flops[expr {[llength $clocks] == 1 ? ", all clocked from [lindex $clocks 0]" : ""}][expr {[llength $problems] ? ", but [join $problems {, }]" : ""}]"
+  }
+}
+
 # Build the bench on a level's netlists
 proc build_bench {level directory files chains defines} {
   set image $directory/obj/Velda_scan_shift_tb
@@ -341,6 +487,7 @@ if {"top" in $levels} {
     set top_netlist $directory/elda_rtu.v
     set top_chains [read_chains top $top_chain_file]
     set top_expected [check_order top $top_chains [read_netlist $top_netlist]]
+    trace_chain_clocks top $top_odb $top_chains $directory
 
     # Expect the tiles' chains on the other ports. The chain file lists only
     # the top's own chains, and scan_in[16k+j] runs through chain j of tile k

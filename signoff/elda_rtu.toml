@@ -80,6 +80,7 @@ to = ["u_apb.tests_snapshot", "u_apb.levels_snapshot", "u_apb.leaves_snapshot", 
 reason = "counter copies held in the core domain, loaded on the synchronised snapshot toggle"
 
 [[crossing]]
-scheme = "other"
-from = ["u_apb.apb_prdata[30]", "scan_in"]
-reason = "scan chain links, which shift only in the shift mode, where both clocks run in phase"
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs, cut by a false path in the functional mode, where scan_en holds every flop on its functional input"

@@ -191,7 +191,8 @@ set pclk_count [llength [dict get $domains pclk]]
 set pclk_chains [expr {max(1, round(double($pclk_count) * $chain_count / $flop_count))}]
 set clk_chains [expr {$chain_count - $pclk_chains}]
 
-# Cut each clock's flops into groups, west to east
+# Cut each clock's flops into groups, west to east. The pclk chains come last,
+# so they take the highest free ports.
 set groups {}
 foreach {clock chains} [list clk $clk_chains pclk $pclk_chains] {
   set clock_groups [bisect [flop_units [dict get $domains $clock]] $chains]
@@ -246,7 +247,7 @@ proc scan_drive_output {bterm net} {
 
 # Stitch each group onto the next free port pair
 set chain_file [open $::env(SCAN_CHAIN_FILE) w]
-puts $chain_file "# chain scan_in scan_out length, then the flops from scan_in to scan_out; every link inverts"
+puts $chain_file "# chain scan_in scan_out length clock, then the flops from scan_in to scan_out; every link inverts"
 puts $chain_file "# the tiles' chains run from scan_in\[16k+j\] to scan_out\[16k+j\] through chain j of the tile with tile_index k"
 set lengths {}
 foreach group $groups input $free_inputs output $free_outputs {
@@ -273,7 +274,7 @@ foreach group $groups input $free_inputs output $free_outputs {
   }
   scan_drive_output $output_bterm $link
 
-  puts $chain_file "chain $index scan_in\[$index\] scan_out\[$index\] [llength $order]"
+  puts $chain_file "chain $index scan_in\[$index\] scan_out\[$index\] [llength $order] $clock"
   foreach inst $order { puts $chain_file "  [$inst getName]" }
   lappend lengths "$clock:[llength $order]"
   utl::info FLW 968 "scan_stitch: chain $index on $clock, [llength $order] flops"
