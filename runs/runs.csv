@@ -36,3 +36,4 @@ tile-9,elda_tile,1a91463,GDS (clean rebuild),+9.2,0,+2.8,0 (global route),0 (det
 tile-10,elda_tile,8c801eb,GDS (clean rebuild),+10.8,0,+5.4,0 (global route),0 (detailed route),3951,,clean checkout; tile_index bounded by two periods; whole sign-off SIGNOFF PASS (setup +11.5 ps; hold +5.4 ps; IR 0.41%; 11.71 mW)
 top-23,elda_rtu,25528ff,detailed route,-8.5 (global route),-8.5 (global route),-77.7 (FF; global route; not repaired),60,11 (detailed route),,,clean checkout on tile-10 views; SRAM origins on the M4 tracks; 11 violations on test_mode and one broadcast net at the column-0 tile edge
 top-23s,elda_rtu,25528ff,sign-off run,-54.3,-3340,-65.9 (FF),60,11 (routing) and 1 LVS short,4835,,whole sign-off SIGNOFF FAIL: structure; crossings; routing; ir (VSS 3.73%); lvs; slack; clocks; electrical; constrained (19 passed; DRC passes on 352 of 1760 windows)
+tile-11,elda_tile,9e6f641,GDS and sign-off,+10.3,0,+5.2,0 (global route),0 (detailed route),3944,,outline 88.560 x 78.30 um for 58%; utilization 58% at global route; whole sign-off SIGNOFF PASS (27 checks; setup +10.3 ps; hold +5.2 ps; 11.74 mW)

@@ -1,21 +1,4 @@
 name,figure,value
-elda_tile,bench_cycles,2055
-elda_tile,bench_steady_end_ns,1770
-elda_tile,bench_steady_start_ns,258.8
-elda_tile,bench_tests_per_cycle,1.4545
-elda_tile,cell_area_um2,3951.41
-elda_tile,core_area_um2,6614.89
-elda_tile,die_area_um2,6695.14
-elda_tile,excepted_endpoints,592
-elda_tile,exceptions,6
-elda_tile,hold_slack_ns,0.005411
-elda_tile,max_delays_ns,21.882
-elda_tile,period_ns,0.941
-elda_tile,power_mw,11.7086
-elda_tile,setup_slack_ns,0.011505
-elda_tile,synth_cells,23756
-elda_tile,timed_endpoints,18808
-elda_tile,wire_length_um,136007
 elda_rtu,bench_cycles,2055
 elda_rtu,bench_steady_end_ns,1770
 elda_rtu,bench_steady_start_ns,258.8
@@ -33,3 +16,20 @@ elda_rtu,setup_slack_ns,-0.054339
 elda_rtu,synth_cells,18650
 elda_rtu,timed_endpoints,46817
 elda_rtu,wire_length_um,1.24767e+06
+elda_tile,bench_cycles,2055
+elda_tile,bench_steady_end_ns,1770
+elda_tile,bench_steady_start_ns,258.8
+elda_tile,bench_tests_per_cycle,1.4545
+elda_tile,cell_area_um2,3944.28
+elda_tile,core_area_um2,6852.83
+elda_tile,die_area_um2,6934.25
+elda_tile,excepted_endpoints,592
+elda_tile,exceptions,6
+elda_tile,hold_slack_ns,0.005197
+elda_tile,max_delays_ns,21.882
+elda_tile,period_ns,0.941
+elda_tile,power_mw,11.7403
+elda_tile,setup_slack_ns,0.010299
+elda_tile,synth_cells,23756
+elda_tile,timed_endpoints,18806
+elda_tile,wire_length_um,135759
