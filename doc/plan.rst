@@ -300,6 +300,24 @@ The slice placement script (``flow/elda_tile/elda_slice_place.tcl``) places the 
 registers at computed sites in the 32 columns, in bands from the south edge north in data-flow order, after scan
 replacement and before global placement. The logic is placed around them.
 
+The script runs as the first step of ``make tile-place`` on the floorplan database (``2_floorplan.odb``) with the
+liberty files loaded, and it takes the column grid from ``slice_grid.tcl`` in ``TILE_FLOW_DIR``. It finds the
+registers by instance name in the database. Each group in its band table gives a regular expression for a
+register word, the column of each bit, and the number of words and the bit range that the group must find. Every
+register's site is written to the file named by ``SLICE_SITE_FILE``, against which the stage reports measure the
+placed registers. The whole table is checked before any register is placed, and the script stops with an FLW
+error naming the group, word, bit or column when a register is missing or extra, a bit maps outside the grid, a
+column is left empty or a band has no room.
+
+When the core width changes, you change only ``DIE_AREA`` and ``CORE_AREA`` in ``flow/elda_tile/config.mk``,
+because the columns, pins, straps and slice sites follow the core. The core must be a multiple of 1.728 um wide
+(32 sites of 0.054 um, which also keeps it on the 0.048 um M5 track grid), or the floorplan stops. A change of
+height needs nothing in these scripts, since the free rows between the bands are shared out again. When
+``FMA_UNITS`` or the width of a placed register changes, you update the word count or bit range of its group in
+the band table. A different slice count is set by ``slice_count`` in ``slice_grid.tcl``, and the column
+expressions of the band table and the bit-to-column map in ``pins.tcl`` must then be rewritten, because both put
+bit b of a 32-bit word in column b.
+
 Top outline
 ~~~~~~~~~~~
 

@@ -12,6 +12,17 @@ set ::slice_x0 [expr {[$slice_core xMin] / double($slice_dbu)}]
 set ::slice_count 32
 set ::slice_width [expr {[$slice_core dx] / double($slice_dbu) / $::slice_count}]
 
+# Check that every column is a whole number of sites wide
+set slice_rows [$slice_block getRows]
+if {![llength $slice_rows]} {
+  utl::error FLW 955 "slice_grid: the block has no rows to cut into $::slice_count slice columns"
+}
+set slice_site [[[lindex $slice_rows 0] getSite] getWidth]
+if {[$slice_core dx] % ($::slice_count * $slice_site)} {
+  utl::error FLW 956 [format "slice_grid: the core is %.3f um wide, which does not cut into %d slice columns of whole %.3f um sites" \
+    [expr {[$slice_core dx] / double($slice_dbu)}] $::slice_count [expr {$slice_site / double($slice_dbu)}]]
+}
+
 # M5 strap pairs (VDD then VSS) sit on every second column boundary, so that
 # pins and slice registers lie between them. The offset counts from the core.
 set ::m5_strap_width 0.120
