@@ -177,11 +177,14 @@ lappend trunk_nets $net
 utl::info FLW 974 [format "clock_tree: lead of %.1f um with %d buffers, array branch of %.1f um" \
   [expr {double($lead_length) / $dbu}] $stages [expr {double([path_length $branch]) / $dbu}]]
 
-# Build the H-tree: root, two column pairs and two row pairs in each, whose
-# buffers drive the clock pins of their four tiles. The top's registers in
-# the channels hang on taps beside the H-tree nodes at the same depth as the
-# tile pins' first buffer: under each row-pair node, and under a second
-# buffer at each column-pair node for the channel between rows 1 and 2.
+# Build the H-tree: root, two column pairs and two row pairs in each, which
+# drive a buffer beside each of their four tiles' clock pins. The tile pins
+# are M4 pins inside the tile's obstructions, and a row-pair net that reached
+# them directly was routed on M2 and M3 (runs top-23 and top-24), where its
+# 94 um branch to a tap took 130 ps at FF against 59 ps estimated. The top's
+# registers in the channels hang on taps at the depth of the pin buffers:
+# under each row-pair node, and under a second buffer at each column-pair
+# node for the channel between rows 1 and 2.
 set column_centres [lmap left $column_lefts right $column_rights { expr {($left + $right) / 2} }]
 set tap_points {}
 set root_net [clock_buffer clock_htree_root $trunk_master $root_x $root_y $net]
@@ -203,9 +206,12 @@ foreach pair {0 1} {
     foreach column [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
       lappend tap_points [list h$half$column [lindex $column_centres $column] $half_y $half_net]
       foreach iterm [dict get $pin_columns [lindex $pin_xs $column]] {
-        if {[lindex [pin_centre $iterm] 1] in $rows} {
+        lassign [pin_centre $iterm] x y
+        if {$y in $rows} {
+          set name [string map {\\ {} [ {} ] {} . _} [[$iterm getInst] getName]]
+          set leaf_net [clock_buffer clock_pin_${name} $tap_master [expr {$x - [$tap_master getWidth]}] $y $half_net]
           $iterm disconnect
-          $iterm connect $half_net
+          $iterm connect $leaf_net
         }
       }
     }
