@@ -75,3 +75,25 @@ ifeq ($(TOP_RESTART),1)
 else
 	$(TOP_ORFS) finish
 endif
+
+# ECO rounds on the routed database, one a mode: repair slew and load, setup
+# and hold on extracted parasitics, then route the changed nets again. The
+# routed database is extracted in a session of its own, and each round
+# extracts its result after writing it.
+TOP_ECO_SCRIPT := $(abspath flow/elda_rtu/eco.tcl)
+
+.PHONY: top-eco
+
+top-eco:
+	rm -f $(TOP_RESULTS)/5_4_eco_func.odb $(TOP_RESULTS)/5_4_eco.odb
+	ELDA_ECO_STEP=extract ELDA_ECO_INPUT=5_route \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_extract
+	SIGNOFF_MODE=func ELDA_ECO_INPUT=5_route ELDA_ECO_OUTPUT=5_4_eco_func \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_func
+	test -f $(TOP_RESULTS)/5_4_eco_func.odb
+	SIGNOFF_MODE=shift ELDA_ECO_INPUT=5_4_eco_func ELDA_ECO_OUTPUT=5_4_eco \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(TOP_RESULTS)/5_4_eco.odb
+
+$(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc &: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SCRIPT)
+	$(MAKE) --no-print-directory top-eco

@@ -1,0 +1,259 @@
+# Elda-RTU top ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+set input_spef $::env(OBJECTS_DIR)/$::env(ELDA_ECO_INPUT).spef
+
+proc report_step {name} {
+  set now [clock seconds]
+  utl::report "eco step: $name took [expr {$now - $::step_start}] s"
+  set ::step_start $now
+}
+set step_start [clock seconds]
+
+# Extract the input database in a session of its own, then stop. Extraction
+# rewrites every wire as an ordered path, which the detailed router misreads:
+# in a 40 um square of the clean routed database of run top-23, its checker
+# then found 16,230 violations (7,255 shorts). The repair session therefore
+# reads this SPEF, and extracts its own result only after writing it.
+if {[env_var_equals ELDA_ECO_STEP extract]} {
+  log_cmd read_db $::env(RESULTS_DIR)/$::env(ELDA_ECO_INPUT).odb
+  define_process_corner -ext_model_index 0 X
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  log_cmd write_spef $input_spef
+  file delete $::env(DESIGN_NAME).totCap
+  report_step extraction
+  exit
+}
+
+# Load the routed database with the parasitics of its own wires
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(RESULTS_DIR)/$::env(ELDA_ECO_INPUT).odb
+if {![file exists $input_spef] ||
+    [file mtime $input_spef] < [file mtime $::env(RESULTS_DIR)/$::env(ELDA_ECO_INPUT).odb]} {
+  error "eco: $input_spef is missing or older than $::env(ELDA_ECO_INPUT).odb"
+}
+set block [ord::get_db_block]
+set tile_master [[ord::get_db] findMaster elda_tile]
+set mode $::env(SIGNOFF_MODE)
+set ::clock_tree_built 1
+
+# Read the parasitics into each corner. Read once with several corners
+# loaded, fast-corner hold came out 6 ps off.
+foreach corner $::env(CORNERS) { log_cmd read_spef -corner $corner $input_spef }
+
+# Read the project's constraints in one mode. OpenSTA's own modes crashed in
+# delay calculation (a segmentation fault in read_sdc) with a second mode
+# defined, so each mode gets a round of its own.
+log_cmd read_sdc $::env(ELDA_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+report_step "load and parasitics"
+
+# Report slack by corner, and slew and load violators
+proc report_state {label} {
+  foreach corner $::env(CORNERS) {
+    set setup [sta::format_time [sta::worst_slack_scene [sta::find_scene $corner] max] 1]
+    set hold [sta::format_time [sta::worst_slack_scene [sta::find_scene $corner] min] 1]
+    utl::report "eco $label: $::mode $corner setup $setup ps, hold $hold ps"
+  }
+  utl::report "eco $label: max slew violators [sta::max_slew_violation_count],\
+    max capacitance violators [sta::max_capacitance_violation_count]"
+}
+report_state before
+report_check_types -max_slew -max_capacitance -violators -max_count 20
+
+# Record every placed cell and every net's pins
+remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  return [lsort $pins]
+}
+set net_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set net_pins [$net getName] [net_pins $net]
+}
+
+# Estimate the nets that repair changes from their placement, and keep the
+# extracted values on the rest
+est::set_parasitics_src placement
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+report_step "before report"
+
+# Repair slew and load, then setup, then hold
+repair_design_helper
+report_state "after repair_design"
+report_step repair_design
+repair_timing_helper -setup
+report_state "after setup repair"
+report_step "setup repair"
+repair_timing_helper -hold
+report_state "after hold repair"
+report_step "hold repair"
+
+# Count new and resized cells. RSZ-0032 counts the hold buffers of the last
+# pass only.
+set added {}
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} {
+    dict incr added [[$inst getMaster] getName]
+  } elseif {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+utl::report "eco: [tcl::mathop::+ 0 {*}[dict values $added]] cells added ($added), $resized resized"
+
+# Legalize only new and resized cells. The tile counts as a block here and
+# as a core cell while the global router runs (see global_route.tcl).
+source [file join [file dirname [info script]] global_route.tcl]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+$tile_master setType BLOCK
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} continue
+  if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set status {}
+foreach inst [$block getInsts] { dict incr status [$inst getPlacementStatus] }
+utl::report "eco: placement status before legalization: $status"
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+report_step legalization
+
+# Remove the wires of every net whose pins changed or moved
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$changed} break
+    set inst [$iterm getInst]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set changed [expr {![dict exists $placed [$inst getName]] || [dict get $placed [$inst getName]] ne $now}]
+  }
+  if {!$changed} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  incr touched
+}
+utl::report "eco: $touched nets to route again"
+
+# Route globally the nets without wires, the only ones that the global
+# router takes on a routed database. Its incremental mode routed only the
+# nets of cells that legalization moved, and left 1,126 of the new nets
+# without a route.
+$tile_master setType CORE
+global_route -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+$tile_master setType BLOCK
+report_step "wire removal and global route"
+
+# Keep the guides only on the nets to route, and put the others back after
+# routing for the next round. With guides on every net, track assignment
+# took all of them again (308,000 segments against 33,000). Note that the
+# first iterations still rip up and route again the wires inside each
+# window, so a round costs about as much as a full detailed route.
+set kept_guides {}
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] eq "NULL"} {
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins > 1 && ![llength [$net getGuides]]} { lappend unguided [$net getName] }
+    continue
+  }
+  foreach guide [$net getGuides] {
+    lappend kept_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+  }
+  $net clearGuides
+}
+if {[llength $unguided]} {
+  error "eco: [llength $unguided] nets to route have no global route: [lrange $unguided 0 9]"
+}
+utl::report "eco: guides set aside on the routed nets: [llength $kept_guides]"
+
+# Route in detail. A pin without an access point (DRT-1231) can stop the
+# router on nets that the repair never touched: remove those nets' wires
+# too and route again.
+set drc_report $::env(REPORTS_DIR)/$::env(ELDA_ECO_OUTPUT)_drc.rpt
+set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+  if {![string match *DRT-1231* $message] || $attempt == 3} {
+    error "eco: detailed_route failed: $message"
+  }
+  set blocked {}
+  foreach word [regsub -all {[^A-Za-z0-9_./\[\]$]} $message " "] {
+    set net [$block findNet $word]
+    if {$net eq "NULL"} {
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL"} { set net [$iterm getNet] }
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend blocked [$net getName]
+    }
+  }
+  if {![llength $blocked]} {
+    error "eco: DRT-1231 names no routed net: $message"
+  }
+  utl::report "eco: DRT-1231, wires removed from [join $blocked {, }]; routing again"
+}
+if {![design_is_routed]} {
+  error "eco: nets left unrouted"
+}
+report_step "detailed route"
+
+# Put back the guides of the routed nets
+foreach guide $kept_guides {
+  odb::dbGuide_create {*}$guide
+}
+
+# Fill and connect supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+report_step "fill"
+
+# Stop on routing violations
+set violations 0
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  set violations [regexp -all -line {^violation type:} [read $report]]
+  close $report
+}
+utl::report "eco: $violations routing violations after detailed_route"
+if {$violations > 0} {
+  orfs_write_db $::env(OBJECTS_DIR)/$::env(ELDA_ECO_OUTPUT)_drc.odb
+  error "eco: detailed routing left $violations violations (see $drc_report)"
+}
+
+# Write the database ahead of extraction, which reorders its wires. The
+# repair changes no constraint, so the flow's own constraints of the routed
+# stage carry over.
+file copy -force $::env(RESULTS_DIR)/$::env(ELDA_ECO_INPUT).sdc $::env(RESULTS_DIR)/$::env(ELDA_ECO_OUTPUT).sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(ELDA_ECO_OUTPUT).odb
+report_step "write"
+
+# Report on the new routes, and keep their parasitics for the next round
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+set output_spef $::env(OBJECTS_DIR)/$::env(ELDA_ECO_OUTPUT).spef
+log_cmd write_spef $output_spef
+file delete $::env(DESIGN_NAME).totCap
+foreach corner $::env(CORNERS) { log_cmd read_spef -corner $corner $output_spef }
+report_state after
+report_check_types -max_slew -max_capacitance -violators -max_count 20
+report_step "after report"
