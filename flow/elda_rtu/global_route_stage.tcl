@@ -10,6 +10,18 @@ source [file join [file dirname [info script]] global_route.tcl]
 # Keep the clock nets on the layers of the flow's setting
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Route the trunk and H-tree at minimum width and double spacing, as the
+# tile's tree, from the start, so that repair sees the wires that detailed
+# routing draws. Double-width wires break the kit's rectangles-only rule at
+# their vias and its rule against short wires of an even multiple of the
+# minimum width (M5.W.3, M6.W.3).
+set clock_rule [[ord::get_db_block] findNonDefaultRule elda_clock]
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set layer_rule [$clock_rule getLayerRule $layer]
+  if {$layer_rule ne "NULL"} { $layer_rule setWidth [$layer getWidth] }
+}
+
 # Find pin access, then route
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
@@ -27,16 +39,30 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-# Repair setup only. Hold at FF misses on 770 endpoints by up to 68 ps
-# (run top-21), from the top's own tree coming late at FF against the
-# tiles. The resizer added one buffer a minute on the global routes, and
-# buffers on those data paths would only hide the clock's skew.
+# Repair setup, then hold at both corners. With the regional taps the
+# global routes left a few dozen hold misses, on input pin registers and
+# short links (run top-25).
 estimate_parasitics -global_routing
 repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
+repair_timing_helper -hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
+
+# Repair slew once more on the final global routes, which left nine pins
+# over the limit after the repairs above (run top-25)
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_final.rpt
 
 # Report on the global routes
 estimate_parasitics -global_routing
@@ -49,18 +75,6 @@ write_guides $::env(RESULTS_DIR)/route.guide
 # Restore the tile's master class
 set tile_master [[ord::get_db] findMaster elda_tile]
 $tile_master setType BLOCK
-
-# Route the trunk and H-tree at minimum width and double spacing, as the
-# tile's tree. Double-width wires break the kit's rectangles-only rule at
-# their vias and its rule against short wires of an even multiple of the
-# minimum width (M5.W.3, M6.W.3).
-set block [ord::get_db_block]
-set clock_rule [$block findNonDefaultRule elda_clock]
-foreach layer [[[ord::get_db] getTech] getLayers] {
-  if {[$layer getType] ne "ROUTING"} continue
-  set layer_rule [$clock_rule getLayerRule $layer]
-  if {$layer_rule ne "NULL"} { $layer_rule setWidth [$layer getWidth] }
-}
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
