@@ -41,7 +41,9 @@ global_route -end_incremental -allow_congestion \
 
 # Repair setup, then hold at both corners. With the regional taps the
 # global routes left a few dozen hold misses, on input pin registers and
-# short links (run top-25).
+# short links (run top-25). Hold repair is bounded: within its margin it
+# kept adding and removing buffers on one repeater register for over 150
+# iterations without gain (run top-25).
 estimate_parasitics -global_routing
 repair_timing_helper -setup
 global_route -start_incremental
@@ -49,7 +51,7 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
-repair_timing_helper -hold
+repair_timing_helper -hold -max_iterations 200
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
