@@ -41,9 +41,10 @@ global_route -end_incremental -allow_congestion \
 
 # Repair setup, then hold at both corners. With the regional taps the
 # global routes left a few dozen hold misses, on input pin registers and
-# short links (run top-25). Hold repair is bounded: within its margin it
-# kept adding and removing buffers on one repeater register for over 150
-# iterations without gain (run top-25).
+# short links (run top-25). On the global routes the hold margin is 5 ps,
+# half the tree stage's: at 10 ps the repair kept adding and removing
+# buffers on one repeater register at 7.5 ps for over 250 iterations without
+# gain (run top-25), and -max_iterations did not stop it.
 estimate_parasitics -global_routing
 repair_timing_helper -setup
 global_route -start_incremental
@@ -51,7 +52,8 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
-repair_timing_helper -hold -max_iterations 200
+set ::env(HOLD_SLACK_MARGIN) 5
+repair_timing_helper -hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
