@@ -156,7 +156,7 @@ fix. Where that run is still to be made, the column says what is planned and is 
      - high
      - Outline derived again at 58% on the frozen RTL: 288 core rows, tile 88.560 x 78.30 um, die 394.24 x
        450.20 um. The band of the own utilization check is narrowed to 57 to 59%.
-     - tile and top rebuilt on the new outline, floorplan check and own targets check at 57 to 59% (open)
+     - run tile-11: routed utilization 58.0%, sign-off PASS; own targets check fails on tile-10 (60.2%) and passes on tile-11
    * - R21
      - The top's global routing stage treats the tile as a core cell, so FastRoute sees capacity on M1 to M6 over
        the tiles, which detailed routing cannot use. In run top-23 setup went from -8.5 ps at global routing to
@@ -164,15 +164,18 @@ fix. Where that run is still to be made, the column says what is planned and is 
        took 1 h 35 min.
      - high
      - M1 to M6 are blocked over the tile outlines for global routing.
-     - top run with the blockage: overflow, setup and slew at global routing against the routed figures, and the
-       time of detailed routing (open)
+     - checked on run top-23's guides: no M1 to M6 segment lies inside a tile, since the floorplan already blocks M1 to
+       M6 over the tiles, so the finding does not hold as stated. The guides showed instead that the row-pair clock
+       nets, which reached the tiles' M4 clock pins, ran on M2 and M3; pin buffers put them on M6 and M7 (run top-25)
    * - R22
      - The SRAM read path to the column-3 launch registers misses setup by 54.3 ps at SS on 197 endpoints (run
        top-23). It crosses the strip from the bank-0 word-1 SRAM to the east column. The figure rests on the
        SRAM's typical-only model and is an estimate.
      - high
-     - Not decided yet. The global routes of the same run gave -8.5 ps on this path (R21).
-     - sign-off setup at SS on the next top run (open)
+     - The path's capture registers were clocked 132 ps before the SRAM in run top-23. With the regional taps
+       (R23) the SRAMs are clocked ahead of the registers, and no stage is added to the read.
+     - run top-24: setup passes at every corner (+6.1 ps at SS) with the regional clock taps, which clock the SRAMs ahead
+       of the launch registers instead of 132 ps after them
    * - R23
      - The flat clock tree of run top-23 has an insertion delay of 636.3 ps (limit 595 ps) and a skew of 229.0 ps
        (limit 100 ps), hold misses by 65.9 ps at FF and 85.3 ps in shift, and 24 clock pins in the hit merge have
@@ -181,41 +184,46 @@ fix. Where that run is still to be made, the column says what is planned and is 
      - high
      - Regional taps of the same kind as the H-tree, balanced at SS and FF. The core reset register, clocked
        130 ps early, is replaced by one reset register per tile column (RTL).
-     - own flat clock tree and flat timing checks, sign-off clocks and slack at SS and FF, ``+test=reset_core``
-       on the changed RTL (open)
+     - run top-24: flat insertion 484.8 to 584.8 ps and skew 100.0 ps at SS, sign-off clocks pass, ``+test=reset_core``
+       passes; hold still misses (-51.9 ps flat at FF), see R29 (open)
    * - R24
-     - A scan chain mixes the clocks: a ``clk`` register drives ``u_apb.leaves_snapshot[36]/SI`` on ``pclk``, a
-       link that the bound between the clocks does not cover (run top-23).
+     - Sign-off's constrained check found an unbounded path from ``clk`` into ``u_apb.leaves_snapshot[36]/SI`` on
+       ``pclk`` (run top-23), read at first as a chain that mixes the clocks. It came from the scan-in port of the
+       pclk chain, which the SDC timed on ``clk``.
      - high
-     - The stitch must keep ``clk`` and ``pclk`` apart, as the specification requires. The cause is not yet
-       traced.
-     - sign-off constrained check and the floorplan check's chains by clock (open)
+     - The stitch keeps the clocks apart; the SDC now times the pclk chain's scan ports on pclk, and the scan
+       inputs are listed as static in the functional mode.
+     - traced on the top-23 databases: no chain mixes the clocks; the SDC timed the pclk chain's ports on clk. Run
+       top-24: constrained and crossings pass; the scan check traces each chain's clock
    * - R25
      - VSS drops 3.73% at the top against its 2.0% share, in the channel between tile rows 0 and 1, while VDD
        drops 1.33% on straps of the same pitch (run top-23).
      - medium
-     - Not decided yet. The vias from M7 to the VSS straps and tile pins in that channel are to be checked.
-     - sign-off IR check of the next top run (open)
+     - At a 1 um macro halo pdngen dropped most M2 to M5 vias of the outermost rail beside each tile, which is
+       VSS on both edges of every row channel. The halos now end half a row short of the rows.
+     - run top-24: VSS 0.56%, VDD 0.44% (sign-off ir with the tiles' power)
    * - R26
      - An LVS short of VDD to ``test_mode`` and 11 routing violations (7 M6 shorts, 4 M2 spacing) at the west edge
        of the column-0 tiles, where ``test_mode`` and one broadcast net enter the tile outline by up to 0.3 um (run
        top-23).
      - medium
-     - Not decided yet. The run record leaves them to an ECO round on the routed database.
-     - sign-off routing and LVS checks (open)
+     - A routing halo of 0.2 um on M1 to M3 and M6 around the tiles, which did not remove them. Next: a wider
+       west margin, which the die-area goal leaves room for.
+     - run top-24: the halo did not remove them; 8 violations and 1 LVS short remain where the test_mode and rst_n
+       nets reach the column-0 tiles from the 5 um west margin (open)
    * - R27
      - The top's own size after synthesis is 18,650 cells and 6,698 flops against the planned 14,000 and 5,600
        (run top-23).
      - low
      - None in the design, since every register serves the function. The plan gives the measured size by unit.
-     - count by unit from the synthesized netlist of the next top run (open)
+     - plan section Top size, from the top-23 netlist
    * - R28
      - Synthesis merged the four columns' ``near_valid`` and ``far_valid`` registers into one flop each, in column
        3, which drove all 16 tiles. The flop list of the top-23 netlist holds only
        ``g_column[3].u_bcast.near_valid`` and ``far_valid``.
      - medium
      - A keep attribute on each column's valid registers, which are reset by the column reset register (R23).
-     - flop list of the next top synthesis: one ``near_valid`` and one ``far_valid`` in each column (open)
+     - run top-24 placement: one ``near_valid``, ``far_valid`` and ``tile_rst_n`` register in each column
    * - R29
      - Registers that drive tile pins, such as the launch registers below row 0, hang on strip taps while the
        tiles hang on the H-tree. The two branches share only the lead, and the array branch carries more wire,
@@ -224,7 +232,8 @@ fix. Where that run is still to be made, the column says what is planned and is 
      - high
      - Hold at FF is repaired after the tree on these paths, and the repair hook reports the group means at SS
        and FF. If the flat hold at FF still misses there, the launch and repeater registers move to array taps.
-     - hold at FF in the tree stage and in sign-off of run top-24 (open)
+     - run top-24: confirmed, -51.1 ps at FF on launch to repeater registers, made worse by the row-pair net on M2 and
+       M3 (100.6 ps of wire to a tap); pin buffers and hold repair on the global routes in run top-25 (open)
    * - R30
      - The 40 ps SRAM clock advance is built by delay buffers trimmed at SS, so it is about half at FF, while the
        SRAM's 50 ps hold does not scale. Short paths into the SRAM inputs are marginal at FF, and the write
@@ -232,14 +241,16 @@ fix. Where that run is still to be made, the column says what is planned and is 
      - medium
      - Hold into the SRAM pins is repaired at both corners. The advance is reported by SRAM beside the skew at SS
        and FF. Registering the write side in the gaps would be an RTL change and is not made.
-     - SRAM pin hold at FF and write setup at SS in run top-24 (open)
+     - run top-24: setup passes and no SRAM pin is among the worst hold paths; the advance at FF is not yet reported
+       by SRAM (open)
    * - R31
      - The column reset register may be placed at the foot of its column, so that the row-3 tiles are still
        about 300 um away and the tile's 450 ps ``rst_n`` budget is overdrawn by up to 40 ps.
      - medium
      - The placer puts the register by timing; its position and the slack to the row-3 tiles are read after
        placement, and it is given a region in the column's middle if it lands at the foot.
-     - placed position and ``rst_n`` setup in run top-24 (open)
+     - run top-24: the registers of columns 0 and 1 were placed between rows 0 and 1, those of columns 2 and 3 at the
+       foot (y 90 to 92 um); setup passes at SS, so no region was set
    * - R32
      - Every read bit has loads in all four columns, so about 1,100 wires cross the strip from west to east,
        over the SRAMs on M6 alone, beside the M6 straps. Run top-23's global routes detoured the broadcast
@@ -247,7 +258,7 @@ fix. Where that run is still to be made, the column says what is planned and is 
      - medium
      - The strip's M6 use and overflow are read at global routing, and slew on the routed nets is repaired by
        the ECO stage with extracted parasitics.
-     - global routing congestion in the strip and sign-off electrical of run top-24 (open)
+     - run top-24: no overflow at global routing; 229 pins over the slew limit after detailed routing (open)
    * - R33
      - The rows in the column channels and margins are supplied only through the M7 straps that fall inside
        each channel. Clock nodes, delay buffers and repeaters sit there.
@@ -255,4 +266,4 @@ fix. Where that run is still to be made, the column says what is planned and is 
      - The M7 strap pitch of 5.4 um puts strap pairs in every 9.936 um channel. The IR map of the rebuilt grid
        on the top-23 database put the worst drop of both nets (1.38% and 1.33%) in the channel between columns
        1 and 2, under the top's 2.0% share.
-     - sign-off IR check of run top-24 (open)
+     - run top-24: worst drop 0.56% on VSS and 0.44% on VDD
