@@ -39,28 +39,20 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-# Repair setup, then hold at both corners. With the regional taps the
-# global routes left a few dozen hold misses, on input pin registers and
-# short links (run top-25). On the global routes the hold margin is 5 ps,
-# half the tree stage's: at 10 ps the repair kept adding and removing
-# buffers on one repeater register at 7.5 ps for over 250 iterations without
-# gain (run top-25), and -max_iterations did not stop it.
+# Repair setup only. Hold repair on the global routes of run top-25 fixed
+# the misses on the input pin registers within about 80 iterations, then
+# added and removed buffers on one repeater register at -2.5 ps for over 250
+# iterations, with a 10 ps and with a 5 ps margin, and -max_iterations did
+# not stop it. Hold is left to the tree stage's repair and the ECO stage.
 estimate_parasitics -global_routing
 repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-estimate_parasitics -global_routing
-set ::env(HOLD_SLACK_MARGIN) 5
-repair_timing_helper -hold
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
 
 # Repair slew once more on the final global routes, which left nine pins
-# over the limit after the repairs above (run top-25)
+# over the limit after the setup repair (run top-25)
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
