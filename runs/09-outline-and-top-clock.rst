@@ -141,26 +141,28 @@ edge from the 5 um die margin, where the router ends an M6 via inside the tile o
 keep it out. The margin holds the trunk, the supply straps and the buffers of these nets, and the pins face it
 only in column 0. A wider west margin (the die-area goal leaves about 5 um) is the next step; it was not tried.
 
-Top-25: pin buffers and hold repair on the global routes
---------------------------------------------------------
+Top-25: pin buffers, and hold repair on the global routes tried
+---------------------------------------------------------------
 
 Top-25 starts from the placed database of top-24 and changes two things:
 
 - A buffer beside each tile clock pin, driven by the row-pair node, so that the row-pair nets join only cell pins.
   Its global routes then ran on M6 and M7 (202 um and 180 um for ``clock_htree_10_clk``). At the tree, the
   latest register was 533.5 ps at SS; tile pins 347.4 to 385.7 ps at SS, 215.1 to 234.9 ps at FF.
-- The global routing stage narrows the trunk's rule before it routes, repairs hold at both corners after setup,
-  and repairs slew once more at the end. With the flow's 10 ps hold margin, the repair fixed every miss outside
-  the margin in about 80 iterations and then added and removed buffers on one repeater register, at 7.5 ps of
-  slack, for over 250 iterations without gain; ``-max_iterations 200`` did not stop it. Both attempts were
-  stopped. The stage now repairs hold on the global routes to a 5 ps margin, half the tree stage's. This is the
-  resizer's target, not a sign-off margin: sign-off still requires hold of at least zero after the SDC's 8 ps
-  uncertainty.
+- The global routing stage narrows the trunk's rule before it routes, so that repair sees the wires that
+  detailed routing draws, and repairs slew once more at the end.
+
+Hold repair on the global routes was tried twice and taken out again. With the flow's 10 ps margin, the repair
+fixed the misses on the input pin registers in about 80 iterations and then added and removed buffers on one
+repeater register (``g_column[3].u_bcast.far_data[279]``, -2.5 ps) for over 250 iterations without gain;
+``-max_iterations 200`` did not stop it. With a 5 ps margin it started from 363 endpoints instead of 823 and
+looped on the same register. Both stages were stopped, so the committed stage repairs setup and slew only
+(commit ``a2f8547``), and hold is left to the tree stage and the ECO stage.
 
 On the global routes of top-25 before the hold repair, at minimum width, the worst hold was -63.2 ps at SS and
 -45.4 ps at FF, on input pin registers of the fill port, and the launch-to-repeater paths had come within a few
-picoseconds of zero (-22.9 ps on one scan link). The third global routing stage of top-25 (commit ``44d1bf0``)
-and its detailed routing were running when this record was written; their figures are not in this record.
+picoseconds of zero (-22.9 ps on one scan link). The global routing stage of top-25 at commit ``a2f8547`` and its
+detailed routing were running when this record was written; their figures are not in this record.
 
 What was not run
 ----------------

@@ -21,8 +21,7 @@ tile-11 views, signed off with the constraints of `535af3f`) gives SIGNOFF FAIL:
 constraints, IR and DRC pass, while hold misses by 51.1 ps at FF, 229 pins exceed the slew limit, and 8 routing
 violations and one LVS short remain at the west edge of the column-0 tiles. Each miss is listed in
 [signoff/pending](signoff/pending), and the runs are recorded in `runs/09-outline-and-top-clock.rst`. Run top-25,
-which moves the H-tree's row-pair nets to M6 and M7 and repairs hold on the global routes, was still routing when
-these figures were written. Each figure below names its run, and [runs/runs.csv](runs/runs.csv) gives the commit
+which moves the H-tree's row-pair nets to M6 and M7, was still routing when these figures were written. Each figure below names its run, and [runs/runs.csv](runs/runs.csv) gives the commit
 of each run.
 
 | Target | Specification | Measured | Run |
@@ -54,7 +53,8 @@ Open:
 
 - Hold at the top (run top-24). The launch registers hang on strip taps and the repeater registers on taps of
   the H-tree, whose row-pair nets also reached the tiles' M4 clock pins and were routed on M2 and M3; that wire
-  took 100.6 ps at FF. Run top-25 puts a buffer beside each tile pin and repairs hold on the global routes.
+  took 100.6 ps at FF. Run top-25 puts a buffer beside each tile pin. Hold repair on the global routes looped
+  on one register and was taken out of the stage.
 - Slew: 229 pins over the limit after detailed routing (run top-24). The ECO stage (`make top-eco`) repairs slew,
   setup and hold on extracted parasitics, but its detailed route costs a full route and no round has finished.
 - Routing and LVS at the column-0 west edge: the `test_mode` and `rst_n` nets reach the tiles from the 5 um
