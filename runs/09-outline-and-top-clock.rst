@@ -161,8 +161,12 @@ looped on the same register. Both stages were stopped, so the committed stage re
 
 On the global routes of top-25 before the hold repair, at minimum width, the worst hold was -63.2 ps at SS and
 -45.4 ps at FF, on input pin registers of the fill port, and the launch-to-repeater paths had come within a few
-picoseconds of zero (-22.9 ps on one scan link). The global routing stage of top-25 at commit ``a2f8547`` and its
-detailed routing were running when this record was written; their figures are not in this record.
+picoseconds of zero (-22.9 ps on one scan link).
+
+The global routing stage of top-25 at commit ``a2f8547`` ended with no overflow, setup +11.0 ps and hold -16.1 ps
+on its own estimate, now made at the trunk's routed width, with five pins over the slew limit (worst 346.1 ps at
+``_17814_/Y``). On the same kind of estimate top-24 had given -79.6 ps. Detailed routing of top-25 was running
+when this record was written; its figures are not in this record.
 
 What was not run
 ----------------
