@@ -157,7 +157,10 @@ fixed the misses on the input pin registers in about 80 iterations and then adde
 repeater register (``g_column[3].u_bcast.far_data[279]``, -2.5 ps) for over 250 iterations without gain;
 ``-max_iterations 200`` did not stop it. With a 5 ps margin it started from 363 endpoints instead of 823 and
 looped on the same register. Both stages were stopped, so the committed stage repairs setup and slew only
-(commit ``a2f8547``), and hold is left to the tree stage and the ECO stage.
+(commit ``a2f8547``), and hold is left to the tree stage and the ECO stage. A third try, in a separate session on
+the global routes of top-25 with ``-max_passes 2``, stopped improving the worst endpoint at -37.3 ps on the scan
+input ``g_column[0].u_bcast.far_data[35]$_DFF_P_/SI`` after 10 iterations and was still running after 110; it was
+stopped too. Why the resizer cannot pad these scan inputs was not found.
 
 On the global routes of top-25 before the hold repair, at minimum width, the worst hold was -63.2 ps at SS and
 -45.4 ps at FF, on input pin registers of the fill port, and the launch-to-repeater paths had come within a few
