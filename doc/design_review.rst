@@ -207,8 +207,9 @@ fix. Where that run is still to be made, the column says what is planned and is 
        of the column-0 tiles, where ``test_mode`` and one broadcast net enter the tile outline by up to 0.3 um (run
        top-23).
      - medium
-     - A routing halo of 0.2 um on M1 to M3 and M6 around the tiles, which did not remove them. Next: a wider
-       west margin, which the die-area goal leaves room for.
+     - A routing halo of 0.2 um on M1 to M3 and M6 around the tiles, which did not remove them. Then a west
+       margin of 10 um in place of 5 um (die 399.24 x 450.20 um, inside the die-area goal), since the margin's
+       rows were full of registers and buffers (run top-25: hold repair could not pad a scan input placed there).
      - run top-24: the halo did not remove them; 8 violations and 1 LVS short remain where the test_mode and rst_n
        nets reach the column-0 tiles from the 5 um west margin (open)
    * - R27

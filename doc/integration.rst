@@ -10,7 +10,7 @@ The figures on this page come from the latest full runs, tile-10 for the tile an
 ``25528ff`` on the tile-10 views), and each one names its run. The block is not signed off (see Open items), so
 the views of run top-23 serve floorplanning and early timing only. The outline is being changed: for the
 specification's 58% utilization in the tiles, the tile grows from 88.560 x 75.60 um to 88.560 x 78.30 um and the
-die from 394.24 x 439.40 um to 394.24 x 450.20 um. The outline figures of run top-23 will be replaced by those of
+die from 394.24 x 439.40 um to 399.24 x 450.20 um (the west margin grows from 5 to 10 um). The outline figures of run top-23 will be replaced by those of
 the next run. Where a new figure follows by arithmetic from the floorplan scripts, it is given beside the old one.
 
 Outline
@@ -28,15 +28,15 @@ The origin is the south-west corner of the die, and the core starts 1.08 um insi
      - Source of the next figure
    * - Die
      - 394.24 x 439.40 um
-     - 394.24 x 450.20 um
-     - ``flow/elda_rtu/config.mk``: 2 x 5 + 4 x 88.56 + 3 x 10 wide, 92 + 10 + 4 x 78.30 + 3 x 10 + 5 tall
+     - 399.24 x 450.20 um
+     - ``flow/elda_rtu/config.mk``: 10 + 5 + 4 x 88.56 + 3 x 10 wide, 92 + 10 + 4 x 78.30 + 3 x 10 + 5 tall
    * - Height to width
      - 1.115
-     - 1.142
+     - 1.128
      - arithmetic
    * - Die area
      - 173,229 um2
-     - 177,487 um2
+     - 179,738 um2
      - arithmetic (sign-off goal 175,000 to 180,000 um2)
    * - Tile
      - 88.560 x 75.60 um
@@ -63,9 +63,10 @@ The origin is the south-west corner of the die, and the core starts 1.08 um insi
      - 450.20 um
      - ``flow/elda_rtu/pins.tcl`` puts them on the die edge
 
-Every other pin and the SRAMs keep their place, and the M7 supply straps keep their x, because they follow from
-the strip, the tile columns and the SRAM row, none of which move (``pins.tcl``, ``floorplan.tcl`` and ``pdn.tcl``
-of the top). The straps are extended to the new core height.
+The wider west margin moves the tile columns, the SRAMs and the north and south pins that follow them 5.184 um
+east (the first tile column starts at x 10.368 um instead of 5.184 um; the floorplan of the next outline puts the
+SRAMs from x 118.04 to 286.84 um and centres the fill pins on x 202.39 um). The pins of the west edge keep their
+place. The tables below give the positions of run top-23.
 
 Pins
 ----

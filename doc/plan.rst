@@ -274,8 +274,8 @@ The frozen RTL registers the FMA operands, which added 3% of cells after that es
 run tile-10 measured 60.2% on that core (3,982 um2 of cells and taps). The outline is therefore derived again
 from the routed cells of the frozen RTL: 3,982 / 0.58 = 6,866 um2, or 77.91 um of height at the same width,
 rounded up to 288 rows (77.76 um) for 58.1%. The tile grows in height rather than width, so that the slice
-columns, the broadcast pin map and the distance from the SRAMs to column 3 stay as they are, and the die comes
-out 1.142 tall to 1 wide, within the specification's "about 1.1". The tile is 88.560 x 78.30 um.
+columns, the broadcast pin map and the distance from the SRAMs to column 3 stay as they are, and the die stays
+near 1.1 tall to 1 wide (1.128, see Top outline). The tile is 88.560 x 78.30 um.
 
 .. list-table:: Tile pins
    :header-rows: 1
@@ -322,9 +322,13 @@ Top outline
 ~~~~~~~~~~~
 
 The die holds four tile columns, channels of at most 10 um and a 92 um control strip. The strip height is the
-84 um SRAM height plus 4 um of rows above and below. With 5 um margins on the west, east and north edges and 10 um
-channels, the die is 2 x 5 + 4 x 88.56 + 3 x 10 wide and 92 + 10 + 4 x 78.3 + 3 x 10 + 5 tall, 394.24 x 450.20 um
-(177,487 um2), 1.142 tall to 1 wide. The flow computes it from the tile's LEF. Every tile corner lies on the grid
+84 um SRAM height plus 4 um of rows above and below. With a 10 um margin on the west edge, 5 um margins on the
+east and north edges and 10 um channels, the die is 10 + 5 + 4 x 88.56 + 3 x 10 wide and 92 + 10 + 4 x 78.3 + 3 x
+10 + 5 tall, 399.24 x 450.20 um (179,738 um2, inside the specification's 175,000 to 180,000 um2), 1.128 tall to 1
+wide. The west margin faces the column-0 tiles' clock, reset, scan and test pins, and at 5 um (runs top-23 to
+top-25, die 394.24 um wide) its rows held registers and buffers with no room to spare: the router left M6 vias
+inside the tile outline there, and hold repair could not pad a scan input placed there. The flow computes the die
+from the tile's LEF. Every tile corner lies on the grid
 that the sites, the rows and the M4 and M5 tracks share (0.432 um across and 2.16 um up from the die origin), so
 that the tile pins stand on the top's tracks. The tile pitch is the largest multiple of that grid that keeps the
 channels within 10 um: 98.496 x 86.400 um, which leaves channels of 9.936 um between columns and 8.100 um between
@@ -532,5 +536,5 @@ The RTL is frozen at commit ``8c801eb``. Its RTL is that of commit ``c430a6e``, 
 ``rtl/`` needs a reason from a report, a review finding or a failing test. Since the freeze, one change was made:
 the column reset registers and the per-column valid registers of the broadcast (review findings R23 and R28).
 The outlines are those derived above at 58% on the routed cells of the frozen RTL: the tile is 88.560 x 78.30 um
-(core 88.128 x 77.76 um) and the die 394.24 x 450.20 um. The first outline (88.560 x 75.60 um, die 394.24 x
+(core 88.128 x 77.76 um) and the die 399.24 x 450.20 um. The first outline (88.560 x 75.60 um, die 394.24 x
 439.40 um) gave 60.2% in the routed tile of run tile-10 and was replaced.

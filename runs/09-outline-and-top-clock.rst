@@ -139,7 +139,10 @@ database at minimum width gave -79.6 ps at FF on the same path.
 The eight routing violations lie where the ``test_mode`` and ``rst_n`` nets of column 0 reach the tiles' west
 edge from the 5 um die margin, where the router ends an M6 via inside the tile outline. The 0.2 um halo did not
 keep it out. The margin holds the trunk, the supply straps and the buffers of these nets, and the pins face it
-only in column 0. A wider west margin (the die-area goal leaves about 5 um) is the next step; it was not tried.
+only in column 0. On the global routes of top-25 the hold repair's stuck endpoint, ``g_column[0].u_bcast.far_data[35]``, was
+itself placed in that margin (x 3.16 um), with its clock gate copy. The floorplan now has a 10 um west margin
+(die 399.24 x 450.20 um, 179,738 um2, inside the goal, 1.128 tall to 1 wide); its floorplan stage was built on
+top-24's netlist and passes the floorplan and targets checks, and nothing later has been run on it.
 
 Top-25: pin buffers, and hold repair on the global routes tried
 ---------------------------------------------------------------

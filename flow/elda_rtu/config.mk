@@ -48,13 +48,18 @@ export ELDA_TILE_HEIGHT = $(word 2,$(ELDA_TILE_SIZE))
 export ELDA_CHANNEL = 10
 export ELDA_STRIP_HEIGHT = 92
 export ELDA_EDGE_MARGIN = 5
+# The west margin faces the column-0 tiles' clock, reset, scan and test pins.
+# At 5 um its rows held registers and buffers with no room left: the router
+# ended M6 vias inside the tile outline there (8 violations, an LVS short),
+# and hold repair could not pad a register's scan input (runs top-24, top-25).
+export ELDA_WEST_MARGIN = 10
 export ELDA_BANK_GAP = 15
 export ELDA_CORE_INSET = 1.08
 # Size the die from the tile outline: four columns and rows of tiles with their
 # channels, the strip and one channel below them, and a margin on the other sides.
 ELDA_DIE := $(shell awk -v w=$(ELDA_TILE_WIDTH) -v h=$(ELDA_TILE_HEIGHT) -v c=$(ELDA_CHANNEL) \
-  -v s=$(ELDA_STRIP_HEIGHT) -v m=$(ELDA_EDGE_MARGIN) \
-  'BEGIN { if (w > 0) printf "%.3f %.3f", 2 * m + 4 * w + 3 * c, s + c + 4 * h + 3 * c + m }')
+  -v s=$(ELDA_STRIP_HEIGHT) -v m=$(ELDA_EDGE_MARGIN) -v west=$(ELDA_WEST_MARGIN) \
+  'BEGIN { if (w > 0) printf "%.3f %.3f", west + m + 4 * w + 3 * c, s + c + 4 * h + 3 * c + m }')
 export DIE_AREA = 0 0 $(ELDA_DIE)
 export CORE_AREA = $(ELDA_CORE_INSET) $(ELDA_CORE_INSET) \
   $(shell awk -v i=$(ELDA_CORE_INSET) -v d="$(ELDA_DIE)" 'BEGIN { split(d, a, " "); printf "%.3f %.3f", a[1] - i, a[2] - i }')

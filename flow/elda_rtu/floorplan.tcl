@@ -16,7 +16,7 @@ proc to_dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDefUnits])}]
 }
 set channel [to_dbu $::env(ELDA_CHANNEL)]
-set margin [to_dbu $::env(ELDA_EDGE_MARGIN)]
+set west_margin [to_dbu $::env(ELDA_WEST_MARGIN)]
 set bank_gap [to_dbu $::env(ELDA_BANK_GAP)]
 
 # Snap a coordinate down onto the site or row grid
@@ -82,7 +82,7 @@ if {$core_x % $site_width || $core_y % $row_height} {
 }
 set pitch_x [expr {(($tile_width + $channel) / $grid_x) * $grid_x}]
 set pitch_y [expr {(($tile_height + $channel) / $grid_y) * $grid_y}]
-set array_x [expr {(([$die xMin] + $margin + $grid_x - 1) / $grid_x) * $grid_x}]
+set array_x [expr {(([$die xMin] + $west_margin + $grid_x - 1) / $grid_x) * $grid_x}]
 set strip_top [snap [expr {[$die yMin] + [to_dbu $::env(ELDA_STRIP_HEIGHT)]}] $core_y $row_height]
 set array_y [expr {(($strip_top + $channel) / $grid_y) * $grid_y}]
 set placed_indices {}

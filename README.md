@@ -36,7 +36,7 @@ of each run.
 | Scan chains | at most 300 flops, planned 280 | tile 16 chains of 279; top 12 of 280, 11 of 281 on `clk` and 1 of 247 on `pclk`; all 280 shifted in simulation on the routed netlists, each top chain on one clock | tile-11, top-24 (own check) |
 | Utilization in tiles | 58% | 58.0% routed (the own check allows 1 point) | tile-11 (own check) |
 | Channels between tiles | at most 10 um | 9.936 um between columns, 8.100 um between rows | top-24 (own check) |
-| Outline | about 1.1 tall to 1 wide | tile 88.560 x 78.30 um; die 394.24 x 450.20 um, 1.142 | tile-11, top-24 |
+| Outline | about 1.1 tall to 1 wide | tile 88.560 x 78.30 um; die 394.24 x 450.20 um, 1.142 (the committed floorplan widens the west margin to 10 um: 399.24 x 450.20 um, 1.128, not yet routed) | tile-11, top-24 |
 | SLVT share | at most 35% of cells | 0.9% of the design's 449,146 cells (tile 0.8%, the top's own 1.3%) | tile-11, top-24 (own check) |
 | Skew, insertion delay | 100 ps, 595 ps | flat at SS 484.8 to 584.8 ps from the corner pin, skew 100.0 ps over 77,885 registers; at FF 303.4 to 412.4 ps | top-24 (own check) |
 | Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.50% VDD, 0.38% VSS at 11.74 mW; top 0.44% VDD, 0.56% VSS at 237.65 mW | tile-11, top-24 |
@@ -58,8 +58,9 @@ Open:
 - Slew: 229 pins over the limit after detailed routing (run top-24). The ECO stage (`make top-eco`) repairs slew,
   setup and hold on extracted parasitics, but its detailed route costs a full route and no round has finished.
 - Routing and LVS at the column-0 west edge: the `test_mode` and `rst_n` nets reach the tiles from the 5 um
-  margin, and the router leaves an M6 via inside the tile outline (8 violations, 1 short). A wider west margin is
-  the next attempt.
+  margin, and the router leaves an M6 via inside the tile outline (8 violations, 1 short); a register placed in
+  that margin also kept hold repair from padding its scan input. The floorplan now has a 10 um west margin (die
+  399.24 x 450.20 um, inside the die-area goal); only its floorplan stage has been built.
 - The flat skew of 100.0 ps at SS meets the limit with no room, and is 109 ps at FF.
 - `make signoff` has not yet been run as one command from a clean checkout on the current commit.
 
