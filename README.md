@@ -81,7 +81,8 @@ make ci
 This runs the model's self-test, the arithmetic unit benches, the four-state reset check, the sign-off's lock,
 design, bench and mutant checks at both levels, the tile flow through placement, the early sign-off of both
 levels, the floorplan check and the placement gate. `.ci/run` installs what it needs and calls it. On this
-machine (15 cores) a run from an empty build folder takes about 12 minutes (measured on commit `87dc4b6`).
+machine (15 cores) a run from an empty build folder takes 11 to 15 minutes (11 min 8 s on commit `a812d54`, 15 min 2 s on
+`0251833` while a detailed route shared the machine).
 
 ## Build
 
