@@ -171,8 +171,68 @@ picoseconds of zero (-22.9 ps on one scan link).
 
 The global routing stage of top-25 at commit ``a2f8547`` ended with no overflow, setup +11.0 ps and hold -16.1 ps
 on its own estimate, now made at the trunk's routed width, with five pins over the slew limit (worst 346.1 ps at
-``_17814_/Y``). On the same kind of estimate top-24 had given -79.6 ps. Detailed routing of top-25 was running
-when this record was written; its figures are not in this record.
+``_17814_/Y``). On the same kind of estimate top-24 had given -79.6 ps.
+
+Top-25: sign-off
+----------------
+
+Detailed routing (12 threads) ended with 6 violations, all at the column-0 west edge, in about 65 minutes. ``signoff
+run signoff/elda_rtu.toml -j 12 --record`` gave SIGNOFF FAIL with 21 checks passed. ``gatesim``, ``size`` and
+``equiv`` could not run because the work tree held no synthesis netlist (top-25 started from top-24's placement);
+with top-24's netlist copied in, ``--only gatesim,size,equiv`` passed all three. LVS now passes (top-24 had one
+short). The open checks:
+
+.. code-block:: none
+
+    slack        fail setup/func/SS: -0.01292 ns, u_tri_buffer.read_bank$_DFFE_PP_/QN to g_column[3].u_bcast.near_data[154]$_DFF_P_/D; 1 of 23248 endpoints miss
+                 fail hold/func/FF: -0.015931 ns, fill_data[65] to u_fill_path.pin_data[65]$_DFF_P_/D; 77 of 23240 endpoints miss
+                 fail hold/func/SS: -0.008897 ns, the same path; 2 endpoints miss
+                 fail hold/shift/SS: -0.060565 ns, scan_in[261] to u_ray_intake.launch_id[2]$_DFF_P_/SI; 9 of 23074 endpoints miss
+    electrical   fail slew/func/SS: 209 pins over; worst place20395/A 0.476 ns (at most 0.32)
+    routing      fail rules/Short/M6: 5, rules/Metal_Spacing/M6: 1 (net23401 and net22494 at the column-0 west edge)
+
+.. list-table:: Top-24 against top-25 (sign-off and own checks)
+   :header-rows: 1
+
+   * - Figure
+     - top-24
+     - top-25
+   * - Setup, func SS
+     - +6.1 ps
+     - -12.9 ps (1 endpoint)
+   * - Hold, func FF
+     - -51.1 ps, 959 endpoints
+     - -15.9 ps, 77 endpoints
+   * - Hold, shift SS
+     - -61.7 ps, 22 endpoints
+     - -60.6 ps, 9 endpoints
+   * - Flat skew / latest register, SS
+     - 100.0 ps / 584.8 ps
+     - 89.7 ps / 574.1 ps
+   * - Flat skew, FF
+     - 109 ps
+     - 71.8 ps
+   * - Worst clock-path slew, SS
+     - 254.3 ps (a tile's root buffer input)
+     - 87.9 ps (a pin buffer input)
+   * - Slew over the limit, SS
+     - 229 pins
+     - 209 pins
+   * - Routing violations / LVS shorts
+     - 8 / 1
+     - 6 / 0
+   * - IR, VDD / VSS
+     - 0.44% / 0.56%
+     - 0.46% / 0.59%
+   * - Power
+     - 237.65 mW
+     - 237.87 mW
+
+The project's own checks on top-25: scan shift, flat clock tree, targets and slices pass; flat timing fails
+(setup -12.9 ps func SS on one endpoint; hold -8.7 ps func FF on 63 endpoints, -42.0 ps shift SS on 7, -19.2 ps
+shift FF on 66; func SS hold passes at +9.7 ps). The remaining hold misses are on input ports (``fill_data`` into
+the fill pin registers, ``scan_in`` into the ray intake), which the sign-off's port budgets time against the mean
+clock arrival, and the single setup miss is the bank select into a column-3 launch register.
 
 What was not run
 ----------------

@@ -39,4 +39,5 @@ top-23s,elda_rtu,25528ff,sign-off run,-54.3,-3340,-65.9 (FF),60,11 (routing) and
 tile-11,elda_tile,9e6f641,GDS and sign-off,+10.3,0,+5.2,0 (global route),0 (detailed route),3944,,outline 88.560 x 78.30 um for 58%; utilization 58% at global route; whole sign-off SIGNOFF PASS (27 checks; setup +10.3 ps; hold +5.2 ps; 11.74 mW)
 top-24,elda_rtu,34caf92,GDS,+10.1 (global route),0 (global route),-14.4 (global route; double-width clock rule; not repaired),0,8 (detailed route),4649,,58% outline on tile-11 views; regional clock taps; column reset registers; grid halos; 8 violations at the column-0 west edge
 top-24s,elda_rtu,34caf92 (signed off with the constraints and configuration of 535af3f),sign-off run,+6.1,0,-51.1 (FF; 959 endpoints),0,8 (routing) and 1 LVS short,4649,,SIGNOFF FAIL: slack (hold only); electrical (229 slew pins); routing; lvs. IR 0.44% VDD / 0.56% VSS; power 237.65 mW; flat clock insertion 484.8 to 584.8 ps and skew 100.0 ps at SS
-top-25,elda_rtu,f162ee7 (global routing stage of a2f8547),global route (detailed route running),+11.0 (global route),0 (global route),-16.1 (global route; minimum-width clock rule; not repaired),0,,,,placement of top-24; a buffer beside each tile clock pin; row-pair nets on M6 and M7; 5 pins over the slew limit at global route; two earlier stages with hold repair stopped (the resizer looped on one register)
+top-25,elda_rtu,f162ee7 (global routing stage of a2f8547),GDS,+11.0 (global route),0 (global route),-16.1 (global route; minimum-width clock rule; not repaired),0,6 (detailed route),4677,,placement of top-24; a buffer beside each tile clock pin; row-pair nets on M6 and M7; 5 pins over the slew limit at global route; two earlier stages with hold repair stopped (the resizer looped on one register)
+top-25s,elda_rtu,f162ee7 (global routing stage, constraints and configuration of a2f8547),sign-off run,-12.9 (1 endpoint),-12.9,-15.9 (FF; 77 endpoints),0,6 (routing; LVS clean),4677,,SIGNOFF FAIL: slack (setup 1 endpoint; hold); electrical (209 slew pins); routing (6 at the column-0 west edge). 24 checks pass (gatesim; size and equiv rerun with the synthesis netlist copied in); IR and power 237.87 mW

@@ -7,7 +7,7 @@ affine matrix with two pipelined FP32 multiply-add units and one reciprocal, and
 the block tests 1.45 triangles per cycle. It is built for ASAP7 at 1.0625 GHz (941 ps) at the SS corner with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed top level (run top-24): sixteen tiles under the M7 wires, above the control strip with the eight SRAMs](doc/images/elda_rtu_routed.png)
+![Routed top level (run top-25): sixteen tiles under the M7 wires, above the control strip with the eight SRAMs](doc/images/elda_rtu_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan is [doc/design_review.rst](doc/design_review.rst),
@@ -16,20 +16,21 @@ and the notes for the chip team that places the block are [doc/integration.rst](
 ## Status
 
 The design is **not signed off**. The tile is: run tile-11 (commit `9e6f641`, the outline at 58% on the frozen
-RTL) gives SIGNOFF PASS in its whole sign-off run. The top of run top-24 (built at commit `34caf92` on the
-tile-11 views, signed off with the constraints of `535af3f`) gives SIGNOFF FAIL: setup, clocks, crossings,
-constraints, IR and DRC pass, while hold misses by 51.1 ps at FF, 229 pins exceed the slew limit, and 8 routing
-violations and one LVS short remain at the west edge of the column-0 tiles. Each miss is listed in
-[signoff/pending](signoff/pending), and the runs are recorded in `runs/09-outline-and-top-clock.rst`. Run top-25,
-which moves the H-tree's row-pair nets to M6 and M7, was still routing when these figures were written. Each figure below names its run, and [runs/runs.csv](runs/runs.csv) gives the commit
-of each run.
+RTL) gives SIGNOFF PASS in its whole sign-off run. The latest top, run top-25 (tree and global routing of commits
+`f162ee7` and `a2f8547` on the placement of run top-24, tile-11 views), gives SIGNOFF FAIL with 24 checks
+passing, LVS, IR, clocks and DRC among them. Open are one setup endpoint at -12.9 ps, hold at FF (-15.9 ps, 77
+endpoints) and in shift (-60.6 ps, 9 endpoints on scan inputs), 209 pins over the slew limit, and 6 routing
+violations at the west edge of the column-0 tiles. Each miss is listed in [signoff/pending](signoff/pending), and
+the runs are recorded in `runs/09-outline-and-top-clock.rst`. The committed floorplan has since widened the west
+margin to 10 um, which no routed run has used yet. Each figure below names its run, and
+[runs/runs.csv](runs/runs.csv) gives the commit of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, tile | 941 ps | sign-off setup slack +10.3 ps | tile-11 |
 | Hold at FF, tile | met | sign-off hold slack +5.2 ps | tile-11 |
-| Core clock at SS, top | 941 ps | sign-off setup slack +6.1 ps | top-24 |
-| Hold, top | met | sign-off hold slack -51.1 ps at FF (959 endpoints), -12.4 ps at SS, -61.7 ps in shift at SS | top-24 |
+| Core clock at SS, top | 941 ps | sign-off setup slack -12.9 ps on 1 endpoint (top-24: +6.1 ps) | top-25 |
+| Hold, top | met | sign-off hold slack -15.9 ps at FF (77 endpoints), -8.9 ps at SS (2), -60.6 ps in shift at SS (9) | top-25 |
 | Throughput | at least 1.45 tests per cycle | 1.4545 (`FIGURE tests_per_cycle`) | tile-11 and top-24 sign-off bench |
 | Tile cells | about 22,000 | 22,949 at the first synthesis, 23,756 at the freeze (`FMA_UNITS` = 2) | run 01, tile-11 |
 | Top cells of its own | about 14,000 | 18,685 after synthesis (6,708 flops); by unit in the plan, section Top size | top-24 |
@@ -38,30 +39,28 @@ of each run.
 | Channels between tiles | at most 10 um | 9.936 um between columns, 8.100 um between rows | top-24 (own check) |
 | Outline | about 1.1 tall to 1 wide | tile 88.560 x 78.30 um; die 394.24 x 450.20 um, 1.142 (the committed floorplan widens the west margin to 10 um: 399.24 x 450.20 um, 1.128, not yet routed) | tile-11, top-24 |
 | SLVT share | at most 35% of cells | 0.9% of the design's 449,146 cells (tile 0.8%, the top's own 1.3%) | tile-11, top-24 (own check) |
-| Skew, insertion delay | 100 ps, 595 ps | flat at SS 484.8 to 584.8 ps from the corner pin, skew 100.0 ps over 77,885 registers; at FF 303.4 to 412.4 ps | top-24 (own check) |
-| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.50% VDD, 0.38% VSS at 11.74 mW; top 0.44% VDD, 0.56% VSS at 237.65 mW | tile-11, top-24 |
+| Skew, insertion delay | 100 ps, 595 ps | flat at SS 484.4 to 574.1 ps from the corner pin, skew 89.7 ps over 77,885 registers; at FF 302.2 to 374.0 ps, skew 71.8 ps | top-25 (own check) |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.50% VDD, 0.38% VSS at 11.74 mW; top 0.46% VDD, 0.59% VSS at 237.87 mW | tile-11, top-25 |
 | Slice registers | within 2 um of their sites after routing | 0 over 2 um, worst 0.000 um | tile-11 (own check) |
-| Layers | tiles to M6, top to M7 | tile routed to M6 with no violation; top routed to M7 (8 violations, 1 LVS short) | tile-11, top-24 |
+| Layers | tiles to M6, top to M7 | tile routed to M6 with no violation; top routed to M7 (6 violations, LVS clean) | tile-11, top-25 |
 
 Closed: the specification and review table, the reference model, the RTL of both levels and its freeze (with one
 later change, the column reset registers), the top-level bench with its workload figure, the sign-off's function
 checks at both levels (coverage 100% of lines and branches, no exclusion), the early sign-off of both levels, the
 tile on its 58% outline with SIGNOFF PASS, the top's scan chains and their clocks, the top's clock tree within
-the insertion and skew targets at SS, setup and IR drop at the top, and the project's four-state reset check.
+the insertion and skew targets, IR drop and LVS at the top, and the project's four-state reset check.
 
 Open:
 
-- Hold at the top (run top-24). The launch registers hang on strip taps and the repeater registers on taps of
-  the H-tree, whose row-pair nets also reached the tiles' M4 clock pins and were routed on M2 and M3; that wire
-  took 100.6 ps at FF. Run top-25 puts a buffer beside each tile pin. Hold repair on the global routes looped
-  on one register and was taken out of the stage.
-- Slew: 229 pins over the limit after detailed routing (run top-24). The ECO stage (`make top-eco`) repairs slew,
-  setup and hold on extracted parasitics, but its detailed route costs a full route and no round has finished.
-- Routing and LVS at the column-0 west edge: the `test_mode` and `rst_n` nets reach the tiles from the 5 um
-  margin, and the router leaves an M6 via inside the tile outline (8 violations, 1 short); a register placed in
-  that margin also kept hold repair from padding its scan input. The floorplan now has a 10 um west margin (die
-  399.24 x 450.20 um, inside the die-area goal); only its floorplan stage has been built.
-- The flat skew of 100.0 ps at SS meets the limit with no room, and is 109 ps at FF.
+- Timing at the top (run top-25): one setup endpoint (-12.9 ps, the bank select into a column-3 launch
+  register), hold at FF on the fill data inputs (-15.9 ps, 77 endpoints) and in shift on scan inputs (-60.6 ps).
+  Hold repair on the global routes looped on one register and was taken out; the ECO stage (`make top-eco`)
+  repairs on extracted parasitics, but its detailed route costs a full route and no round has finished.
+- Slew: 209 pins over the limit after detailed routing (run top-25), for the same ECO stage.
+- Routing at the column-0 west edge: the `test_mode` and `rst_n` nets reach the tiles from the 5 um margin, and
+  the router leaves M6 vias inside the tile outline (6 violations in top-25); a register placed in that margin
+  also kept hold repair from padding its scan input. The floorplan now has a 10 um west margin (die 399.24 x
+  450.20 um, inside the die-area goal); only its floorplan stage has been built.
 - `make signoff` has not yet been run as one command from a clean checkout on the current commit.
 
 The records of the runs are in `runs/`; the latest is `runs/09-outline-and-top-clock.rst`.
