@@ -184,8 +184,8 @@ fix. Where that run is still to be made, the column says what is planned and is 
      - high
      - Regional taps of the same kind as the H-tree, balanced at SS and FF. The core reset register, clocked
        130 ps early, is replaced by one reset register per tile column (RTL).
-     - run top-24: flat insertion 484.8 to 584.8 ps and skew 100.0 ps at SS, sign-off clocks pass, ``+test=reset_core``
-       passes; hold still misses (-51.9 ps flat at FF), see R29 (open)
+     - run top-25: flat insertion 484.4 to 574.1 ps and skew 89.7 ps at SS (71.8 ps at FF), sign-off clocks pass,
+       ``+test=reset_core`` passes; hold misses by 8.7 ps flat at FF on input ports, see R29 (open)
    * - R24
      - Sign-off's constrained check found an unbounded path from ``clk`` into ``u_apb.leaves_snapshot[36]/SI`` on
        ``pclk`` (run top-23), read at first as a chain that mixes the clocks. It came from the scan-in port of the
@@ -210,8 +210,9 @@ fix. Where that run is still to be made, the column says what is planned and is 
      - A routing halo of 0.2 um on M1 to M3 and M6 around the tiles, which did not remove them. Then a west
        margin of 10 um in place of 5 um (die 399.24 x 450.20 um, inside the die-area goal), since the margin's
        rows were full of registers and buffers (run top-25: hold repair could not pad a scan input placed there).
-     - run top-24: the halo did not remove them; 8 violations and 1 LVS short remain where the test_mode and rst_n
-       nets reach the column-0 tiles from the 5 um west margin (open)
+     - runs top-24 and top-25: the halo did not remove them; 8 and 6 violations remain where the test_mode and
+       rst_n nets reach the column-0 tiles from the 5 um west margin (LVS clean in top-25). The 10 um margin is
+       not yet routed (open)
    * - R27
      - The top's own size after synthesis is 18,650 cells and 6,698 flops against the planned 14,000 and 5,600
        (run top-23).
@@ -234,7 +235,8 @@ fix. Where that run is still to be made, the column says what is planned and is 
      - Hold at FF is repaired after the tree on these paths, and the repair hook reports the group means at SS
        and FF. If the flat hold at FF still misses there, the launch and repeater registers move to array taps.
      - run top-24: confirmed, -51.1 ps at FF on launch to repeater registers, made worse by the row-pair net on M2 and
-       M3 (100.6 ps of wire to a tap); pin buffers and hold repair on the global routes in run top-25 (open)
+       M3 (100.6 ps of wire to a tap). Run top-25 with pin buffers: the launch to repeater paths meet hold; the
+       worst hold at FF is -15.9 ps on the fill data inputs (77 endpoints) (open)
    * - R30
      - The 40 ps SRAM clock advance is built by delay buffers trimmed at SS, so it is about half at FF, while the
        SRAM's 50 ps hold does not scale. Short paths into the SRAM inputs are marginal at FF, and the write
