@@ -26,7 +26,8 @@ TOP_SYNTH_INPUTS := $(wildcard rtl/*.sv) constraints/elda_rtu.sdc flow/elda_rtu/
 TOP_FLOORPLAN_INPUTS := $(addprefix flow/elda_rtu/,floorplan.tcl pins.tcl pdn.tcl) flow/common/scan_replace.tcl
 TOP_PLACE_INPUTS := $(addprefix flow/elda_rtu/,scan_stitch.tcl place_repair.tcl)
 TOP_CTS_INPUTS := $(addprefix flow/elda_rtu/,clock_tree.tcl clock_repair.tcl) flow/elda_tile/split_clock_gates.tcl
-TOP_ROUTE_INPUTS := $(addprefix flow/elda_rtu/,global_route.tcl global_route_stage.tcl)
+TOP_ROUTE_INPUTS := $(addprefix flow/elda_rtu/,global_route.tcl global_route_stage.tcl hold_pad.tcl)
+TOP_ECO_INPUTS := $(addprefix flow/elda_rtu/,eco.tcl hold_pad.tcl global_route.tcl)
 
 # Rerun each top stage from the saved database of the stage before. The
 # command is kept in a variable, so that make -n prints it and runs nothing.
@@ -44,8 +45,13 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_INPUTS)
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_INPUTS)
 	$(TOP_STAGE) top-cts
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_INPUTS)
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_INPUTS)
 	$(TOP_STAGE) top-route
+
+# The ECO stage on the routed database, which passes it through when it
+# misses nothing
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_ECO_INPUTS)
+	$(TOP_STAGE) top-eco
 
 # Final stage, with the tile's GDS merged into the top's
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.gds &: $(TOP_RESULTS)/5_route.odb $(TILE_RESULTS)/6_final.gds
@@ -54,7 +60,7 @@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.gd
 # Write each level's figures to the run record. Its check fails for a level
 # without rows there, which the top is until its first whole run.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 12
 
 # Sign-off of both levels and the own checks after the rebuild. Each runs
 # even after another fails, and any failure fails the target. The own checks

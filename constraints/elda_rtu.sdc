@@ -130,11 +130,20 @@ set_input_delay {*}$apb_edge -max 3000 $apb_scan_inputs
 set_input_delay {*}$apb_edge -min 0 $apb_scan_inputs
 set_output_delay {*}$apb_edge -max 3000 $apb_scan_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_scan_outputs
-if {$sdc_mode ne "shift"} {
+if {$sdc_mode eq "func"} {
   # Ignore scan_in outside shift mode: scan_en is low, so no flop takes it.
   set_false_path -from $scan_inputs
   # Ignore scan_out outside shift mode: nothing observes the chains then.
   set_false_path -to $scan_outputs
+} elseif {$sdc_mode eq "flow"} {
+  # The flow's one mode leaves scan_en free and runs at the functional
+  # period, where the shift budgets of 3000 ps cannot be met. Keep the scan
+  # ports' hold checks, so that hold repair pads them as shift mode needs,
+  # and drop only their setup checks, which shift mode times at its own
+  # period. With both checks dropped, no stage padded them, and shift-mode
+  # hold missed by 60.6 ps at SS on the scan_in ports (run top-25).
+  set_false_path -setup -from $scan_inputs
+  set_false_path -setup -to $scan_outputs
 }
 
 # Raw resets

@@ -3,7 +3,9 @@
 TOP_CONFIG := $(abspath flow/elda_rtu/config.mk)
 TOP_WORK := $(abspath build/elda_rtu)
 TOP_RESULTS := $(TOP_WORK)/results
-TOP_THREADS ?= 4
+# Threads of each top stage. Detailed routing repeats exactly only at the
+# same count, so the recorded runs use this one.
+TOP_THREADS ?= 12
 
 # Restart a stage from the saved database of the one before it, whatever the
 # time stamps say, with TOP_RESTART=1.
@@ -62,11 +64,11 @@ top-grt:
 	test -f $(TOP_RESULTS)/5_1_grt.odb
 
 top-route: top-grt
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
 
 # Detailed routing alone, from the saved global routes
 top-detail-route:
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
 
 # Final report and GDS
 top-final:
@@ -76,24 +78,20 @@ else
 	$(TOP_ORFS) finish
 endif
 
-# ECO rounds on the routed database, one a mode: repair slew and load, setup
-# and hold on extracted parasitics, then route the changed nets again. The
-# routed database is extracted in a session of its own, and each round
-# extracts its result after writing it.
+# ECO on the routed database, which gives the routed stage 5_route. The
+# routed database is extracted in a session of its own; the repair session
+# reads that extraction in the flow's mode, and passes the database through
+# unchanged when no setup, hold, slew or load limit is missed. Otherwise it
+# repairs slew and load, setup and hold, routes the changed nets again and
+# extracts its result.
 TOP_ECO_SCRIPT := $(abspath flow/elda_rtu/eco.tcl)
 
 .PHONY: top-eco
 
 top-eco:
-	rm -f $(TOP_RESULTS)/5_4_eco_func.odb $(TOP_RESULTS)/5_4_eco.odb
-	ELDA_ECO_STEP=extract ELDA_ECO_INPUT=5_route \
+	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+	ELDA_ECO_STEP=extract ELDA_ECO_INPUT=5_3_fillcell \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_extract
-	SIGNOFF_MODE=func ELDA_ECO_INPUT=5_route ELDA_ECO_OUTPUT=5_4_eco_func \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_func
-	test -f $(TOP_RESULTS)/5_4_eco_func.odb
-	SIGNOFF_MODE=shift ELDA_ECO_INPUT=5_4_eco_func ELDA_ECO_OUTPUT=5_4_eco \
+	ELDA_ECO_INPUT=5_3_fillcell ELDA_ECO_INPUT_SDC=5_1_grt ELDA_ECO_OUTPUT=5_route \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco
-	test -f $(TOP_RESULTS)/5_4_eco.odb
-
-$(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc &: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SCRIPT)
-	$(MAKE) --no-print-directory top-eco
+	test -f $(TOP_RESULTS)/5_route.odb -a -f $(TOP_RESULTS)/5_route.sdc

@@ -3,6 +3,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 set input_spef $::env(OBJECTS_DIR)/$::env(ELDA_ECO_INPUT).spef
+# The constraints that the flow wrote last, which the routed stage keeps
+set input_sdc $::env(RESULTS_DIR)/[expr {[info exists ::env(ELDA_ECO_INPUT_SDC)] ? \
+  $::env(ELDA_ECO_INPUT_SDC) : $::env(ELDA_ECO_INPUT)}].sdc
 
 proc report_step {name} {
   set now [clock seconds]
@@ -35,7 +38,7 @@ if {![file exists $input_spef] ||
 }
 set block [ord::get_db_block]
 set tile_master [[ord::get_db] findMaster elda_tile]
-set mode $::env(SIGNOFF_MODE)
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
 set ::clock_tree_built 1
 
 # Read the parasitics into each corner. Read once with several corners
@@ -44,7 +47,8 @@ foreach corner $::env(CORNERS) { log_cmd read_spef -corner $corner $input_spef }
 
 # Read the project's constraints in one mode. OpenSTA's own modes crashed in
 # delay calculation (a segmentation fault in read_sdc) with a second mode
-# defined, so each mode gets a round of its own.
+# defined. The flow's mode leaves scan_en and test_mode free, so that it
+# times the functional paths and the scan paths' hold together.
 log_cmd read_sdc $::env(ELDA_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 report_step "load and parasitics"
@@ -61,6 +65,27 @@ proc report_state {label} {
 }
 report_state before
 report_check_types -max_slew -max_capacitance -violators -max_count 20
+
+# Pass the routed database through unchanged when it has nothing to repair:
+# no setup or hold miss at any corner and no slew or load over its limit
+set misses {}
+foreach corner $::env(CORNERS) {
+  foreach min_max {max min} {
+    set slack [sta::worst_slack_scene [sta::find_scene $corner] $min_max]
+    if {$slack < 0} { lappend misses "$corner $min_max [sta::format_time $slack 1] ps" }
+  }
+}
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+if {$slew_misses} { lappend misses "$slew_misses slew" }
+if {$cap_misses} { lappend misses "$cap_misses capacitance" }
+if {![llength $misses]} {
+  utl::report "eco: nothing to repair; $::env(ELDA_ECO_OUTPUT) is $::env(ELDA_ECO_INPUT) unchanged"
+  file copy -force $input_sdc $::env(RESULTS_DIR)/$::env(ELDA_ECO_OUTPUT).sdc
+  file copy -force $::env(RESULTS_DIR)/$::env(ELDA_ECO_INPUT).odb $::env(RESULTS_DIR)/$::env(ELDA_ECO_OUTPUT).odb
+  exit
+}
+utl::report "eco: to repair: [join $misses {, }]"
 
 # Record every placed cell and every net's pins
 remove_fillers
@@ -94,7 +119,12 @@ report_step repair_design
 repair_timing_helper -setup
 report_state "after setup repair"
 report_step "setup repair"
-repair_timing_helper -hold
+# Hold by the project's own padding (hold_pad.tcl), as at global routing,
+# on the flow's margin. New nets take placement estimates, so the rounds
+# need no update between them.
+source [file join [file dirname [info script]] hold_pad.tcl]
+elda_hold_pad $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $::env(ELDA_HOLD_PAD_BUFFER) \
+  $::env(ELDA_HOLD_PAD_STEP) 3 {} {}
 report_state "after hold repair"
 report_step "hold repair"
 
@@ -115,7 +145,8 @@ utl::report "eco: [tcl::mathop::+ 0 {*}[dict values $added]] cells added ($added
 # Legalize only new and resized cells. The tile counts as a block here and
 # as a core cell while the global router runs (see global_route.tcl).
 source [file join [file dirname [info script]] global_route.tcl]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 $tile_master setType BLOCK
 set locked {}
 foreach inst [$block getInsts] {
@@ -243,7 +274,7 @@ if {$violations > 0} {
 # Write the database ahead of extraction, which reorders its wires. The
 # repair changes no constraint, so the flow's own constraints of the routed
 # stage carry over.
-file copy -force $::env(RESULTS_DIR)/$::env(ELDA_ECO_INPUT).sdc $::env(RESULTS_DIR)/$::env(ELDA_ECO_OUTPUT).sdc
+file copy -force $input_sdc $::env(RESULTS_DIR)/$::env(ELDA_ECO_OUTPUT).sdc
 orfs_write_db $::env(RESULTS_DIR)/$::env(ELDA_ECO_OUTPUT).odb
 report_step "write"
 

@@ -5,6 +5,12 @@
 # here and carry the few overflows to the detailed router.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
+
+# Read the project's constraints again on the built tree, as the tree stage
+# does, so that the port budgets take the registers' mean clock arrival on
+# these routes, as sign-off takes it on the final layout
+set ::clock_tree_built 1
+read_sdc $::env(ELDA_SDC_FILE)
 source [file join [file dirname [info script]] global_route.tcl]
 
 # Keep the clock nets on the layers of the flow's setting
@@ -27,7 +33,12 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Repair slew, load and timing on the global routes
+# Repair slew, load and timing on the global routes, with the stage's own
+# margins (see config.mk)
+set flow_setup_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SLEW_MARGIN) $::env(ELDA_GRT_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(ELDA_GRT_CAP_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(ELDA_GRT_SETUP_MARGIN)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_propagated_clock [all_clocks]
@@ -39,11 +50,9 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-# Repair setup only. Hold repair on the global routes of run top-25 fixed
-# the misses on the input pin registers within about 80 iterations, then
-# added and removed buffers on one repeater register at -2.5 ps for over 250
-# iterations, with a 10 ps and with a 5 ps margin, and -max_iterations did
-# not stop it. Hold is left to the tree stage's repair and the ECO stage.
+# Repair setup only here. Hold is padded below by the project's own
+# procedure (hold_pad.tcl), since the resizer's hold repair on the global
+# routes of run top-25 did not end.
 estimate_parasitics -global_routing
 repair_timing_helper -setup
 global_route -start_incremental
@@ -60,10 +69,26 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_final.rpt
 
+# Pad hold at both corners on the final global routes. Run top-25 read
+# -16.1 ps of hold at global route and -15.9 ps at sign-off on the same
+# paths, so the global routes judge hold well; the margin covers the
+# uncertainty of that agreement. Padded endpoints keep the flow's setup
+# margin.
+source [file join [file dirname [info script]] hold_pad.tcl]
+estimate_parasitics -global_routing
+elda_hold_pad $::env(ELDA_HOLD_PAD_MARGIN) $flow_setup_margin $::env(ELDA_HOLD_PAD_BUFFER) \
+  $::env(ELDA_HOLD_PAD_STEP) 5 {global_route -start_incremental} {
+    detailed_placement
+    global_route -end_incremental -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_pad.rpt
+    estimate_parasitics -global_routing
+  }
+
 # Report on the global routes
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 5 -format end
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_guides $::env(RESULTS_DIR)/route.guide
