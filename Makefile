@@ -17,8 +17,8 @@ include tb/reset_x.mk
 
 .PHONY: all signoff model-test apb-unit ci ci-flow ci-function early floorplan-check signoff-function
 
-# Both levels to GDS
-all: tile-final tile-views $(TOP_RESULTS)/6_final.gds
+# Both levels to GDS, and the hand-off views of both
+all: tile-final tile-views $(TOP_RESULTS)/6_final.gds views
 
 # Top stage inputs besides the database before each stage. A change of the
 # tile's views or of the settings file restarts the top from synthesis.

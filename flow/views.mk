@@ -12,6 +12,14 @@ write_views = for corner in $(4); do \
 	    VIEW_DIR=$(abspath $(2)) VIEW_KINDS='$(5)' || exit 1; \
 	done
 
+# Write the constraints of one level resolved in each sign-off mode:
+# $(call write_mode_sdcs,flow command,folder,source stage)
+write_mode_sdcs = for mode in func shift; do \
+	  $(1) run RUN_SCRIPT=$(abspath $(VIEWS_SCRIPT)) RUN_LOG_NAME_STEM=views_$$mode \
+	    LOG_DIR=$(abspath $(2))/logs CORNERS=slow VIEW_SOURCE=$(3) VIEW_MODE=$$mode \
+	    VIEW_DIR=$(abspath $(2)) VIEW_KINDS=sdc || exit 1; \
+	done
+
 .PHONY: tile-views tile-views-placed views tile-handoff top-handoff
 
 # Tile views for the top, from the routed tile
@@ -34,7 +42,9 @@ tile-views-placed: $(TILE_RESULTS)/3_place.odb
 	  $(call write_views,$(TILE_ORFS),$(TILE_VIEWS),3_place,slow fast typ,lib lef); \
 	fi
 
-# Hand-off views of both levels
+# Hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist,
+# SPEF, the SDC (mode chosen by SIGNOFF_MODE) and the SDC resolved in each
+# sign-off mode (elda_*_func.sdc, elda_*_shift.sdc)
 views: tile-handoff top-handoff
 
 TILE_HANDOFF := $(VIEWS_DIR)/elda_tile
@@ -49,8 +59,9 @@ $(TILE_HANDOFF)/elda_tile.gds: $(TILE_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(TILE_HANDOFF)/elda_tile.sdc: constraints/elda_tile.sdc
+$(TILE_HANDOFF)/elda_tile.sdc: constraints/elda_tile.sdc $(TILE_RESULTS)/6_final.odb $(VIEWS_SCRIPT)
 	mkdir -p $(@D)
+	$(call write_mode_sdcs,$(TILE_ORFS),$(TILE_HANDOFF),6_final)
 	cp $< $@
 
 TOP_HANDOFF := $(VIEWS_DIR)/elda_rtu
@@ -65,6 +76,7 @@ $(TOP_HANDOFF)/elda_rtu.gds: $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_HANDOFF)/elda_rtu.sdc: constraints/elda_rtu.sdc
+$(TOP_HANDOFF)/elda_rtu.sdc: constraints/elda_rtu.sdc $(TOP_RESULTS)/6_final.odb $(VIEWS_SCRIPT)
 	mkdir -p $(@D)
+	$(call write_mode_sdcs,$(TOP_ORFS),$(TOP_HANDOFF),6_final)
 	cp $< $@

@@ -24,6 +24,30 @@ puts "write_views: $level at $view_corner from $view_source ($kinds) into $::env
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$view_source.odb
 
+# Constraints by mode: the level's SDC read in one sign-off mode (func or
+# shift) on the built tree, with its port drivers, and written resolved
+if {$kinds eq "sdc"} {
+  set view_mode $::env(VIEW_MODE)
+  if {$view_mode ni {func shift}} {
+    error "write_views: VIEW_MODE must be func or shift, not '$view_mode'"
+  }
+  set ::env(SIGNOFF_MODE) $view_mode
+  set ::clock_tree_built [expr {$stage >= 4}]
+  read_sdc $::env(SDC_FILE)
+  set mode_sdc ${prefix}_$view_mode.sdc
+  write_sdc -no_timestamp $mode_sdc
+  set stream [open $mode_sdc]
+  set text [read $stream]
+  close $stream
+  set stream [open $mode_sdc w]
+  puts $stream "# Written by 'make views' (flow/common/write_views.tcl): the constraints of\
+    $level in the $view_mode mode, resolved on the layout at stage $view_source"
+  puts -nonewline $stream $text
+  close $stream
+  puts "write_views: wrote $mode_sdc"
+  exit
+}
+
 # Read the flow mode without the clock port's driving cell, because
 # write_timing_model adds that cell's delay to every arc of the model
 set ::env(SIGNOFF_MODE) flow
@@ -82,15 +106,30 @@ foreach kind {-cell_delay -net_delay} {
   set_timing_derate -late 1.0 $kind
 }
 
+# Put a first comment line that names the generator, and neither a commit
+# nor a date, so that a rebuild equals the committed copy
+proc name_generator {file opening closing level stage} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set stream [open $file w]
+  puts $stream "$opening Written by 'make views' (flow/common/write_views.tcl) from the\
+    layout of $level at stage $stage$closing"
+  puts -nonewline $stream $text
+  close $stream
+}
+
 # Write the timing model
 if {"lib" in $kinds} {
   write_timing_model -scene $view_corner -library_name ${level}_$view_corner -cell_name $level ${prefix}_$view_corner.lib
+  name_generator ${prefix}_$view_corner.lib "/*" " */" $level $view_source
   puts "write_views: wrote ${prefix}_$view_corner.lib"
 }
 
 # Write the abstract
 if {"lef" in $kinds} {
   write_abstract_lef -bloat_occupied_layers $prefix.lef
+  name_generator $prefix.lef "#" "" $level $view_source
   puts "write_views: wrote $prefix.lef"
 }
 
