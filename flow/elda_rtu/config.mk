@@ -114,16 +114,25 @@ export ELDA_TILE_PIN_BUDGET = 380
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
-# Global routing stage margins. On run top-25, the extracted capacitance of
-# the nets that broke the 320 ps slew limit after detailed routing was 0.95
-# to 1.80 times the global-route estimate (median 1.29), and their slews
-# 1.03 to 2.25 times (median 1.29, 90th percentile 1.55): long parallel
-# broadcast and fill wires couple more than the layer average. Slew and load
-# are repaired there to 65% and 70% of the limits, setup to 30 ps, which the
-# one failing path lost between global and detailed routing (24 ps).
-export ELDA_GRT_SLEW_MARGIN = 35
-export ELDA_GRT_CAP_MARGIN = 30
+# Slew and load margins. On run top-25, the extracted capacitance of the
+# nets that broke the 320 ps slew limit after detailed routing was 0.95 to
+# 1.80 times the global-route estimate (median 1.29), and their slews 1.03 to
+# 2.25 times (median 1.29, 90th percentile 1.55): long parallel broadcast and
+# fill wires couple more than the layer average. Slew and load are repaired
+# to 65% and 70% of the limits at placement, where each repair is cheap; on
+# the global routes, repair with these margins took about 4 s a net (over
+# 3,000 nets to repair), so the routing stage repairs to the limits
+# themselves. Setup is repaired to 30 ps on the global routes, which the one
+# failing path of top-25 lost between global and detailed routing (24 ps).
+export SLEW_MARGIN = 35
+export CAP_MARGIN = 30
+export ELDA_GRT_SLEW_MARGIN = 0
+export ELDA_GRT_CAP_MARGIN = 0
 export ELDA_GRT_SETUP_MARGIN = 30
+# The ECO stage repairs on extracted parasitics, and estimates only the nets
+# that it changes, from their placement
+export ELDA_ECO_SLEW_MARGIN = 10
+export ELDA_ECO_CAP_MARGIN = 10
 # Hold is padded on the global routes to 15 ps at both corners with delay
 # buffers of about 12 ps each at FF (hold_pad.tcl).
 export ELDA_HOLD_PAD_MARGIN = 15

@@ -112,7 +112,10 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 report_step "before report"
 
-# Repair slew and load, then setup, then hold
+# Repair slew and load, then setup, then hold, with the stage's own slew and
+# load margins (see config.mk)
+set ::env(SLEW_MARGIN) $::env(ELDA_ECO_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(ELDA_ECO_CAP_MARGIN)
 repair_design_helper
 report_state "after repair_design"
 report_step repair_design
