@@ -195,29 +195,33 @@ global_route -allow_congestion -verbose \
 $tile_master setType BLOCK
 report_step "wire removal and global route"
 
-# Keep the guides only on the nets to route, and put the others back after
-# routing for the next round. With guides on every net, track assignment
-# took all of them again (308,000 segments against 33,000). Note that the
-# first iterations still rip up and route again the wires inside each
-# window, so a round costs about as much as a full detailed route.
-set kept_guides {}
+# Route every net again in detail from its guides: the changed nets from the
+# global routes just made, the others from those of the routing stage. Kept
+# wires with guides only on the changed nets did not work: on the routed
+# database of run top-25 the detailed router's first iteration ripped up
+# the kept wires inside each window, and its violations grew to 26,291 at
+# 40% of that iteration (3,811 at the same point of the full route), so the
+# round was stopped. A full detailed route from the guides costs what the
+# routing stage's does.
 set unguided {}
+set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  if {[$net getWire] eq "NULL"} {
-    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {$pins > 1 && ![llength [$net getGuides]]} { lappend unguided [$net getName] }
-    continue
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins > 1 && ![llength [$net getGuides]]} { lappend unguided [$net getName] }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  foreach guide [$net getGuides] {
-    lappend kept_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-  }
-  $net clearGuides
 }
 if {[llength $unguided]} {
-  error "eco: [llength $unguided] nets to route have no global route: [lrange $unguided 0 9]"
+  error "eco: [llength $unguided] nets have no global route: [lrange $unguided 0 9]"
 }
-utl::report "eco: guides set aside on the routed nets: [llength $kept_guides]"
+utl::report "eco: wires removed from $destroyed more nets; every net to route has guides"
+if {[env_var_equals ELDA_ECO_STOP_BEFORE_ROUTE 1]} {
+  utl::report "eco: stopped before detailed routing (ELDA_ECO_STOP_BEFORE_ROUTE)"
+  exit
+}
 
 # Route in detail. A pin without an access point (DRT-1231) can stop the
 # router on nets that the repair never touched: remove those nets' wires
@@ -249,11 +253,6 @@ if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }
 report_step "detailed route"
-
-# Put back the guides of the routed nets
-foreach guide $kept_guides {
-  odb::dbGuide_create {*}$guide
-}
 
 # Fill and connect supplies
 filler_placement $::env(FILL_CELLS)
