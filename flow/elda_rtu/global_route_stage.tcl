@@ -76,8 +76,16 @@ global_route -end_incremental -allow_congestion \
 # margin.
 source [file join [file dirname [info script]] hold_pad.tcl]
 estimate_parasitics -global_routing
+# Each round's buffers go in with the parasitics taken from placement: with
+# the global routes as their source, the first insertion made the estimator
+# route the new net at once, without -allow_congestion, and the stage
+# stopped on GRT-0232 (congestion too high) and EST-0104. The round's end
+# routes the new nets and estimates from the global routes again.
 elda_hold_pad $::env(ELDA_HOLD_PAD_MARGIN) $flow_setup_margin $::env(ELDA_HOLD_PAD_BUFFER) \
-  $::env(ELDA_HOLD_PAD_STEP) 5 {global_route -start_incremental} {
+  $::env(ELDA_HOLD_PAD_STEP) 5 {
+    global_route -start_incremental
+    est::set_parasitics_src placement
+  } {
     detailed_placement
     global_route -end_incremental -allow_congestion \
       -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_pad.rpt
