@@ -42,10 +42,10 @@ proc elda_hold_pad {margin_ps setup_guard_ps buffer_cell step_ps rounds begin en
     error "elda_hold_pad: no Liberty cell $buffer_cell"
   }
   set lib_cell [lindex $lib_cell 0]
-  set margin [sta::time_ui_sta $margin_ps]
   set added 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set ends [find_timing_paths -path_delay min -slack_max $margin \
+    # find_timing_paths takes its slack bound in the user's unit (ps here)
+    set ends [find_timing_paths -path_delay min -slack_max $margin_ps \
       -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
     if {[llength $ends] == 0} {
       utl::report "hold pad round $round: no endpoint under [format %.1f $margin_ps] ps"
