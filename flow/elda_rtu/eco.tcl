@@ -260,17 +260,18 @@ global_connect
 check_placement
 report_step "fill"
 
-# Stop on routing violations
-set violations 0
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  set violations [regexp -all -line {^violation type:} [read $report]]
-  close $report
+# Count the routing violations. The stage goes on as the flow's own detailed
+# routing does, and sign-off's routing check judges what is left.
+if {![file exists $drc_report]} {
+  error "eco: detailed_route wrote no report $drc_report"
 }
-utl::report "eco: $violations routing violations after detailed_route"
+set report [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
 if {$violations > 0} {
-  orfs_write_db $::env(OBJECTS_DIR)/$::env(ELDA_ECO_OUTPUT)_drc.odb
-  error "eco: detailed routing left $violations violations (see $drc_report)"
+  utl::warn FLW 995 "eco: detailed routing left $violations violations (see $drc_report)"
+} else {
+  utl::report "eco: no routing violation after detailed_route"
 }
 
 # Write the database ahead of extraction, which reorders its wires. The
