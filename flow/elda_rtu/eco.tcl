@@ -131,6 +131,13 @@ elda_hold_pad $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $::env(ELDA_H
 report_state "after hold repair"
 report_step "hold repair"
 
+# Repair slew and load once more: a padding buffer stands where the padding
+# put it, and in run top-26 those in front of tile pins stood at the tile's
+# origin, up to 80 um from the pin (516 ps of slew at global route)
+repair_design_helper
+report_state "after the second repair_design"
+report_step "second repair_design"
+
 # Count new and resized cells. RSZ-0032 counts the hold buffers of the last
 # pass only.
 set added {}
