@@ -82,7 +82,7 @@ endif
 # routed database is extracted in a session of its own; the repair session
 # reads that extraction in the flow's mode, and passes the database through
 # unchanged when no setup, hold, slew or load limit is missed. Otherwise it
-# repairs slew and load, setup and hold, routes the changed nets again and
+# repairs slew and load, setup and hold, and routes again; the final stage
 # extracts its result.
 TOP_ECO_SCRIPT := $(abspath flow/elda_rtu/eco.tcl)
 

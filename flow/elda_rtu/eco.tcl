@@ -18,7 +18,7 @@ set step_start [clock seconds]
 # rewrites every wire as an ordered path, which the detailed router misreads:
 # in a 40 um square of the clean routed database of run top-23, its checker
 # then found 16,230 violations (7,255 shorts). The repair session therefore
-# reads this SPEF, and extracts its own result only after writing it.
+# reads this SPEF.
 if {[env_var_equals ELDA_ECO_STEP extract]} {
   log_cmd read_db $::env(RESULTS_DIR)/$::env(ELDA_ECO_INPUT).odb
   define_process_corner -ext_model_index 0 X
@@ -233,7 +233,7 @@ if {[env_var_equals ELDA_ECO_STOP_BEFORE_ROUTE 1]} {
 # Route in detail. A pin without an access point (DRT-1231) can stop the
 # router on nets that the repair never touched: remove those nets' wires
 # too and route again.
-set drc_report $::env(REPORTS_DIR)/$::env(ELDA_ECO_OUTPUT)_drc.rpt
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
 for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
   if {![string match *DRT-1231* $message] || $attempt == 3} {
@@ -281,20 +281,9 @@ if {$violations > 0} {
   utl::report "eco: no routing violation after detailed_route"
 }
 
-# Write the database ahead of extraction, which reorders its wires. The
-# repair changes no constraint, so the flow's own constraints of the routed
-# stage carry over.
+# Write the database. The repair changes no constraint, so the flow's own
+# constraints of the routed stage carry over. The final stage extracts and
+# reports the result.
 file copy -force $input_sdc $::env(RESULTS_DIR)/$::env(ELDA_ECO_OUTPUT).sdc
 orfs_write_db $::env(RESULTS_DIR)/$::env(ELDA_ECO_OUTPUT).odb
 report_step "write"
-
-# Report on the new routes, and keep their parasitics for the next round
-define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-set output_spef $::env(OBJECTS_DIR)/$::env(ELDA_ECO_OUTPUT).spef
-log_cmd write_spef $output_spef
-file delete $::env(DESIGN_NAME).totCap
-foreach corner $::env(CORNERS) { log_cmd read_spef -corner $corner $output_spef }
-report_state after
-report_check_types -max_slew -max_capacitance -violators -max_count 20
-report_step "after report"
