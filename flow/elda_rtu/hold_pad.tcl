@@ -23,7 +23,7 @@
 #                   up to date
 
 proc elda_hold_pad_setup_slack {pin} {
-  set paths [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+  set paths [find_timing_paths -to $pin -path_delay max -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     # No setup path ends here (a port or an unconstrained check)
     return 1e6
@@ -89,9 +89,14 @@ proc elda_hold_pad {margin_ps setup_guard_ps buffer_cell step_ps rounds begin en
     set round_added 0
     dict for {pin_name count} $plan {
       if {$count == 0} continue
+      # Place the buffers at the pin itself. At the instance's origin, those
+      # of the tile pins stood at each tile's corner, up to 80 um from their
+      # pins, and detailed routing of run top-26 stalled at about 250
+      # violations around those corners.
       set pin [dict get $pins $pin_name]
-      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
-      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
       for {set i 0} {$i < $count} {incr i} {
         set index [expr {$added + $round_added}]
         insert_buffer -buffer_cell $lib_cell -load_pins $pin -location $location \
