@@ -41,3 +41,4 @@ top-24,elda_rtu,34caf92,GDS,+10.1 (global route),0 (global route),-14.4 (global 
 top-24s,elda_rtu,34caf92 (signed off with the constraints and configuration of 535af3f),sign-off run,+6.1,0,-51.1 (FF; 959 endpoints),0,8 (routing) and 1 LVS short,4649,,SIGNOFF FAIL: slack (hold only); electrical (229 slew pins); routing; lvs. IR 0.44% VDD / 0.56% VSS; power 237.65 mW; flat clock insertion 484.8 to 584.8 ps and skew 100.0 ps at SS
 top-25,elda_rtu,f162ee7 (global routing stage of a2f8547),GDS,+11.0 (global route),0 (global route),-16.1 (global route; minimum-width clock rule; not repaired),0,6 (detailed route),4677,,placement of top-24; a buffer beside each tile clock pin; row-pair nets on M6 and M7; 5 pins over the slew limit at global route; two earlier stages with hold repair stopped (the resizer looped on one register)
 top-25s,elda_rtu,f162ee7 (global routing stage, constraints and configuration of a2f8547),sign-off run,-12.9 (1 endpoint),-12.9,-15.9 (FF; 77 endpoints),0,6 (routing; LVS clean),4677,,SIGNOFF FAIL: slack (setup 1 endpoint; hold); electrical (209 slew pins); routing (6 at the column-0 west edge). 24 checks pass (gatesim; size and equiv rerun with the synthesis netlist copied in); IR and power 237.87 mW
+dev-26,elda_rtu,f4c6164 (tile-11 views),global route (stopped),+10.3 (tree),0,+10.0 (tree; placement estimate),48 (first global route),not routed,,,placement repair with 35%/30% slew and load margins (1116 buffers); global routing stage stopped in its first hold-padding round (GRT-0232 and EST-0104)

@@ -15,14 +15,17 @@ and the notes for the chip team that places the block are [doc/integration.rst](
 
 ## Status
 
-The design is **not signed off**. The tile is: run tile-11 (commit `9e6f641`, the outline at 58% on the frozen
-RTL) gives SIGNOFF PASS in its whole sign-off run. The latest top, run top-25 (tree and global routing of commits
-`f162ee7` and `a2f8547` on the placement of run top-24, tile-11 views), gives SIGNOFF FAIL with 24 checks
-passing, LVS, IR, clocks and DRC among them. Open are one setup endpoint at -12.9 ps, hold at FF (-15.9 ps, 77
-endpoints) and in shift (-60.6 ps, 9 endpoints on scan inputs), 209 pins over the slew limit, and 6 routing
-violations at the west edge of the column-0 tiles. Each miss is listed in [signoff/pending](signoff/pending), and
-the runs are recorded in `runs/09-outline-and-top-clock.rst`. The committed floorplan has since widened the west
-margin to 10 um, which no routed run has used yet. Each figure below names its run, and
+The design is **not signed off**. The tile is: runs tile-11 and tile-12 (the same layout, rebuilt from an empty
+build folder) give SIGNOFF PASS. The top's last signed-off run, top-25, gave SIGNOFF FAIL with 24 checks passing;
+its misses were one setup endpoint (-12.9 ps), hold at FF and in shift on input ports, 209 pins over the slew
+limit after detailed routing, and 6 routing violations at the west edge of the column-0 tiles.
+
+Since then the flow gained hold padding on the global routes (`flow/elda_rtu/hold_pad.tcl`), hold checks on the
+scan ports in the flow's mode, slew and load margins at placement, setup margin on the global routes, a 10 um
+west margin, and an ECO stage in the build chain (`runs/10-hold-slew-eco.rst` gives the diagnosis and figures).
+The build run top-26 on these changes (`make signoff` from a fresh clone) is in progress: its first detailed
+route stalled at about 250 violations around the tile corners, where the padding had put its buffers, and it
+restarted from global routing with the buffers at the pins. Each figure below names its run, and
 [runs/runs.csv](runs/runs.csv) gives the commit of each run.
 
 | Target | Specification | Measured | Run |
@@ -52,18 +55,15 @@ the insertion and skew targets, IR drop and LVS at the top, and the project's fo
 
 Open:
 
-- Timing at the top (run top-25): one setup endpoint (-12.9 ps, the bank select into a column-3 launch
-  register), hold at FF on the fill data inputs (-15.9 ps, 77 endpoints) and in shift on scan inputs (-60.6 ps).
-  Hold repair on the global routes looped on one register and was taken out; the ECO stage (`make top-eco`)
-  repairs on extracted parasitics, but its detailed route costs a full route and no round has finished.
-- Slew: 209 pins over the limit after detailed routing (run top-25), for the same ECO stage.
-- Routing at the column-0 west edge: the `test_mode` and `rst_n` nets reach the tiles from the 5 um margin, and
-  the router leaves M6 vias inside the tile outline (6 violations in top-25); a register placed in that margin
-  also kept hold repair from padding its scan input. The floorplan now has a 10 um west margin (die 399.24 x
-  450.20 um, inside the die-area goal); only its floorplan stage has been built.
-- `make signoff` has not yet been run as one command from a clean checkout on the current commit.
+- The top's sign-off: run top-25's misses (setup, hold on input ports, slew after detailed routing, routing at
+  the column-0 west edge) are addressed by the flow changes above, which run top-26 measures; until it is
+  signed off, they stay open.
+- The ECO stage's detailed route routes every net again (about as long as the routing stage's). A round that
+  kept the unchanged wires diverged (26,291 violations at 40% of its first iteration, run top-25), so a
+  cheaper ECO needs the held nets made special or routed apart.
+- `make signoff` has not yet given a verdict in one run from a clean checkout on the current commit.
 
-The records of the runs are in `runs/`; the latest is `runs/09-outline-and-top-clock.rst`.
+The records of the runs are in `runs/`; the latest is `runs/10-hold-slew-eco.rst`.
 
 ## Tools
 
@@ -87,10 +87,10 @@ machine (15 cores) a run from an empty build folder takes 11 to 15 minutes (11 m
 
 | Command | Result |
 |---|---|
-| `make` | both levels to GDS: the tile, its timing views for the top (one corner a session, from the routed tile), then the top |
+| `make` | both levels to GDS: the tile, its timing views for the top (one corner a session, from the routed tile), then the top (its ECO stage included), then the hand-off views |
 | `make signoff` | `make`, then `signoff run` on the tile and on the top, then the project's own checks; fails if any of them fails |
-| `make views` | hand-off views of both levels in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
-| `make top-eco` | an ECO round a mode on the routed top (slew, setup and hold on extracted parasitics); not yet part of `make` |
+| `make views` | hand-off views of both levels in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC and the SDC resolved in each mode |
+| `make top-eco` | the top's ECO stage alone: on the extracted routed database, repair of slew, load, setup and hold in the flow's mode and a new detailed route, or the database passed through when nothing misses |
 | `make own-checks` | scan shift through every chain, flat timing, flat clock tree, layout targets and the slice check |
 | `make bench` | the top-level bench, every run |
 | `make unit` | the multiply-add and reciprocal benches against the model's vectors |
