@@ -211,8 +211,11 @@ fix. Where that run is still to be made, the column says what is planned and is 
        margin of 10 um in place of 5 um (die 399.24 x 450.20 um, inside the die-area goal), since the margin's
        rows were full of registers and buffers (run top-25: hold repair could not pad a scan input placed there).
      - runs top-24 and top-25: the halo did not remove them; 8 and 6 violations remain where the test_mode and
-       rst_n nets reach the column-0 tiles from the 5 um west margin (LVS clean in top-25). The 10 um margin is
-       not yet routed (open)
+       rst_n nets reach the column-0 tiles from the 5 um west margin (LVS clean in top-25). Run top-26 (10 um
+       margin): detailed routing stalled at about 250 violations at the column-1 tiles' control pins. Routed alone,
+       those 112 nets route clean only with the tile as a block master during global routing: as a core cell, the
+       global routes reach the M4 pins from M7 through the tile, which detailed routing cannot follow. The margin
+       was not the cause (open)
    * - R27
      - The top's own size after synthesis is 18,650 cells and 6,698 flops against the planned 14,000 and 5,600
        (run top-23).

@@ -6,67 +6,49 @@ sixteen hardened tiles in four columns, the eight SRAMs of the triangle buffer a
 edge. It is handed over as GDS, LEF, Liberty models at SS and FF, a netlist, SPEF and the SDC (``make views``).
 The ports and registers are specified in :doc:`interface` and the targets in :doc:`plan`.
 
-The figures on this page come from the latest full runs, tile-10 for the tile and top-23 for the block (commit
-``25528ff`` on the tile-10 views), and each one names its run. The block is not signed off (see Open items), so
-the views of run top-23 serve floorplanning and early timing only. The outline is being changed: for the
-specification's 58% utilization in the tiles, the tile grows from 88.560 x 75.60 um to 88.560 x 78.30 um and the
-die from 394.24 x 439.40 um to 399.24 x 450.20 um (the west margin grows from 5 to 10 um). The outline figures of run top-23 will be replaced by those of
-the next run. Where a new figure follows by arithmetic from the floorplan scripts, it is given beside the old one.
+The block is not signed off yet (see Open items). The outline and the pin map below are those of the current
+floorplan (10 um west margin), taken from run top-26, whose detailed routing has not yet been completed. The
+timing, power and supply figures come from the last routed runs, tile-11 for the tile and top-23 or top-25 for
+the block, on the earlier outline with a 5 um west margin, and each names its run. Treat them as estimates for
+floorplanning until a routed run of the current outline gives its views.
 
 Outline
 -------
 
-The origin is the south-west corner of the die, and the core starts 1.08 um inside it.
+The origin is the south-west corner of the die, and the core starts 1.08 um inside it. The tiles stand in four
+columns and four rows above the control strip, which holds the SRAMs and the top's own logic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 22 22 32
+   :widths: 40 30 30
 
    * - Figure
-     - Run top-23
-     - Next outline
-     - Source of the next figure
+     - Value
+     - Source
    * - Die
-     - 394.24 x 439.40 um
-     - 399.24 x 450.20 um
+     - 399.24 x 450.20 um (179,738 um2)
      - ``flow/elda_rtu/config.mk``: 10 + 5 + 4 x 88.56 + 3 x 10 wide, 92 + 10 + 4 x 78.30 + 3 x 10 + 5 tall
    * - Height to width
-     - 1.115
      - 1.128
-     - arithmetic
-   * - Die area
-     - 173,229 um2
-     - 179,738 um2
-     - arithmetic (sign-off goal 175,000 to 180,000 um2)
+     -
    * - Tile
-     - 88.560 x 75.60 um
      - 88.560 x 78.30 um
      - ``flow/elda_tile/config.mk``, 288 rows
    * - Tile pitch
-     - 98.496 x 84.240 um
      - 98.496 x 86.400 um
      - ``flow/elda_rtu/floorplan.tcl``, on the 0.432 x 2.16 um grid
    * - Channels between columns and between rows
-     - 9.936 and 8.640 um
      - 9.936 and 8.100 um
      - same script
+   * - Tile columns start at x
+     - 10.368, 108.864, 207.360, 305.856 um
+     - same script
    * - Tile rows start at y
-     - 101.52, 185.76, 270.00, 354.24 um
      - 101.52, 187.92, 274.32, 360.72 um
      - same script
-   * - North margin above the tiles
-     - 9.56 um
-     - 11.18 um
-     - arithmetic
-   * - North pins at y
-     - 439.40 um
-     - 450.20 um
-     - ``flow/elda_rtu/pins.tcl`` puts them on the die edge
-
-The wider west margin moves the tile columns, the SRAMs and the north and south pins that follow them 5.184 um
-east (the first tile column starts at x 10.368 um instead of 5.184 um; the floorplan of the next outline puts the
-SRAMs from x 118.04 to 286.84 um and centres the fill pins on x 202.39 um). The pins of the west edge keep their
-place. The tables below give the positions of run top-23.
+   * - West margin, east margin
+     - 10.368 um, 4.824 um
+     - the west margin faces the column-0 tiles' clock, reset, scan and test pins
 
 Pins
 ----
@@ -74,223 +56,60 @@ Pins
 Every signal pin is a rectangle of 0.024 x 0.30 um that touches the die edge, centred on a track of its layer
 (M4 and M5 tracks every 0.048 um from 0.012 um). Pins of one group are spread evenly and then snapped to the
 tracks, so neighbouring pins are one of two track multiples apart. Bits run in index order, bit 0 nearest the
-origin. Positions are pin centres along the edge, from the routed database of run top-23.
+origin. The table below is written by ``scripts/pin_table.tcl`` from the routed layout; positions are pin
+centres along the edge (y on the west and east edges, x on the north and south edges).
 
-.. list-table:: Clocks and resets
-   :header-rows: 1
-   :widths: 22 10 14 18 36
+.. include:: generated/pins_elda_rtu.rst
 
-   * - Port
-     - Dir
-     - Edge, layer
-     - Position (um)
-     - Note
-   * - ``clk``
-     - in
-     - west, M4
-     - y 0.588
-     - south-west corner, beside the traversal unit's clock root
-   * - ``rst_n``
-     - in
-     - west, M4
-     - y 1.980
-     -
-   * - ``pclk``
-     - in
-     - south, M5
-     - x 367.644
-     -
-   * - ``presetn``
-     - in
-     - south, M5
-     - x 367.932
-     -
+Notes on the pin map:
 
-.. list-table:: Leaf commands (west edge, M4)
-   :header-rows: 1
-   :widths: 30 10 30 30
-
-   * - Port
-     - Dir
-     - Position y (um)
-     - Pitch (um)
-   * - ``cmd_valid``, ``cmd_ready``
-     - in, out
-     - 2.316, 2.604
-     - 0.288 or 0.336
-   * - ``cmd_data[0:21]``
-     - in
-     - 2.892 to 9.228
-     - 0.288 or 0.336
-
-.. list-table:: Rays (west edge, M4)
-   :header-rows: 1
-   :widths: 30 10 30 30
-
-   * - Port
-     - Dir
-     - Position y (um)
-     - Pitch (um)
-   * - ``ray_valid``, ``ray_ready``
-     - in, out
-     - 9.516, 9.804
-     - 0.288 or 0.336
-   * - ``ray_id[0:8]``
-     - in
-     - 10.140 to 12.540
-     - 0.288 or 0.336
-   * - ``ray_data[0:255]``
-     - in
-     - 12.828 to 89.532
-     - 0.288 or 0.336 (mean 0.301 over the west edge)
-
-.. list-table:: Triangle fill (north edge, M5)
-   :header-rows: 1
-   :widths: 30 10 30 30
-
-   * - Port
-     - Dir
-     - Position x (um)
-     - Pitch (um)
-   * - ``fill_valid``, ``fill_ready``
-     - in, out
-     - 176.892, 177.180
-     - 0.288 or 0.336
-   * - ``fill_addr[0:10]``
-     - in
-     - 177.468 to 180.396
-     - 0.288 or 0.336
-   * - ``fill_data[0:127]``
-     - in
-     - 180.684 to 217.500
-     - 0.288 or 0.336 (mean 0.290), centred on the channel between tile columns 1 and 2
-
-.. list-table:: Hit return (east edge, M4)
-   :header-rows: 1
-   :widths: 30 10 30 30
-
-   * - Port
-     - Dir
-     - Position y (um)
-     - Pitch (um)
-   * - ``hit_valid``, ``hit_ready``
-     - out, in
-     - 1.980, 2.652
-     - 0.624 or 0.672
-   * - ``hit_ray_id[0:8]``
-     - out
-     - 3.276 to 8.316
-     - 0.624 or 0.672
-   * - ``hit_found``
-     - out
-     - 8.940
-     -
-   * - ``hit_tri_id``, ``hit_t``, ``hit_u``, ``hit_v`` (32 each)
-     - out
-     - 9.564 to 89.532, in that order
-     - 0.624 or 0.672 (mean 0.630)
-
-.. list-table:: APB (south edge, M5)
-   :header-rows: 1
-   :widths: 30 10 30 30
-
-   * - Port
-     - Dir
-     - Position x (um)
-     - Pitch (um)
-   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
-     - in
-     - 368.220, 368.556, 368.844
-     - 0.288 or 0.336
-   * - ``apb_paddr[0:11]``
-     - in
-     - 369.132 to 372.444
-     - 0.288 or 0.336
-   * - ``apb_pwdata[0:31]``
-     - in
-     - 372.732 to 382.044
-     - 0.288 or 0.336
-   * - ``apb_prdata[0:31]``
-     - out
-     - 382.332 to 391.644
-     - 0.288 or 0.336
-   * - ``apb_pready``, ``apb_pslverr``
-     - out
-     - 391.932, 392.220
-     - 0.288 or 0.336
-
-.. list-table:: Test (south edge, M5)
-   :header-rows: 1
-   :widths: 30 10 30 30
-
-   * - Port
-     - Dir
-     - Position x (um)
-     - Pitch (um)
-   * - ``scan_en``, ``test_mode``
-     - in
-     - 1.980, 2.364
-     - 0.384 or 0.432
-   * - ``scan_in[0:279]``
-     - in
-     - 2.796 to 110.844, west of the SRAMs
-     - 0.384 or 0.432 (mean 0.387)
-   * - ``scan_out[0:279]``
-     - out
-     - 283.644 to 367.356, east of the SRAMs
-     - 0.288 or 0.336 (mean 0.300)
+* ``clk`` sits at the south-west corner of the west edge, beside the traversal unit's clock root; the block's
+  clock trunk starts there.
+* The fill pins are centred on the channel between tile columns 1 and 2, where the fill path enters the
+  triangle buffer.
+* The west edge carries ``clk``, ``rst_n``, the leaf commands and the rays (M4), the east edge the hit return (M4), the north edge the
+  triangle fill (M5), and the south edge the APB, ``pclk``, ``presetn`` and the scan and test ports (M5).
 
 Clocks
 ------
 
 ``clk`` is the core clock (941 ps) and ``pclk`` the APB clock (5 ns). Both are buffered inside the block: ``clk``
-by a scripted trunk from the corner pin and an H-tree to the tiles, ``pclk`` by a small tree in the strip. The
-figures below are flat, over every register of the block including those inside the tiles (own clock tree check
-of run top-23). The port budgets count from the mean arrival (sign-off run of top-23).
+by a scripted trunk from the corner pin, an H-tree to the tiles and a tree of the same depth along the strip,
+``pclk`` by a small tree in the strip. The figures below are flat, over every register of the block including
+those inside the tiles, from the own clock tree check of run top-25 on extracted parasitics. The port budgets
+count from the mean register arrival.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (run top-23)
+   * - Figure (run top-25)
      - SS
      - FF
      - Specification
    * - ``clk`` insertion delay, the top's own registers
-     - 407.3 to 636.3 ps
-     - 240.0 to 427.7 ps
+     - 484.4 to 530.3 ps
+     - 302.2 to 337.6 ps
      - 595 ps
    * - ``clk`` insertion delay, tile registers
-     - 558.0 to 622.0 ps
-     - 375.0 to 432.1 ps
+     - 501.5 to 574.1 ps
+     - 326.3 to 374.0 ps
      - 595 ps
-   * - ``clk`` skew over 77,875 registers
-     - 229.0 ps
-     - 192.1 ps
+   * - ``clk`` skew over 77,885 registers
+     - 89.7 ps
+     - 71.8 ps
      - 100 ps
-   * - ``clk`` mean arrival at the registers
-     - 484.6 ps
-     - 327.0 ps
+   * - ``clk`` worst clock-pin slew
+     - 87.9 ps
      -
-   * - ``clk`` clock tree path in the Liberty model
-     - 368.2 to 624.9 ps
-     - 218.6 to 442.9 ps
      -
    * - ``pclk`` insertion delay over 247 registers, skew
-     - 88.4 to 97.7 ps, 9.3 ps
-     - 52.8 to 62.4 ps, 9.6 ps
-     -
-   * - ``pclk`` clock tree path in the Liberty model
-     - 67.7 to 86.9 ps
-     - 42.1 to 54.6 ps
-     -
-   * - Pin capacitance, ``clk`` and ``pclk``
-     - 2.47 and 4.07 fF
-     - 2.93 and 4.53 fF
+     - 87.4 to 96.0 ps, 8.6 ps
+     - 53.0 to 59.9 ps, 6.8 ps
      -
 
-The ``clk`` insertion delay and skew miss the specification in run top-23 (review finding R23). Expect both
-ranges to change in the next run.
+The SRAM clock pins are clocked 40 ps ahead of the registers' mean arrival, for their read path, and are not
+counted in the skew.
 
 Timing model and port budgets
 -----------------------------
@@ -304,75 +123,70 @@ Use the Liberty models as follows:
   writer adds that cell's delay to every arc. Your own clock driver is timed in your netlist, so never give the
   model's clock ports a driving cell in your constraints.
 * Every arc counts from the edge at the block's clock pin and contains the block's clock tree, so the hold checks
-  at the inputs (up to 407.5 ps at SS) and the clock-to-output times are large. Balance your tree against the
-  model's clock tree path, so that your registers at the block's ports get their edge near the block's mean
-  arrival.
+  at the inputs and the clock-to-output times are large. Balance your tree against the model's clock tree path,
+  so that your registers at the block's ports get their edge near the block's mean arrival.
 * The global derates are 1.0 in the models. Apply your own on-chip variation derates to the model's arcs. The
   SRAMs' extra 10% derate is already inside.
 * Drive each input at least as strongly as a BUFx4, and load each output with about 4 fF. The block was timed
   that way.
-* The models contain no check at ``scan_in``, because the scan ports are cut outside the shift mode. Time the shift
-  mode on the netlist and SPEF of the views with the block's SDC in mode ``shift``.
+* The models are written in the flow's mode, with ``scan_en`` and ``test_mode`` free. They carry hold checks at
+  ``scan_in`` but no setup check, because the scan ports' budgets belong to the 10 ns shift period. Time the
+  shift mode on the netlist and SPEF of the views with the block's SDC in mode ``shift``
+  (``elda_rtu_shift.sdc``).
 
 The budgets of the data ports are the specification's, and the block's SDC bounds each reset input to one ``clk``
-period. On an input, your path from your register to the pin may take the budget.
-On an output, your path from the pin into your register, setup included, may take it. Both count from a clock
-edge at the block's mean register arrival, and hold was checked with 0 ps outside. The model columns give, over
-the pins of each interface, the largest setup and hold requirement and the latest clock-to-output at 4 fF, from
-the clock pin (views of run top-23).
+period. On an input, your path from your register to the pin may take the budget. On an output, your path from
+the pin into your register, setup included, may take it. Both count from a clock edge at the block's mean
+register arrival, and hold was checked with 0 ps outside.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 12 31 31
+   :widths: 30 14 20 36
 
    * - Interface
      - Edge
      - Budget
-     - Model at SS: setup, hold, clock to output
-     - Model at FF: setup, hold, clock to output
-   * - ``cmd_*``
+     - Clock
+   * - ``cmd_*``, ``ray_*``
      - west
      - 376 ps
-     - -252.2, 378.4, 670.1 ps
-     - -211.3, 253.2, 399.8 ps
-   * - ``ray_*``
-     - west
-     - 376 ps
-     - -265.8, 407.5, 825.8 ps
-     - -213.2, 285.2, 497.3 ps
+     - ``clk``
    * - ``fill_*``
      - north
      - 470 ps
-     - -201.1, 349.9, 783.1 ps
-     - -90.3, 261.7, 503.0 ps
+     - ``clk``
    * - ``hit_*``
      - east
      - 423 ps
-     - -153.5, 351.9, 570.5 to 688.6 ps
-     - -141.9, 241.9, 371.9 to 438.0 ps
-   * - ``apb_*`` (on ``pclk``)
+     - ``clk``
+   * - ``apb_*``
      - south
      - 2.5 ns
-     - 445.0, 0.4, 183.0 to 225.1 ps
-     - 216.0, 10.4, 102.0 to 122.5 ps
-   * - ``rst_n``
-     - west
-     - 941 ps, no hold
-     - setup -423.0 ps
-     - setup -279.0 ps
-   * - ``presetn``
+     - ``pclk``
+   * - ``rst_n``, ``presetn``
+     - west, south
+     - one ``clk`` period, no hold
+     - ``clk``
+   * - ``scan_in``, ``scan_out`` (shift mode)
      - south
-     - 941 ps, no hold
-     - setup -30.2 ps
-     - setup -23.5 ps
+     - 3 ns of a 10 ns shift period
+     - ``clk``, the last chain ``pclk``
+
+``scripts/model_table.py`` writes, for each port group, the largest setup and hold requirement of the models, the
+range of clock-to-output delays at 4 fF and the clock tree paths, all from the clock pin. No routed run of the
+current outline has views yet, so no table is given here. Views written from the global routing database of
+run top-26 with placement estimates put the ``clk`` clock tree path at 582.2 to 859.8 ps at SS, far above the
+flat insertion delay of the routed run top-25 (484.4 to 574.1 ps). Those views estimate the clock wires from
+placement, with the platform's clock wire resistance of 51.4 ohm/um, about 2.7 times that of M5 on which the
+tree is routed. Use only views from a routed run.
 
 Resets
 ------
 
 Both resets are active low and asynchronous at the pins. Each enters a two-flop synchroniser in its own domain,
-and the core reset passes one more register in the strip before it reaches the tiles. To reset the block, start
-both clocks, pull both resets low in any order, hold them for the minimum lengths below with both clocks running,
-and release them in any order. A source that holds valid across the release is taken once ready rises.
+and the core reset passes a register in the strip and then one in each column's broadcast block before it reaches
+that column's tiles. To reset the block, start both clocks, pull both resets low in any order, hold them for the
+minimum lengths below with both clocks running, and release them in any order. A source that holds valid across the release is taken once ready rises.
 
 .. list-table::
    :header-rows: 1
@@ -423,15 +237,15 @@ netlist of the views, which holds the stitched chains.
    * - 256 through the tiles
      - ``scan_in[16k+j]`` to ``scan_out[16k+j]`` through chain j of tile k (row k / 4, column k mod 4)
      - ``clk``
-     - 279 (tile-10)
+     - 279 (tile-11)
    * - 23 of the top's own
      - ``scan_in[256]`` to ``[278]``
      - ``clk``
-     - 12 of 280, 11 of 281 (top-23)
+     - 12 of 280, 11 of 281 (top-24, top-25)
    * - 1 of the top's own
      - ``scan_in[279]``
      - ``pclk``
-     - 247 (top-23)
+     - 247 (top-24, top-25)
 
 .. list-table::
    :header-rows: 1
@@ -449,19 +263,19 @@ netlist of the views, which holds the stitched chains.
      - 1
      - both 10 ns (100 MHz), from one test clock in phase
 
-``test_mode`` opens every clock gate. All 280 chains shifted in simulation on the routed netlists (own check of runs
-tile-10 and top-23). In run top-23 one link of the ``pclk`` chain starts at a ``clk`` register (review finding
-R24), and shift hold misses by 85.3 ps at ``scan_in[261]``.
+``test_mode`` opens every clock gate. All 280 chains shifted in simulation on the routed netlists, and every
+chain of the top holds registers of one clock only (own check of runs tile-11 and top-25). In run top-25 shift
+hold at the ``scan_in`` ports missed by up to 60.6 ps at SS, because the flow never timed those ports' hold; it
+now pads them, and run top-26 had no hold endpoint under 15 ps on its global routes.
 
 Supply
 ------
 
 The supply pins are the block's M7 straps, 0.288 um wide, which alternate VSS and VDD every 2.7 um and run over
-the full core height. In run top-23 there are 73 VSS straps from x 3.080 um and 72 VDD straps from x 5.780 um, each
-net at a pitch of 5.4 um (strap centres), and four shorter VDD pieces at x 2.576 and 390.992 um beside tile
-columns 0 and 3. M7 runs north, so your M8 straps cross them. Connect every strap of both nets over the whole
-block. The block's IR analysis held every strap at the supply along its whole length, so your own drop down to the
-M7 straps comes on top of the block's figures.
+the full core height. In the current floorplan (run top-26) there are 74 VSS straps from x 3.080 um and 73 VDD
+straps from x 5.780 um, each net at a pitch of 5.4 um (strap centres). M7 runs north, so your M8 straps cross
+them. Connect every strap of both nets over the whole block. The block's IR analysis held every strap at the
+supply along its whole length, so your own drop down to the M7 straps comes on top of the block's figures.
 
 The block's IR analysis counts the specification's 3% static drop per rail from the M7 pins, and the 3% is split
 between the levels, because their drops add.
@@ -472,23 +286,24 @@ between the levels, because their drops add.
 
    * - Rail
      - Tile share
-     - Tile, run tile-10
+     - Tile, run tile-11
      - Top share
-     - Top, run top-23
+     - Top, run top-25
    * - VDD
      - 1.0%
-     - 0.41% (2.85 mV)
+     - 0.50%
      - 2.0%
-     - 1.33% (9.33 mV)
+     - 0.46%
    * - VSS
      - 1.0%
-     - 0.38% (2.66 mV)
+     - 0.38%
      - 2.0%
-     - 3.73% (26.1 mV), fails (review finding R25)
+     - 0.59%
 
-Power at the workload of the top-level bench (sign-off power check of run top-23, TT corner, 941 ps, activity of
-the workload run over 1,934 ns) is 237.9 mW for the block. The SRAMs take 23.9 mW of it (estimate, see below), the
-top's own cells 16.7 mW and the sixteen tiles the remaining 197.3 mW. For 96 copies that is about 22.8 W.
+Power at the workload of the top-level bench (sign-off power check, TT corner, 941 ps, activity of the workload
+run) is 237.9 mW for the block in run top-25. In run top-23, at the same total, the SRAMs took 23.9 mW (estimate,
+see below), the top's own cells 16.7 mW and the sixteen tiles the remaining 197.3 mW. For 96 copies that is
+about 22.8 W.
 
 Routing layers
 --------------
@@ -569,30 +384,23 @@ Open items
    * - Item
      - Figure (run)
      - Review finding
-   * - Tile utilization above the specification's 58%. The outline changes as above.
-     - 60.2% (tile-10)
-     - R20
-   * - Broadcast nets over the slew limit after detailed routing, which could not follow the global routes
-     - 245 pins, worst 945.5 ps (top-23)
-     - R21
-   * - Setup on the SRAM read path to the column-3 launch registers
-     - -54.3 ps, 197 endpoints (top-23)
-     - R22
-   * - Flat clock tree and hold: insertion delay, skew, hold at FF and in shift, clock slew in the hit merge
-     - 636.3 ps, 229.0 ps, -65.9 ps, -85.3 ps, 377.7 ps at TT (top-23)
-     - R23
-   * - A scan chain that mixes ``clk`` and ``pclk``
-     - 1 link (top-23)
-     - R24
-   * - VSS drop
-     - 3.73% (top-23)
-     - R25
-   * - LVS short of VDD to ``test_mode`` and routing violations at the column-0 tiles
-     - 1 short, 11 violations (top-23)
+   * - Routing at the tiles' west-edge control pins, which the global routes reach from M7 through the tile
+     - about 250 violations when stopped (top-26); 6 (top-25)
      - R26
-   * - Broadcast valid registers merged across the columns by synthesis
-     - 1 flop each for four columns (top-23)
-     - R28
+   * - Setup after detailed routing
+     - -12.9 ps, 1 endpoint (top-25); +31.5 ps on the global routes (top-26)
+     - R22
+   * - Hold at FF and in shift on input ports after detailed routing
+     - -15.9 ps at FF, -60.6 ps in shift (top-25); +15.0 ps on the global routes (top-26)
+     - R23
+   * - Pins over the slew limit after detailed routing
+     - 209, worst 476 ps (top-25); none on the global routes (top-26)
+     - R21
+   * - Views of a routed run of the current outline
+     - none yet
+     -
 
-Until these are closed, the LEF outline, the Liberty arcs and the power figures of run top-23 will change. The
-parts of ``make signoff`` have run one by one, not yet as one command.
+Closed since run top-23: the tile utilization (58.0%, tile-11), the flat clock tree within the insertion and skew
+targets (top-25), the scan chain clocks (top-24), the VSS drop (0.59%, top-25), the LVS short (top-25) and the
+merged broadcast valid registers (top-24). Until the open items are closed, the Liberty arcs and the power
+figures will change.

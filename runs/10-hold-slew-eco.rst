@@ -62,25 +62,84 @@ buffer. That buffer is one of those put in front of a tile pin: the padding plac
 endpoint's instance origin, which for a tile lies up to 80 um from the pin, so the buffer drew a long wire.
 Detailed routing of this first top-26 attempt stalled: 7,550 violations after its first iteration, 1,313 after
 the second, then 314 and between 251 and 291 from the 4th to the 18th iteration (run top-25 reached 22 by its
-9th). The 15th iteration's report put them on M4 to M6 around x 108.9 um, the west edge of tile column 1, and
-near each tile row's start (y 101.5, 187.9, 274.3 and 360.7 um), with shorts between signal nets and the tiles'
-VDD and VSS pins and the clock buffers beside the tile clock pins. Those are the tiles' south-west corners,
-where the padding had placed its buffers for the tile pins (a tile's ``bcast_data`` pins lie along its south
-edge, for example ``g_row[0].g_col[1].u_tile/bcast_data[357]`` at x 119.28 um, y 101.52 um, while the tile's
-origin is at x 103.68 um). The route was stopped at its 18th iteration.
+9th). The route was stopped at its 18th iteration. The padding placed its buffers at the endpoint instance's
+origin, which for a tile pin is the tile's south-west corner (``g_row[0].g_col[1].u_tile/bcast_data[357]`` lies
+at x 119.28 um, y 101.52 um on the tile's south edge, the tile's origin at x 103.68 um), and that was first
+taken for the cause: the padding now places each buffer at the endpoint pin, and its setup query sorts by slack
+(commit ``a090787``), and the build was restarted with ``make signoff`` in the same folder, which rebuilt the
+top from its global routing stage. The tile and the top's stages up to the tree are the earlier ones, whose
+inputs the fix does not touch.
 
-Fix (commit ``a090787``): the padding places each buffer at the endpoint pin, and its setup query sorts by
-slack. The build was restarted with ``make signoff`` in the same folder, which rebuilt the top from its global
-routing stage; the tile and the top's stages up to the tree are the earlier ones, whose inputs the fix does
-not touch.
+A closer reading of the 15th iteration's report does not bear that cause out. Binned by 5 um, the violations
+lie at x 105 to 110 um and y 135 to 140, 220 to 228, 305 to 315 and 390 to 400 um, which is the west edge of
+each column-1 tile about 37 um above its origin, where the tile's eight control pins sit on M4 within 4 um
+(``clk`` at y 227.04 um, then ``rst_n``, ``scan_en``, ``test_mode`` and ``tile_index[0:3]`` every 0.48 um down
+to y 223.15 um, for the row-1 tile). The nets in them are those pins' nets (the column's ``rst_n``, ``scan_en``
+and ``test_mode`` nets, the ``tile_index`` tie cells, and the clock buffer beside the tile's clock pin), and
+the shorts are on M6 just inside the tile outline (x 108.864 to 109.163 um) against the tile's own VDD and VSS.
+This is the failure seen at the column-0 tiles in runs top-24 and top-25, now at column 1. Why column 1 is not
+known. The 10 um west margin moved every column 5.184 um east against the top's M7 straps, which alternate every
+2.7 um: the strap nearest the tiles' west edge is now 0.48 um outside it at column 1 (top-25: 0.6 um inside at
+column 0, the failing column then), but also 0.38 um outside it at column 3, which has no violation in the
+report, so the strap position alone does not explain it. Left open for the next session.
 
-Before the build run's ECO stage started, its script and the padding were read once more against OpenROAD
-26Q2 (commands, options and units tried in small sessions; the part after detailed routing had never run).
-Nothing was found that would stop the stage. Three changes followed in the ECO stage: its routing report no
-longer overwrites the detailed routing stage's, the extraction and report after its write were dropped (they
-read a second SPEF into scenes that already held one, never tried; the final stage extracts anyway), and slew
-and load are repaired again after its padding. Two findings stay open for the next build, because they change
-the routing stage's inputs: the padding's setup query should sort by slack (with several path groups at one pin
-it may read a path that is not the worst), and the padding should place each buffer at the pin. The ECO stage,
-like the global routing stage, runs no antenna repair after its detailed route; ASAP7 has no antenna rules, and
-sign-off's antenna check is not applicable (run top-25).
+Top-26 global routing again, with the buffers at the pins: first route 13 min 47 s; repair_design to the limits
+736 s (153 slew violations); setup repair to 30 ps 54 s; the second repair_design 25 s (6 slew violations);
+padding in three rounds (1,792 endpoints under 15 ps at first, worst -12.4 ps; then 35 and 3; 1,976 buffers).
+At the end of the stage: setup +31.5 ps, hold +15.0 ps, and no pin over the slew or load limit on the global
+routes.
+
+Detailed routing of the second attempt stalled the same way: 7,884 violations after the first iteration, 1,286,
+886, 311, then 290 down to 264 by the 10th iteration (the 10th iteration's report: 261, about 190 of them at the
+column-1 tiles' control pins). The padding's placement was therefore not the cause. The route was stopped at
+its 10th iteration, at 12:13, because at about 2 minutes an iteration its remaining 54 iterations, the ECO stage
+and sign-off would not have ended in this session.
+
+Routing at the tiles' west-edge control pins
+---------------------------------------------
+
+Each experiment read the global routing database of the second attempt, made every net special except the 112
+nets on the tiles' ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and ``tile_index`` pins (so that nothing else
+was routed or in the way), and ran ``detailed_route`` for 12 iterations on 12 to 14 threads, about 5 minutes
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - Experiment
+     - Violations (1st / 12th iteration)
+     - By tile column (0 / 1 / 2 / 3), 12th iteration
+   * - The stage's own guides
+     - 761 / 233
+     - 55 / 172 / 6 / 0
+   * - Without the top's M7 strap pieces within 1 um west of each column (2 removed, at columns 1 and 3)
+     - 761 / 233
+     - 55 / 172 / 6 / 0
+   * - The 112 nets routed globally again alone, the tile a core cell as in the stage
+     - 732 / 285
+     - 95 / 190 / 0 / 0
+   * - The same with the global routing grid shifted by 0.3 um in x
+     - 3,397 / 383
+     - 108 / 215 / 21 / 39
+   * - The same, the tile a block master while the global router runs
+     - 18 / 0 (0 from the 4th iteration)
+     - 0 / 0 / 0 / 0
+   * - The tile a core cell, with global-routing obstructions on M5 to M7 reaching 1 um and 0.5 um around each
+       tile's control pins, removed before detailed routing
+     - 93 / 55
+     - 0 / 52 / 0 / 0 (52 in the report)
+
+So the violations follow from the global routes alone: the stage routes with the tile as a core cell, so that
+FastRoute may use M7 over the tiles (as a block master, every layer over it is closed), and the guides then
+reach the tiles' M4 control pins from M7 through the first gcell inside the tile (for example, the guides of
+``clock_pin_g_row1_g_col1_u_tile_clk`` run M6 to x 108.87 um, M7 down the tile's first gcell column, then M6,
+M5 and M4 at the pin, where those of the same net at column 3 stay on M1 to M4 outside the tile). Detailed
+routing cannot follow them past the tile's M6 and its halo, and stalls. With the tile as a block master the
+same nets route clean; with obstructions over the pins, columns 0, 2 and 3 route clean and column 1 keeps 52.
+Why column 1 differs is still open (all routing layers' tracks have the same offset at every column's edge).
+
+Next: global routing must reach the tiles' edge pins from the channel while it keeps M7 over the tiles, for
+example by routing the nets of the tiles' edge pins in a pass with the tile as a block master, or by
+obstructions over the pins that also cover column 1's case. This is to be judged at detailed routing of these
+nets alone, as above, before the next build.

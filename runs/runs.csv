@@ -42,3 +42,6 @@ top-24s,elda_rtu,34caf92 (signed off with the constraints and configuration of 5
 top-25,elda_rtu,f162ee7 (global routing stage of a2f8547),GDS,+11.0 (global route),0 (global route),-16.1 (global route; minimum-width clock rule; not repaired),0,6 (detailed route),4677,,placement of top-24; a buffer beside each tile clock pin; row-pair nets on M6 and M7; 5 pins over the slew limit at global route; two earlier stages with hold repair stopped (the resizer looped on one register)
 top-25s,elda_rtu,f162ee7 (global routing stage, constraints and configuration of a2f8547),sign-off run,-12.9 (1 endpoint),-12.9,-15.9 (FF; 77 endpoints),0,6 (routing; LVS clean),4677,,SIGNOFF FAIL: slack (setup 1 endpoint; hold); electrical (209 slew pins); routing (6 at the column-0 west edge). 24 checks pass (gatesim; size and equiv rerun with the synthesis netlist copied in); IR and power 237.87 mW
 dev-26,elda_rtu,f4c6164 (tile-11 views),global route (stopped),+10.3 (tree),0,+10.0 (tree; placement estimate),48 (first global route),not routed,,,placement repair with 35%/30% slew and load margins (1116 buffers); global routing stage stopped in its first hold-padding round (GRT-0232 and EST-0104)
+tile-12,elda_tile,f4c6164 (build from a fresh clone; tile inputs as tile-11),GDS and sign-off,+10.3,0,+5.2,0 (global route),0 (detailed route),3944,,tile-11 rebuilt from an empty build folder: routed layout picture byte-identical to tile-11's; whole sign-off SIGNOFF PASS (27 checks)
+top-26a,elda_rtu,f4c6164 to 69b0f45 (each change before the stage that reads it),detailed route (stopped at iteration 18),+31.5 (global route),0 (global route),+15.0 (global route; both corners),27 (first global route),251 to 291 from iteration 4 (detailed route),,,hold padding 1965 buffers at the endpoints' instance origins; violations at the column-1 tiles' west-edge control pins
+top-26b,elda_rtu,a090787 (stages before global routing from top-26a),detailed route (stopped at iteration 10),+31.5 (global route),0 (global route),+15.0 (global route; both corners),27 (first global route),264 at iteration 10 (detailed route),,,hold padding 1976 buffers at the pins; same violations at the column-1 tiles' control pins: the global routes reach those pins from M7 through the tile

@@ -15,53 +15,63 @@ and the notes for the chip team that places the block are [doc/integration.rst](
 
 ## Status
 
-The design is **not signed off**. The tile is: runs tile-11 and tile-12 (the same layout, rebuilt from an empty
-build folder) give SIGNOFF PASS. The top's last signed-off run, top-25, gave SIGNOFF FAIL with 24 checks passing;
-its misses were one setup endpoint (-12.9 ps), hold at FF and in shift on input ports, 209 pins over the slew
-limit after detailed routing, and 6 routing violations at the west edge of the column-0 tiles.
+The design is **not signed off**. The tile is: runs tile-11 and tile-12 (the same layout, tile-12 rebuilt from
+an empty build folder) give SIGNOFF PASS. The top's last signed-off run, top-25, gave SIGNOFF FAIL with 24 checks
+passing; its misses were one setup endpoint (-12.9 ps), hold at FF and in shift on input ports, 209 pins over
+the slew limit after detailed routing, and 6 routing violations at the column-0 tiles' control pins.
 
-Since then the flow gained hold padding on the global routes (`flow/elda_rtu/hold_pad.tcl`), hold checks on the
-scan ports in the flow's mode, slew and load margins at placement, setup margin on the global routes, a 10 um
-west margin, and an ECO stage in the build chain (`runs/10-hold-slew-eco.rst` gives the diagnosis and figures).
-The build run top-26 on these changes (`make signoff` from a fresh clone) is in progress: its first detailed
-route stalled at about 250 violations around the tile corners, where the padding had put its buffers, and it
-restarted from global routing with the buffers at the pins. Each figure below names its run, and
+Since then the flow has hold padding on the global routes (`flow/elda_rtu/hold_pad.tcl`), hold checks on the
+scan ports in the flow's mode, slew and load margins at placement, a setup margin on the global routes, a 10 um
+west margin and an ECO stage in the build chain. The build run top-26 on these changes (`make signoff` from a
+fresh clone) reached setup +31.5 ps and hold +15.0 ps at both corners on its global routes, with no pin over the
+slew or load limit, but its detailed routing stalled twice at about 250 violations at the column-1 tiles'
+west-edge control pins, and it was stopped there. Experiments on those 112 nets alone trace the violations to
+the global routes, which reach the pins from M7 through the tile because the tile is a core cell while the
+global router runs (`runs/10-hold-slew-eco.rst`). Each figure below names its run, and
 [runs/runs.csv](runs/runs.csv) gives the commit of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, tile | 941 ps | sign-off setup slack +10.3 ps | tile-11 |
-| Hold at FF, tile | met | sign-off hold slack +5.2 ps | tile-11 |
-| Core clock at SS, top | 941 ps | sign-off setup slack -12.9 ps on 1 endpoint (top-24: +6.1 ps) | top-25 |
-| Hold, top | met | sign-off hold slack -15.9 ps at FF (77 endpoints), -8.9 ps at SS (2), -60.6 ps in shift at SS (9) | top-25 |
+| Core clock at SS, tile | 941 ps | sign-off setup slack +10.3 ps | tile-11, tile-12 |
+| Hold at FF, tile | met | sign-off hold slack +5.2 ps | tile-11, tile-12 |
+| Core clock at SS, top | 941 ps | sign-off setup slack -12.9 ps on 1 endpoint (top-24: +6.1 ps); +31.5 ps on the global routes of top-26, not routed to the end | top-25, top-26 |
+| Hold, top | met | sign-off hold slack -15.9 ps at FF (77 endpoints), -8.9 ps at SS (2), -60.6 ps in shift at SS (9); +15.0 ps at both corners on the global routes of top-26 | top-25, top-26 |
 | Throughput | at least 1.45 tests per cycle | 1.4545 (`FIGURE tests_per_cycle`) | tile-11 and top-24 sign-off bench |
 | Tile cells | about 22,000 | 22,949 at the first synthesis, 23,756 at the freeze (`FMA_UNITS` = 2) | run 01, tile-11 |
 | Top cells of its own | about 14,000 | 18,685 after synthesis (6,708 flops); by unit in the plan, section Top size | top-24 |
 | Scan chains | at most 300 flops, planned 280 | tile 16 chains of 279; top 12 of 280, 11 of 281 on `clk` and 1 of 247 on `pclk`; all 280 shifted in simulation on the routed netlists, each top chain on one clock | tile-11, top-24 (own check) |
 | Utilization in tiles | 58% | 58.0% routed (the own check allows 1 point) | tile-11 (own check) |
 | Channels between tiles | at most 10 um | 9.936 um between columns, 8.100 um between rows | top-24 (own check) |
-| Outline | about 1.1 tall to 1 wide | tile 88.560 x 78.30 um; die 394.24 x 450.20 um, 1.142 (the committed floorplan widens the west margin to 10 um: 399.24 x 450.20 um, 1.128, not yet routed) | tile-11, top-24 |
+| Outline | about 1.1 tall to 1 wide | tile 88.560 x 78.30 um; die 399.24 x 450.20 um, 1.128 (10 um west margin; routed to the end only with the 5 um margin, 394.24 x 450.20 um, in top-24 and top-25) | tile-11, top-26 |
 | SLVT share | at most 35% of cells | 0.9% of the design's 449,146 cells (tile 0.8%, the top's own 1.3%) | tile-11, top-24 (own check) |
 | Skew, insertion delay | 100 ps, 595 ps | flat at SS 484.4 to 574.1 ps from the corner pin, skew 89.7 ps over 77,885 registers; at FF 302.2 to 374.0 ps, skew 71.8 ps | top-25 (own check) |
 | Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.50% VDD, 0.38% VSS at 11.74 mW; top 0.46% VDD, 0.59% VSS at 237.87 mW | tile-11, top-25 |
 | Slice registers | within 2 um of their sites after routing | 0 over 2 um, worst 0.000 um | tile-11 (own check) |
-| Layers | tiles to M6, top to M7 | tile routed to M6 with no violation; top routed to M7 (6 violations, LVS clean) | tile-11, top-25 |
+| Layers | tiles to M6, top to M7 | tile routed to M6 with no violation; top routed to M7 (6 violations, LVS clean in top-25; about 250 violations when stopped in top-26) | tile-11, top-25, top-26 |
 
 Closed: the specification and review table, the reference model, the RTL of both levels and its freeze (with one
 later change, the column reset registers), the top-level bench with its workload figure, the sign-off's function
 checks at both levels (coverage 100% of lines and branches, no exclusion), the early sign-off of both levels, the
-tile on its 58% outline with SIGNOFF PASS, the top's scan chains and their clocks, the top's clock tree within
-the insertion and skew targets, IR drop and LVS at the top, and the project's four-state reset check.
+tile on its 58% outline with SIGNOFF PASS (tile-11, and tile-12 from an empty build folder), the top's scan
+chains and their clocks, and the project's four-state reset check. The top's clock tree within the insertion and
+skew targets, its IR drop and LVS were met in run top-25, on the 5 um west margin.
 
 Open:
 
-- The top's sign-off: run top-25's misses (setup, hold on input ports, slew after detailed routing, routing at
-  the column-0 west edge) are addressed by the flow changes above, which run top-26 measures; until it is
-  signed off, they stay open.
+- Routing of the top: the global routes reach the tiles' M4 control pins (``clk``, ``rst_n``, ``scan_en``,
+  ``test_mode``, ``tile_index``) from M7 through the tile, and detailed routing stalls there (run top-26: about
+  250 violations at the column-1 tiles; top-25: 6 at column 0). Routed alone with the tile as a block master,
+  those nets route clean; the fix must keep M7 over the tiles for the other nets (`runs/10-hold-slew-eco.rst`).
+- Timing and slew of the top after detailed routing: the new padding, margins and ECO stage have been measured
+  only up to global routing (top-26). Run top-25's routed misses stay listed in [signoff/pending](signoff/pending).
 - The ECO stage's detailed route routes every net again (about as long as the routing stage's). A round that
-  kept the unchanged wires diverged (26,291 violations at 40% of its first iteration, run top-25), so a
-  cheaper ECO needs the held nets made special or routed apart.
-- `make signoff` has not yet given a verdict in one run from a clean checkout on the current commit.
+  kept the unchanged wires diverged (26,291 violations at 40% of its first iteration, run top-25), so a cheaper
+  ECO needs the held nets made special or routed apart. The stage has not yet run to its end on a real
+  database.
+- The hand-off views of the top and the release: no routed top of the current outline exists yet, so no view
+  is committed and `signoff run --release` has not been run.
+- `make signoff` from a clean checkout has not yet given a verdict on the top: run top-26 started from an
+  empty build folder (tile-12, SIGNOFF PASS) and was stopped in detailed routing.
 
 The records of the runs are in `runs/`; the latest is `runs/10-hold-slew-eco.rst`.
 
