@@ -143,3 +143,9 @@ Next: global routing must reach the tiles' edge pins from the channel while it k
 example by routing the nets of the tiles' edge pins in a pass with the tile as a block master, or by
 obstructions over the pins that also cover column 1's case. This is to be judged at detailed routing of these
 nets alone, as above, before the next build.
+
+A last experiment widened the obstructions to 1.5 um on either side of each tile's west edge and 1 um above and
+below its control pins, on M5 to M7: 34 violations after the first iteration, 3 after the ninth, all on one net
+(``net30``, a ``tile_index`` tie net of tile (0,1)), at the column-1 edge. The global routing stage and the ECO
+stage's global route now create these obstructions while the global router runs and remove them before the
+database is written (commit after this record's runs). No build has used them yet.

@@ -197,8 +197,10 @@ utl::report "eco: $touched nets to route again"
 # nets of cells that legalization moved, and left 1,126 of the new nets
 # without a route.
 $tile_master setType CORE
+set pin_obstructions [elda_pin_obstructions_create]
 global_route -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+elda_pin_obstructions_destroy $pin_obstructions
 $tile_master setType BLOCK
 report_step "wire removal and global route"
 

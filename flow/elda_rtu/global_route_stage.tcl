@@ -28,8 +28,9 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
   if {$layer_rule ne "NULL"} { $layer_rule setWidth [$layer getWidth] }
 }
 
-# Find pin access, then route
+# Find pin access, then route with the pin obstructions of global_route.tcl
 pin_access
+set pin_obstructions [elda_pin_obstructions_create]
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
@@ -100,6 +101,7 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_guides $::env(RESULTS_DIR)/route.guide
+elda_pin_obstructions_destroy $pin_obstructions
 
 # Restore the tile's master class
 set tile_master [[ord::get_db] findMaster elda_tile]
