@@ -27,8 +27,9 @@ fresh clone) reached setup +31.5 ps and hold +15.0 ps at both corners on its glo
 slew or load limit, but its detailed routing stalled twice at about 250 violations at the column-1 tiles'
 west-edge control pins, and it was stopped there. Experiments on those 112 nets alone trace the violations to
 the global routes, which reach the pins from M7 through the tile because the tile is a core cell while the
-global router runs (`runs/10-hold-slew-eco.rst`). Each figure below names its run, and
-[runs/runs.csv](runs/runs.csv) gives the commit of each run.
+global router runs (`runs/10-hold-slew-eco.rst`). The routing stage now keeps M5 to M7 closed at those pins
+while the global router runs (233 violations fell to 3 on those nets routed alone); no build has been routed
+with it yet. Each figure below names its run, and [runs/runs.csv](runs/runs.csv) gives the commit of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -58,10 +59,11 @@ skew targets, its IR drop and LVS were met in run top-25, on the 5 um west margi
 
 Open:
 
-- Routing of the top: the global routes reach the tiles' M4 control pins (``clk``, ``rst_n``, ``scan_en``,
-  ``test_mode``, ``tile_index``) from M7 through the tile, and detailed routing stalls there (run top-26: about
-  250 violations at the column-1 tiles; top-25: 6 at column 0). Routed alone with the tile as a block master,
-  those nets route clean; the fix must keep M7 over the tiles for the other nets (`runs/10-hold-slew-eco.rst`).
+- Routing of the top: the global routes reached the tiles' M4 control pins (`clk`, `rst_n`, `scan_en`,
+  `test_mode`, `tile_index`) from M7 through the tile, and detailed routing stalled there (run top-26: about 250
+  violations at the column-1 tiles; top-25: 6 at column 0). Obstructions on M5 to M7 at those pins during
+  global routing left 3 violations on one tie net when the pins' nets were routed alone; a whole build with them
+  has not yet been routed.
 - Timing and slew of the top after detailed routing: the new padding, margins and ECO stage have been measured
   only up to global routing (top-26). Run top-25's routed misses stay listed in [signoff/pending](signoff/pending).
 - The ECO stage's detailed route routes every net again (about as long as the routing stage's). A round that
