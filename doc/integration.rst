@@ -343,8 +343,8 @@ SRAMs
 -----
 
 The triangle buffer is made of the kit's fakeram macros in the middle of the strip. The word pairs of the two banks
-face each other across a 15 um gap, and the two ID SRAMs stack east of them. The positions are those of run top-23 and do not change
-with the outline.
+face each other across a 15 um gap, and the two ID SRAMs stack east of them. The positions are those of the
+current floorplan (run top-26), 5.184 um east of those of runs top-23 to top-25.
 
 .. list-table::
    :header-rows: 1
@@ -357,20 +357,21 @@ with the outline.
    * - bank 0, words 0 to 2
      - ``fakeram_256x128``
      - MY
-     - (112.860, 2.160), (161.352, 2.160), (209.844, 2.160)
+     - (118.044, 2.160), (166.536, 2.160), (215.028, 2.160)
    * - bank 1, words 0 to 2
      - ``fakeram_256x128``
      - R0
-     - (144.558, 2.160), (193.050, 2.160), (241.542, 2.160)
+     - (149.742, 2.160), (198.234, 2.160), (246.726, 2.160)
    * - ID, banks 0 and 1
      - ``fakeram7_256x32``
      - R0
-     - (273.294, 2.160), (273.294, 45.360)
+     - (278.478, 2.160), (278.478, 45.360)
 
 The macros have one typical view only (25 C, 0.7 V), which the block uses at every corner with a derate of 10%
 instead of 5%. The following figures rest on that view and are estimates:
 
-* setup on the SRAM read path, -54.3 ps at SS (run top-23, review finding R22),
+* setup on the SRAM read path, which held the worst routed setup endpoint of run top-25 (-12.9 ps at SS, review
+  finding R22),
 * hold at the SRAM inputs, which are clocked 40 ps ahead of the common arrival for their 50 ps hold,
 * the SRAM power, 23.9 mW of the block's 237.9 mW (run top-23), and the IR drop figures, which include it.
 
