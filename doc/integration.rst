@@ -370,8 +370,8 @@ current floorplan (run top-26), 5.184 um east of those of runs top-23 to top-25.
 The macros have one typical view only (25 C, 0.7 V), which the block uses at every corner with a derate of 10%
 instead of 5%. The following figures rest on that view and are estimates:
 
-* setup on the SRAM read path, which held the worst routed setup endpoint of run top-25 (-12.9 ps at SS, review
-  finding R22),
+* setup on the SRAM read path into the column launch registers, whose bank select gave the worst routed setup
+  endpoint of run top-25 (-12.9 ps at SS, review finding R22),
 * hold at the SRAM inputs, which are clocked 40 ps ahead of the common arrival for their 50 ps hold,
 * the SRAM power, 23.9 mW of the block's 237.9 mW (run top-23), and the IR drop figures, which include it.
 
