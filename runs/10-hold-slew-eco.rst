@@ -149,3 +149,20 @@ below its control pins, on M5 to M7: 34 violations after the first iteration, 3 
 (``net30``, a ``tile_index`` tie net of tile (0,1)), at the column-1 edge. The global routing stage and the ECO
 stage's global route now create these obstructions while the global router runs and remove them before the
 database is written (commit after this record's runs). No build has used them yet.
+
+Top-26c: the build restarted from global routing with the pin obstructions (commit ``5f13021``). First route
+12 min 15 s, 58 overflows (27 without the obstructions), 1,366,312 um; repair_design to the limits 1,113 s (218
+slew violations, 410 buffers); setup repair to 30 ps 85 s, which ended at -21.0 ps on one endpoint
+(``g_column[3].u_bcast.near_data[62]``, the column-3 read path; top-26b: +31.5 ps); padding in four rounds
+(1,896 endpoints under 15 ps at first, worst -45.4 ps; 2,332 buffers). At the end of the stage: setup -34.5 ps
+(TNS -305.5 ps), hold +15.0 ps, and 3 pins over the slew limit, worst 598 ps at a padding buffer's input. So the
+obstructions cost setup on the read path, and the padding, which guards only the padded endpoint's own setup,
+cost another 13.5 ps on endpoints that share its nets.
+
+Detailed routing of top-26c converged at the tiles' control pins: 7,537 violations after the first iteration,
+then 942, 529, 9, and 1 from the 5th iteration on (top-26b: 7,884, 1,286, 886, 311, and about 265 from the
+10th). The one left is an M6 short of ``net8542`` against the halo obstruction at x 99.125 um, y 156.03 um, on
+the east edge of tile (0,0). The router was still in its later iterations on that violation when this record
+was written, so the ECO stage, the final stage and sign-off of top-26c have not run, and its routed timing and
+slew are not known. Its global routes missed setup by 34.5 ps (above), which the ECO stage is there to repair
+on the extracted parasitics.

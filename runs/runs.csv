@@ -45,3 +45,4 @@ dev-26,elda_rtu,f4c6164 (tile-11 views),global route (stopped),+10.3 (tree),0,+1
 tile-12,elda_tile,f4c6164 (build from a fresh clone; tile inputs as tile-11),GDS and sign-off,+10.3,0,+5.2,0 (global route),0 (detailed route),3944,,tile-11 rebuilt from an empty build folder: routed layout picture byte-identical to tile-11's; whole sign-off SIGNOFF PASS (27 checks)
 top-26a,elda_rtu,f4c6164 to 69b0f45 (each change before the stage that reads it),detailed route (stopped at iteration 18),+31.5 (global route),0 (global route),+15.0 (global route; both corners),27 (first global route),251 to 291 from iteration 4 (detailed route),,,hold padding 1965 buffers at the endpoints' instance origins; violations at the column-1 tiles' west-edge control pins
 top-26b,elda_rtu,a090787 (stages before global routing from top-26a),detailed route (stopped at iteration 10),+31.5 (global route),0 (global route),+15.0 (global route; both corners),27 (first global route),264 at iteration 10 (detailed route),,,hold padding 1976 buffers at the pins; same violations at the column-1 tiles' control pins: the global routes reach those pins from M7 through the tile
+top-26c,elda_rtu,5f13021 (stages before global routing from top-26a),detailed route (iteration 15 of 64 when recorded),-34.5 (global route; -21.0 after setup repair),-305.5 (global route),+15.0 (global route; both corners),58 (first global route),1 from iteration 5 (detailed route),,,obstructions on M5 to M7 at the tiles' control pins while the global router runs; 2332 padding buffers; detailed routing no longer stalls at those pins

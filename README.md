@@ -28,8 +28,10 @@ slew or load limit, but its detailed routing stalled twice at about 250 violatio
 west-edge control pins, and it was stopped there. Experiments on those 112 nets alone trace the violations to
 the global routes, which reach the pins from M7 through the tile because the tile is a core cell while the
 global router runs (`runs/10-hold-slew-eco.rst`). The routing stage now keeps M5 to M7 closed at those pins
-while the global router runs (233 violations fell to 3 on those nets routed alone); no build has been routed
-with it yet. Each figure below names its run, and [runs/runs.csv](runs/runs.csv) gives the commit of each run.
+while the global router runs. With that, run top-26c's detailed routing fell to 1 violation from its 5th
+iteration on (top-26b: about 265), but its global routes missed setup by 34.5 ps, and its ECO stage, final
+stage and sign-off had not run when this session ended. Each figure below names its run, and
+[runs/runs.csv](runs/runs.csv) gives the commit of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -60,10 +62,12 @@ skew targets, its IR drop and LVS were met in run top-25, on the 5 um west margi
 Open:
 
 - Routing of the top: the global routes reached the tiles' M4 control pins (`clk`, `rst_n`, `scan_en`,
-  `test_mode`, `tile_index`) from M7 through the tile, and detailed routing stalled there (run top-26: about 250
-  violations at the column-1 tiles; top-25: 6 at column 0). Obstructions on M5 to M7 at those pins during
-  global routing left 3 violations on one tie net when the pins' nets were routed alone; a whole build with them
-  has not yet been routed.
+  `test_mode`, `tile_index`) from M7 through the tile, and detailed routing stalled there (runs top-26a and b:
+  about 250 violations at the column-1 tiles; top-25: 6 at column 0). With obstructions on M5 to M7 at those pins
+  during global routing, run top-26c's detailed routing reached 1 violation (an M6 short at the east edge of
+  tile (0,0)); the route had not ended when this session ended.
+- Setup on the global routes of top-26c: -34.5 ps (the column-3 read path at -21.0 ps after setup repair, the rest
+  after hold padding, which guards only each padded endpoint's own setup).
 - Timing and slew of the top after detailed routing: the new padding, margins and ECO stage have been measured
   only up to global routing (top-26). Run top-25's routed misses stay listed in [signoff/pending](signoff/pending).
 - The ECO stage's detailed route routes every net again (about as long as the routing stage's). A round that
