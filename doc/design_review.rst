@@ -215,7 +215,8 @@ fix. Where that run is still to be made, the column says what is planned and is 
        margin): detailed routing stalled at about 250 violations at the column-1 tiles' control pins. Routed alone,
        those 112 nets route clean only with the tile as a block master during global routing: as a core cell, the
        global routes reach the M4 pins from M7 through the tile, which detailed routing cannot follow. The margin
-       was not the cause (open)
+       was not the cause. Run top-26c, with obstructions on M5 to M7 at those pins during global routing: detailed
+       routing at 1 violation from its 5th iteration, not yet ended (open)
    * - R27
      - The top's own size after synthesis is 18,650 cells and 6,698 flops against the planned 14,000 and 5,600
        (run top-23).

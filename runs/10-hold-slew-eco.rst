@@ -148,7 +148,7 @@ A last experiment widened the obstructions to 1.5 um on either side of each tile
 below its control pins, on M5 to M7: 34 violations after the first iteration, 3 after the ninth, all on one net
 (``net30``, a ``tile_index`` tie net of tile (0,1)), at the column-1 edge. The global routing stage and the ECO
 stage's global route now create these obstructions while the global router runs and remove them before the
-database is written (commit after this record's runs). No build has used them yet.
+database is written (commit ``5f13021``), which run top-26c below used.
 
 Top-26c: the build restarted from global routing with the pin obstructions (commit ``5f13021``). First route
 12 min 15 s, 58 overflows (27 without the obstructions), 1,366,312 um; repair_design to the limits 1,113 s (218
