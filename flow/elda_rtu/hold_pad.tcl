@@ -91,8 +91,7 @@ proc elda_hold_pad {margin_ps setup_guard_ps buffer_cell step_ps rounds begin en
       if {$count == 0} continue
       # Place the buffers at the pin itself. At the instance's origin, those
       # of the tile pins stood at each tile's corner, up to 80 um from their
-      # pins, and detailed routing of run top-26 stalled at about 250
-      # violations around those corners.
+      # pins, and drew long wires (516 ps of slew at one in run top-26).
       set pin [dict get $pins $pin_name]
       set box [[sta::sta_to_db_pin $pin] getBBox]
       set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
