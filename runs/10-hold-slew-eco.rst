@@ -162,7 +162,12 @@ cost another 13.5 ps on endpoints that share its nets.
 Detailed routing of top-26c converged at the tiles' control pins: 7,537 violations after the first iteration,
 then 942, 529, 9, and 1 from the 5th iteration on (top-26b: 7,884, 1,286, 886, 311, and about 265 from the
 10th). The one left is an M6 short of ``net8542`` against the halo obstruction at x 99.125 um, y 156.03 um, on
-the east edge of tile (0,0). The router was still in its later iterations on that violation when this record
-was written, so the ECO stage, the final stage and sign-off of top-26c have not run, and its routed timing and
-slew are not known. Its global routes missed setup by 34.5 ps (above), which the ECO stage is there to repair
-on the extracted parasitics.
+the east edge of tile (0,0). The route was stopped at its 24th iteration (of 64) at 14:36, still at that one
+violation, because the iterations left, the ECO stage and sign-off would not have ended in this session. So the
+ECO stage, the final stage and sign-off of top-26c have not run, and its routed timing and slew are not known.
+Its global routes missed setup by 34.5 ps (above), which the ECO stage is there to repair on the extracted
+parasitics.
+
+``doc/images/elda_rtu_placed.png`` shows top-26c's global routing database (written by
+``scripts/layout_picture.sh``): the 10 um west margin, the tile columns and the strip. No routed picture of the
+current outline exists; the README's routed picture is run top-25's.

@@ -11,7 +11,7 @@ top-5,elda_rtu,b0d8f6e,detailed placement,+34.7,0,-1.3 (ideal clock),0.10 GP (ro
 top-6,elda_rtu,227d8fd,detailed placement,+11.5,0,-1.3 (ideal clock),0.10 GP (routability target not reached),not routed,4123.7,25530,24 top scan chains; worst path rst_n pipeline register to a row-3 tile
 tile-5,elda_tile,c430a6e,detailed placement,+38.0,0,-10.7 (ideal clock),0.10 GP,not routed,3681,24121,registered FMA operands; 4464 flops in 16 chains of at most 279; utilization 55.6%; SLVT 0.5%
 top-7,elda_rtu,c430a6e,detailed placement,+2.5,0,-1.8 (ideal clock),0.10 GP (routability target not reached),not routed,4104.4,25353,tile views from tile-5; worst path the core reset register to row-3 tile rst_n pins
-tile-6,elda_tile,e353f6f,GDS,+8.6,0,+6.7,0 (global route),0 (detailed route),3978,26264,clock tree from the west-edge pin with split gates; insertion 158 ps mean after the driver at SS, spread 37 ps; utilization 60%; SLVT 1.2%; antenna 0
+tile-6,elda_tile,e353f6f,GDS,+8.6,0,+6.7,0 (global route),0 (detailed route),3978,26264,"clock tree from the west-edge pin with split gates; insertion 158 ps mean after the driver at SS, spread 37 ps; utilization 60%; SLVT 1.2%; antenna 0"
 tile-6a,elda_tile,2b8c0d2,clock tree (stopped),-53.1 (after repair),-135.8,-10.8 (hold repair stopped),not routed,not routed,,,stock tree with a subtree under each of the 50 clock gates: registers at 299 to 327 ps at SS; gate enables from the input ports -149.9 ps before repair; RSZ-0060 after 5162 hold buffers
 tile-6b,elda_tile,a95dcb3,detailed route (stopped),,,,0 (global route),6 (Rect Only M5 after 20 passes),,,double-width double-spacing rule on every clock net; clock nets on M4 to M6
 tile-6c,elda_tile,a95dcb3,detailed route (stopped),,,,0 (global route),293 (Rect Only M5 after 7 passes),,,double-width double-spacing rule on the tree nets; clock nets on M5 and M6
@@ -40,9 +40,11 @@ tile-11,elda_tile,9e6f641,GDS and sign-off,+10.3,0,+5.2,0 (global route),0 (deta
 top-24,elda_rtu,34caf92,GDS,+10.1 (global route),0 (global route),-14.4 (global route; double-width clock rule; not repaired),0,8 (detailed route),4649,,58% outline on tile-11 views; regional clock taps; column reset registers; grid halos; 8 violations at the column-0 west edge
 top-24s,elda_rtu,34caf92 (signed off with the constraints and configuration of 535af3f),sign-off run,+6.1,0,-51.1 (FF; 959 endpoints),0,8 (routing) and 1 LVS short,4649,,SIGNOFF FAIL: slack (hold only); electrical (229 slew pins); routing; lvs. IR 0.44% VDD / 0.56% VSS; power 237.65 mW; flat clock insertion 484.8 to 584.8 ps and skew 100.0 ps at SS
 top-25,elda_rtu,f162ee7 (global routing stage of a2f8547),GDS,+11.0 (global route),0 (global route),-16.1 (global route; minimum-width clock rule; not repaired),0,6 (detailed route),4677,,placement of top-24; a buffer beside each tile clock pin; row-pair nets on M6 and M7; 5 pins over the slew limit at global route; two earlier stages with hold repair stopped (the resizer looped on one register)
-top-25s,elda_rtu,f162ee7 (global routing stage, constraints and configuration of a2f8547),sign-off run,-12.9 (1 endpoint),-12.9,-15.9 (FF; 77 endpoints),0,6 (routing; LVS clean),4677,,SIGNOFF FAIL: slack (setup 1 endpoint; hold); electrical (209 slew pins); routing (6 at the column-0 west edge). 24 checks pass (gatesim; size and equiv rerun with the synthesis netlist copied in); IR and power 237.87 mW
+top-25s,elda_rtu,"f162ee7 (global routing stage, constraints and configuration of a2f8547)",sign-off run,-12.9 (1 endpoint),-12.9,-15.9 (FF; 77 endpoints),0,6 (routing; LVS clean),4677,,SIGNOFF FAIL: slack (setup 1 endpoint; hold); electrical (209 slew pins); routing (6 at the column-0 west edge). 24 checks pass (gatesim; size and equiv rerun with the synthesis netlist copied in); IR and power 237.87 mW
 dev-26,elda_rtu,f4c6164 (tile-11 views),global route (stopped),+10.3 (tree),0,+10.0 (tree; placement estimate),48 (first global route),not routed,,,placement repair with 35%/30% slew and load margins (1116 buffers); global routing stage stopped in its first hold-padding round (GRT-0232 and EST-0104)
 tile-12,elda_tile,f4c6164 (build from a fresh clone; tile inputs as tile-11),GDS and sign-off,+10.3,0,+5.2,0 (global route),0 (detailed route),3944,,tile-11 rebuilt from an empty build folder: routed layout picture byte-identical to tile-11's; whole sign-off SIGNOFF PASS (27 checks)
 top-26a,elda_rtu,f4c6164 to 69b0f45 (each change before the stage that reads it),detailed route (stopped at iteration 18),+31.5 (global route),0 (global route),+15.0 (global route; both corners),27 (first global route),251 to 291 from iteration 4 (detailed route),,,hold padding 1965 buffers at the endpoints' instance origins; violations at the column-1 tiles' west-edge control pins
 top-26b,elda_rtu,a090787 (stages before global routing from top-26a),detailed route (stopped at iteration 10),+31.5 (global route),0 (global route),+15.0 (global route; both corners),27 (first global route),264 at iteration 10 (detailed route),,,hold padding 1976 buffers at the pins; same violations at the column-1 tiles' control pins: the global routes reach those pins from M7 through the tile
-top-26c,elda_rtu,5f13021 (stages before global routing from top-26a),detailed route (iteration 15 of 64 when recorded),-34.5 (global route; -21.0 after setup repair),-305.5 (global route),+15.0 (global route; both corners),58 (first global route),1 from iteration 5 (detailed route),,,obstructions on M5 to M7 at the tiles' control pins while the global router runs; 2332 padding buffers; detailed routing no longer stalls at those pins
+top-26c,elda_rtu,5f13021 (stages before global routing from top-26a),detailed route (stopped at iteration 24 of 64),-34.5 (global route; -21.0 after setup repair),-305.5 (global route),+15.0 (global route; both corners),58 (first global route),1 from iteration 5 (detailed route),,,obstructions on M5 to M7 at the tiles' control pins while the global router runs; 2332 padding buffers; detailed routing no longer stalls at those pins
+eco-25,elda_rtu,ECO stage of f4c6164 on top-25's routed database,ECO repair and detailed route (stopped at 40% of iteration 0),+11.9 (after repair; extracted),,0.0 (after padding; extracted at FF),,"26,291 at 40% of iteration 0",,,repair worked (setup -12.9 to +11.9 ps; 168 hold buffers; slew 209 to 20 pins); kept wires with guides only on 821 changed nets diverged in detailed routing; the stage now routes every net again
+pinx-26,elda_rtu,experiments on top-26b's global routing database,detailed route of the 112 control-pin nets alone,,,,,"233 (stage guides), 0 (tile a block master), 3 (M5 to M7 obstructions)",,,cause of the top-26 stall: global routes reaching the tiles' M4 control pins from M7 through the tile; table in runs/10

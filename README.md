@@ -30,15 +30,15 @@ the global routes, which reach the pins from M7 through the tile because the til
 global router runs (`runs/10-hold-slew-eco.rst`). The routing stage now keeps M5 to M7 closed at those pins
 while the global router runs. With that, run top-26c's detailed routing fell to 1 violation from its 5th
 iteration on (top-26b: about 265), but its global routes missed setup by 34.5 ps, and its ECO stage, final
-stage and sign-off had not run when this session ended. Each figure below names its run, and
-[runs/runs.csv](runs/runs.csv) gives the commit of each run.
+stage and sign-off did not run: the route was stopped at its 24th iteration, still at 1 violation. Each figure
+below names its run, and [runs/runs.csv](runs/runs.csv) gives the commit of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, tile | 941 ps | sign-off setup slack +10.3 ps | tile-11, tile-12 |
 | Hold at FF, tile | met | sign-off hold slack +5.2 ps | tile-11, tile-12 |
-| Core clock at SS, top | 941 ps | sign-off setup slack -12.9 ps on 1 endpoint (top-24: +6.1 ps); +31.5 ps on the global routes of top-26, not routed to the end | top-25, top-26 |
-| Hold, top | met | sign-off hold slack -15.9 ps at FF (77 endpoints), -8.9 ps at SS (2), -60.6 ps in shift at SS (9); +15.0 ps at both corners on the global routes of top-26 | top-25, top-26 |
+| Core clock at SS, top | 941 ps | sign-off setup slack -12.9 ps on 1 endpoint (top-24: +6.1 ps); +31.5 ps on the global routes of top-26b, -34.5 ps in top-26c, neither routed to the end | top-25, top-26b, top-26c |
+| Hold, top | met | sign-off hold slack -15.9 ps at FF (77 endpoints), -8.9 ps at SS (2), -60.6 ps in shift at SS (9); +15.0 ps at both corners on the global routes of top-26b and top-26c | top-25, top-26b, top-26c |
 | Throughput | at least 1.45 tests per cycle | 1.4545 (`FIGURE tests_per_cycle`) | tile-11 and top-24 sign-off bench |
 | Tile cells | about 22,000 | 22,949 at the first synthesis, 23,756 at the freeze (`FMA_UNITS` = 2) | run 01, tile-11 |
 | Top cells of its own | about 14,000 | 18,685 after synthesis (6,708 flops); by unit in the plan, section Top size | top-24 |
@@ -50,7 +50,7 @@ stage and sign-off had not run when this session ended. Each figure below names 
 | Skew, insertion delay | 100 ps, 595 ps | flat at SS 484.4 to 574.1 ps from the corner pin, skew 89.7 ps over 77,885 registers; at FF 302.2 to 374.0 ps, skew 71.8 ps | top-25 (own check) |
 | Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.50% VDD, 0.38% VSS at 11.74 mW; top 0.46% VDD, 0.59% VSS at 237.87 mW | tile-11, top-25 |
 | Slice registers | within 2 um of their sites after routing | 0 over 2 um, worst 0.000 um | tile-11 (own check) |
-| Layers | tiles to M6, top to M7 | tile routed to M6 with no violation; top routed to M7 (6 violations, LVS clean in top-25; about 250 violations when stopped in top-26) | tile-11, top-25, top-26 |
+| Layers | tiles to M6, top to M7 | tile routed to M6 with no violation; top routed to M7 (6 violations, LVS clean in top-25; about 265 when stopped in top-26b, 1 in top-26c) | tile-11, top-25, top-26b, top-26c |
 
 Closed: the specification and review table, the reference model, the RTL of both levels and its freeze (with one
 later change, the column reset registers), the top-level bench with its workload figure, the sign-off's function
@@ -65,7 +65,7 @@ Open:
   `test_mode`, `tile_index`) from M7 through the tile, and detailed routing stalled there (runs top-26a and b:
   about 250 violations at the column-1 tiles; top-25: 6 at column 0). With obstructions on M5 to M7 at those pins
   during global routing, run top-26c's detailed routing reached 1 violation (an M6 short at the east edge of
-  tile (0,0)); the route had not ended when this session ended.
+  tile (0,0)); the route was stopped at its 24th of 64 iterations.
 - Setup on the global routes of top-26c: -34.5 ps (the column-3 read path at -21.0 ps after setup repair, the rest
   after hold padding, which guards only each padded endpoint's own setup).
 - Timing and slew of the top after detailed routing: the new padding, margins and ECO stage have been measured
