@@ -30,8 +30,11 @@ the global routes, which reach the pins from M7 through the tile because the til
 global router runs (`runs/10-hold-slew-eco.rst`). The routing stage now keeps M5 to M7 closed at those pins
 while the global router runs. With that, run top-26c's detailed routing fell to 1 violation from its 5th
 iteration on (top-26b: about 265), but its global routes missed setup by 34.5 ps, and its ECO stage, final
-stage and sign-off did not run: the route was stopped at its 24th iteration, still at 1 violation. Each figure
-below names its run, and [runs/runs.csv](runs/runs.csv) gives the commit of each run.
+stage and sign-off did not run: the route was stopped at its 24th iteration, still at 1 violation. The runs'
+commits: tile-12 `f4c6164` (the tile's inputs unchanged since tile-11's `9e6f641`), top-26b `a090787`, top-26c
+`5f13021`, each later stage started on the newer commit and earlier stages kept (`runs/10-hold-slew-eco.rst`),
+top-25 `f162ee7` with the routing stage of `a2f8547`. Each figure below names its run, and
+[runs/runs.csv](runs/runs.csv) gives the commit of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
