@@ -4,7 +4,9 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
+STAMP_DIR := build/stamps
 
+include flow/stamps.mk
 include flow/tile.mk
 include flow/top.mk
 include flow/views.mk
@@ -20,37 +22,44 @@ include tb/reset_x.mk
 # Both levels to GDS, and the hand-off views of both
 all: tile-final tile-views $(TOP_RESULTS)/6_final.gds views
 
-# Top stage inputs besides the database before each stage. A change of the
-# tile's views or of the settings file restarts the top from synthesis.
-TOP_SYNTH_INPUTS := $(wildcard rtl/*.sv) constraints/elda_rtu.sdc flow/elda_rtu/config.mk $(TILE_VIEWS_STAMP)
+# Top stage inputs besides the database before each stage, whose content
+# each stage's stamp holds (flow/stamps.mk). A change of the tile's views or
+# of the settings file restarts the top from synthesis.
+TOP_SYNTH_INPUTS := $(wildcard rtl/*.sv) constraints/elda_rtu.sdc flow/elda_rtu/config.mk
 TOP_FLOORPLAN_INPUTS := $(addprefix flow/elda_rtu/,floorplan.tcl pins.tcl pdn.tcl) flow/common/scan_replace.tcl
 TOP_PLACE_INPUTS := $(addprefix flow/elda_rtu/,scan_stitch.tcl place_repair.tcl)
 TOP_CTS_INPUTS := $(addprefix flow/elda_rtu/,clock_tree.tcl clock_repair.tcl) flow/elda_tile/split_clock_gates.tcl
 TOP_ROUTE_INPUTS := $(addprefix flow/elda_rtu/,global_route.tcl global_route_stage.tcl hold_pad.tcl)
 TOP_ECO_INPUTS := $(addprefix flow/elda_rtu/,eco.tcl hold_pad.tcl global_route.tcl)
+STAMP_INPUTS_top-synth = $(TOP_SYNTH_INPUTS)
+STAMP_INPUTS_top-floorplan = $(TOP_FLOORPLAN_INPUTS)
+STAMP_INPUTS_top-place = $(TOP_PLACE_INPUTS)
+STAMP_INPUTS_top-cts = $(TOP_CTS_INPUTS)
+STAMP_INPUTS_top-route = $(TOP_ROUTE_INPUTS)
+STAMP_INPUTS_top-eco = $(TOP_ECO_INPUTS)
 
 # Rerun each top stage from the saved database of the stage before. The
 # command is kept in a variable, so that make -n prints it and runs nothing.
 TOP_STAGE = $(MAKE) --no-print-directory TOP_RESTART=1
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH_INPUTS)
+$(TOP_RESULTS)/1_synth.odb: $(STAMP_DIR)/top-synth.sha256 $(TILE_VIEWS_STAMP)
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_INPUTS)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(STAMP_DIR)/top-floorplan.sha256
 	$(TOP_STAGE) top-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_INPUTS)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMP_DIR)/top-place.sha256
 	$(TOP_STAGE) top-place
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_INPUTS)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMP_DIR)/top-cts.sha256
 	$(TOP_STAGE) top-cts
 
-$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_INPUTS)
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb $(STAMP_DIR)/top-route.sha256
 	$(TOP_STAGE) top-route
 
 # The ECO stage on the routed database, which passes it through when it
 # misses nothing
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_ECO_INPUTS)
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(STAMP_DIR)/top-eco.sha256
 	$(TOP_STAGE) top-eco
 
 # Final stage, with the tile's GDS merged into the top's

@@ -30,9 +30,11 @@ TILE_ORFS_COMMON = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TILE_ORFS = $(TILE_ORFS_COMMON) DONT_USE_CELLS='$(TILE_DONT_USE)'
 TILE_ORFS_SYNTH = $(TILE_ORFS_COMMON) DONT_USE_CELLS='$(TILE_SYNTH_DONT_USE)'
 
-# Inputs of each stage besides the database before it. The settings file is
+# Inputs of each stage besides the database before it, whose content each
+# stage's stamp holds (flow/stamps.mk). The settings file is
 # an input of synthesis, so a change there restarts the tile from the start:
-# give make -o flow/elda_tile/config.mk to keep the stages that it leaves alone.
+# give make -o build/stamps/tile-synth.sha256 to keep the stages that it
+# leaves alone.
 TILE_RTL := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/elda_tile.json)
 TILE_SYNTH_INPUTS := $(TILE_RTL) designs/elda_tile.json constraints/elda_tile.sdc flow/elda_tile/config.mk
 TILE_FLOORPLAN_INPUTS := $(addprefix flow/elda_tile/,pins.tcl slice_grid.tcl post_floorplan.tcl pdn.tcl post_pdn.tcl) \
@@ -41,6 +43,11 @@ TILE_PLACE_INPUTS := $(addprefix flow/elda_tile/,elda_slice_place.tcl post_globa
 	flow/common/scan_stitch.tcl
 TILE_CTS_INPUTS := $(addprefix flow/elda_tile/,pre_cts.tcl split_clock_gates.tcl post_cts.tcl)
 TILE_ROUTE_INPUTS := flow/elda_tile/route_setup.tcl
+STAMP_INPUTS_tile-synth = $(TILE_SYNTH_INPUTS)
+STAMP_INPUTS_tile-floorplan = $(TILE_FLOORPLAN_INPUTS)
+STAMP_INPUTS_tile-place = $(TILE_PLACE_INPUTS)
+STAMP_INPUTS_tile-cts = $(TILE_CTS_INPUTS)
+STAMP_INPUTS_tile-route = $(TILE_ROUTE_INPUTS)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final
 
@@ -52,20 +59,20 @@ tile-route: $(TILE_RESULTS)/5_route.odb
 tile-final: $(TILE_RESULTS)/6_final.gds
 
 # Run each stage again from the saved database of the stage before
-$(TILE_RESULTS)/1_synth.odb: $(TILE_SYNTH_INPUTS)
+$(TILE_RESULTS)/1_synth.odb: $(STAMP_DIR)/tile-synth.sha256
 	$(TILE_ORFS_SYNTH) do-yosys-canonicalize do-yosys do-1_synth
 
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_FLOORPLAN_INPUTS)
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(STAMP_DIR)/tile-floorplan.sha256
 	$(TILE_ORFS) do-floorplan
 
-$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_PLACE_INPUTS)
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(STAMP_DIR)/tile-place.sha256
 	$(TILE_ORFS) do-place
 
-$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_CTS_INPUTS)
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(STAMP_DIR)/tile-cts.sha256
 	$(TILE_ORFS) do-cts
 
 # Global and detailed routing, antenna repair and fill cells
-$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_ROUTE_INPUTS)
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(STAMP_DIR)/tile-route.sha256
 	$(TILE_ORFS) do-route
 
 # Final database, extraction, report and GDS

@@ -22,12 +22,17 @@ write_mode_sdcs = for mode in func shift; do \
 
 .PHONY: tile-views tile-views-placed views tile-handoff top-handoff
 
+# The views' sources besides the databases, whose content the stamps hold
+# (flow/stamps.mk)
+STAMP_INPUTS_tile-views = $(VIEWS_SCRIPT) constraints/elda_tile.sdc
+STAMP_INPUTS_top-views = $(VIEWS_SCRIPT) constraints/elda_rtu.sdc
+
 # Tile views for the top, from the routed tile
 TILE_VIEWS_STAMP := $(TILE_VIEWS)/routed.stamp
 
 tile-views: $(TILE_VIEWS_STAMP)
 
-$(TILE_VIEWS_STAMP): $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(VIEWS_SCRIPT) constraints/elda_tile.sdc
+$(TILE_VIEWS_STAMP): $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(STAMP_DIR)/tile-views.sha256
 	rm -f $@
 	$(call write_views,$(TILE_ORFS),$(TILE_VIEWS),6_final,slow fast typ,lib lef)
 	touch $@
@@ -52,31 +57,31 @@ TILE_HANDOFF_FILES := $(addprefix $(TILE_HANDOFF)/elda_tile,.lef .v $(foreach co
 
 tile-handoff: $(TILE_HANDOFF_FILES) $(TILE_HANDOFF)/elda_tile.gds $(TILE_HANDOFF)/elda_tile.sdc
 
-$(TILE_HANDOFF_FILES) &: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(VIEWS_SCRIPT) constraints/elda_tile.sdc
+$(TILE_HANDOFF_FILES) &: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(STAMP_DIR)/tile-views.sha256
 	$(call write_views,$(TILE_ORFS),$(TILE_HANDOFF),6_final,$(VIEWS_CORNERS),lib lef verilog spef)
 
 $(TILE_HANDOFF)/elda_tile.gds: $(TILE_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(TILE_HANDOFF)/elda_tile.sdc: constraints/elda_tile.sdc $(TILE_RESULTS)/6_final.odb $(VIEWS_SCRIPT)
+$(TILE_HANDOFF)/elda_tile.sdc: $(TILE_RESULTS)/6_final.odb $(STAMP_DIR)/tile-views.sha256
 	mkdir -p $(@D)
 	$(call write_mode_sdcs,$(TILE_ORFS),$(TILE_HANDOFF),6_final)
-	cp $< $@
+	cp constraints/elda_tile.sdc $@
 
 TOP_HANDOFF := $(VIEWS_DIR)/elda_rtu
 TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/elda_rtu,.lef .v $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
 
 top-handoff: $(TOP_HANDOFF_FILES) $(TOP_HANDOFF)/elda_rtu.gds $(TOP_HANDOFF)/elda_rtu.sdc
 
-$(TOP_HANDOFF_FILES) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(VIEWS_SCRIPT) constraints/elda_rtu.sdc
+$(TOP_HANDOFF_FILES) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(STAMP_DIR)/top-views.sha256
 	$(call write_views,$(TOP_ORFS),$(TOP_HANDOFF),6_final,$(VIEWS_CORNERS),lib lef verilog spef)
 
 $(TOP_HANDOFF)/elda_rtu.gds: $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_HANDOFF)/elda_rtu.sdc: constraints/elda_rtu.sdc $(TOP_RESULTS)/6_final.odb $(VIEWS_SCRIPT)
+$(TOP_HANDOFF)/elda_rtu.sdc: $(TOP_RESULTS)/6_final.odb $(STAMP_DIR)/top-views.sha256
 	mkdir -p $(@D)
 	$(call write_mode_sdcs,$(TOP_ORFS),$(TOP_HANDOFF),6_final)
-	cp $< $@
+	cp constraints/elda_rtu.sdc $@
