@@ -92,6 +92,6 @@ top-eco:
 	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 	ELDA_ECO_STEP=extract ELDA_ECO_INPUT=5_3_fillcell \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_extract
-	ELDA_ECO_INPUT=5_3_fillcell ELDA_ECO_INPUT_SDC=5_1_grt ELDA_ECO_OUTPUT=5_route \
+	ELDA_ECO_INPUT=5_3_fillcell ELDA_ECO_INPUT_SDC=5_1_grt ELDA_ECO_OUTPUT=5_route ELDA_ECO_ROUTE_DRC=5_route_drc.rpt \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(TOP_RESULTS)/5_route.odb -a -f $(TOP_RESULTS)/5_route.sdc

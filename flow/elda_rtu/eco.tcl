@@ -79,6 +79,34 @@ set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 if {$slew_misses} { lappend misses "$slew_misses slew" }
 if {$cap_misses} { lappend misses "$cap_misses capacitance" }
+
+# The routing stage's violations. The nets named in them are routed again,
+# globally and in detail, below. A report that is missing, or a line in it
+# that is not read, stops the stage.
+set route_drc $::env(REPORTS_DIR)/$::env(ELDA_ECO_ROUTE_DRC)
+if {![file exists $route_drc]} {
+  error "eco: the routing stage's report $route_drc is missing"
+}
+set route_violations 0
+set marker_nets {}
+set report [open $route_drc]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^violation type: } $line]} {
+    incr route_violations
+  } elseif {[regexp {^\s+srcs: (.*)$} $line -> sources]} {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "eco: $route_drc names an unknown net $name" }
+      if {![$net isSpecial] && $name ni $marker_nets} { lappend marker_nets $name }
+    }
+  } elseif {![regexp {^\s+bbox = \(} $line] && [string trim $line] ne ""} {
+    error "eco: unread line in $route_drc: $line"
+  }
+}
+close $report
+if {$route_violations} {
+  lappend misses "$route_violations routing violations (nets: [join $marker_nets {, }])"
+}
 if {![llength $misses]} {
   utl::report "eco: nothing to repair; $::env(ELDA_ECO_OUTPUT) is $::env(ELDA_ECO_INPUT) unchanged"
   file copy -force $input_sdc $::env(RESULTS_DIR)/$::env(ELDA_ECO_OUTPUT).sdc
@@ -186,11 +214,11 @@ foreach net [$block getNets] {
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     set changed [expr {![dict exists $placed [$inst getName]] || [dict get $placed [$inst getName]] ne $now}]
   }
-  if {!$changed} continue
+  if {!$changed && $name ni $marker_nets} continue
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   incr touched
 }
-utl::report "eco: $touched nets to route again"
+utl::report "eco: $touched nets to route again, [llength $marker_nets] of them for routing violations"
 
 # Route globally the nets without wires, the only ones that the global
 # router takes on a routed database. Its incremental mode routed only the
