@@ -159,6 +159,17 @@ elda_hold_pad $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $::env(ELDA_H
 report_state "after hold repair"
 report_step "hold repair"
 
+# Repair setup once more, keeping the padding buffers, then pad one more
+# round. A padding buffer loads the net of the endpoint's driver, and the
+# padding guards only the padded endpoint's own setup: on the global routes of
+# run top-26c it cost 13.5 ps of setup on endpoints that share those nets.
+repair_timing_helper -setup -skip_buffer_removal
+report_state "after the second setup repair"
+elda_hold_pad $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $::env(ELDA_HOLD_PAD_BUFFER) \
+  $::env(ELDA_HOLD_PAD_STEP) 1 {} {}
+report_state "after the last padding round"
+report_step "second setup repair and padding round"
+
 # Repair slew and load once more: a padding buffer stands where the padding
 # put it, and in run top-26 those in front of tile pins stood at the tile's
 # origin, up to 80 um from the pin (516 ps of slew at global route)
