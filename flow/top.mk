@@ -88,10 +88,23 @@ TOP_ECO_SCRIPT := $(abspath flow/elda_rtu/eco.tcl)
 
 .PHONY: top-eco
 
+# Rounds of the ECO stage. Each round reads the database and the routing
+# report of the one before, and passes the database through when nothing
+# misses. In run top-26d the first round's detailed route put setup back to
+# -27.9 ps on one read path, which its repair had brought to +1.1 ps with
+# placement estimates on the new nets.
+TOP_ECO_ROUNDS := 2
+
 top-eco:
 	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
-	ELDA_ECO_STEP=extract ELDA_ECO_INPUT=5_3_fillcell \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_extract
-	ELDA_ECO_INPUT=5_3_fillcell ELDA_ECO_INPUT_SDC=5_1_grt ELDA_ECO_OUTPUT=5_route ELDA_ECO_ROUTE_DRC=5_route_drc.rpt \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco
+	input=5_3_fillcell; drc=5_route_drc.rpt; \
+	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+	  output=5_4_eco$$round; \
+	  ELDA_ECO_STEP=extract ELDA_ECO_INPUT=$$input \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=$${output}_extract || exit 1; \
+	  ELDA_ECO_INPUT=$$input ELDA_ECO_INPUT_SDC=5_1_grt ELDA_ECO_OUTPUT=$$output ELDA_ECO_ROUTE_DRC=$$drc \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=$$output || exit 1; \
+	  input=$$output; drc=$${output}_drc.rpt; \
+	done; \
+	cp $(TOP_RESULTS)/$$input.odb $(TOP_RESULTS)/5_route.odb && cp $(TOP_RESULTS)/$$input.sdc $(TOP_RESULTS)/5_route.sdc
 	test -f $(TOP_RESULTS)/5_route.odb -a -f $(TOP_RESULTS)/5_route.sdc

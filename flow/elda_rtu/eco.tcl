@@ -111,6 +111,8 @@ if {![llength $misses]} {
   utl::report "eco: nothing to repair; $::env(ELDA_ECO_OUTPUT) is $::env(ELDA_ECO_INPUT) unchanged"
   file copy -force $input_sdc $::env(RESULTS_DIR)/$::env(ELDA_ECO_OUTPUT).sdc
   file copy -force $::env(RESULTS_DIR)/$::env(ELDA_ECO_INPUT).odb $::env(RESULTS_DIR)/$::env(ELDA_ECO_OUTPUT).odb
+  # The input's routing report, with no violation, stands for the output's
+  file copy -force $route_drc $::env(REPORTS_DIR)/$::env(ELDA_ECO_OUTPUT)_drc.rpt
   exit
 }
 utl::report "eco: to repair: [join $misses {, }]"
@@ -274,7 +276,7 @@ if {[env_var_equals ELDA_ECO_STOP_BEFORE_ROUTE 1]} {
 # Route in detail. A pin without an access point (DRT-1231) can stop the
 # router on nets that the repair never touched: remove those nets' wires
 # too and route again.
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set drc_report $::env(REPORTS_DIR)/$::env(ELDA_ECO_OUTPUT)_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
 for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
   if {![string match *DRT-1231* $message] || $attempt == 3} {
