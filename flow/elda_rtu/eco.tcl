@@ -179,6 +179,36 @@ repair_design_helper
 report_state "after the second repair_design"
 report_step "second repair_design"
 
+# Route again, on fresh global routes, the nets of the pins still over the
+# slew limit. repair_design buffers a net by the length of its estimated
+# route, and these nets' routed wires are much longer: in run top-26d
+# net23978, a BUFx12f driving one load 110 um away, had 56 fF of wire and
+# 450 ps of slew at its load after each round, since the rounds route the
+# unchanged nets again on the routing stage's global routes.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_nets {}
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+    if {$inst eq "NULL"} { error "eco: no instance for the slew violator $pin_name" }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net at the slew violator $pin_name" }
+    set name [[$iterm getNet] getName]
+    if {$name ni $slew_nets} { lappend slew_nets $name }
+  } elseif {![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|\s*)$} $line]} {
+    error "eco: unread line in the slew report: $line"
+  }
+}
+foreach name $slew_nets {
+  if {$name ni $marker_nets} { lappend marker_nets $name }
+}
+utl::report "eco: [llength $slew_nets] nets over the slew limit to route again: [join $slew_nets {, }]"
+
 # Count new and resized cells. RSZ-0032 counts the hold buffers of the last
 # pass only.
 set added {}
@@ -231,7 +261,7 @@ foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   incr touched
 }
-utl::report "eco: $touched nets to route again, [llength $marker_nets] of them for routing violations"
+utl::report "eco: $touched nets to route again, [llength $marker_nets] of them for routing violations or slew"
 
 # Route globally the nets without wires, the only ones that the global
 # router takes on a routed database. Its incremental mode routed only the
