@@ -65,3 +65,34 @@ clone's build folder, on top-26d's routed database (12 threads).
 - 624 nets routed again globally (14 s), ``net8542`` among them, then every net in detail from its guides:
   13,043 violations after the first iteration, then 1,361, 797, 21, 1 and 0 after the 6th iteration; 51 min.
   So the stage's full detailed route converged where the routing stage's had stalled at 1.
+
+Final stage and sign-off of the first round (run top-26d, round 1)
+------------------------------------------------------------------
+
+``make TOP_RESTART=1 top-final`` (6 min), then ``signoff run signoff/elda_rtu.toml -j 12 --record`` (42 min, 41
+of them in drc). The tile's own sign-off was run again first into the same build folder (SIGNOFF PASS, 27
+checks, the figures of tile-11 and tile-12), since the top's ``levels`` check reads it.
+
+SIGNOFF FAIL, 25 checks passed. Passed for the first time on the current outline: drc, lvs (no short), ir,
+routing's own items (0 violations), power (238.6 mW), levels, goals. Failed or open:
+
+- slack: setup -27.9 ps at SS on one endpoint, ``rd_out[80]`` of bank 0 word 0 to
+  ``g_column[3].u_bcast.near_data[80]``, whose last four repeaters (BUFx16f, 62 to 107 ps each) came from the
+  round's repair; hold -0.22 ps at FF on one endpoint, ``ray_data[66]`` to ``u_ray_intake.launch_ray[66]``.
+- electrical: 7 pins over the 320 ps slew limit at SS (3 at TT, 2 at FF), worst 450 ps at ``wire23978/A``:
+  net23978 is a BUFx12f driving one load 110 um away with 56 fF of wire, a route much longer than the
+  distance. repair_design sizes its buffering by the estimated route, so it left these nets as they were.
+- clocks: one clock pin at 110.5 ps of slew at TT (limit 60 ps), ``u_fill_path.g_entry[0].stored_data[73]``,
+  on a split clock gate's net whose other sink is beside the gate and which reaches this register 38 um away
+  (22.6 fF of wire).
+- routing: the pending row for routing has nothing left to cover and is to be removed.
+
+The final report of the flow read the same setup endpoint (-27.9 ps). The ECO stage now runs in two rounds
+(commit ``e1abf58``), and routes again on fresh global routes the nets still over the slew limit after its
+repair (commit ``41aa4a3``).
+
+Round 2 (``5_4_eco2``), on round 1's database: before, setup -27.9 ps at SS, hold +5.3 ps at SS and -0.9 ps at
+FF, 7 slew pins. After repair_design 6 pins were left; setup repair brought setup to +10.4 ps; padding and a
+second setup repair left hold +19.7 ps at SS and +10.0 ps at FF. 27 cells were added (20 padding buffers), and
+62 nets were routed again globally, 6 of them for slew (net23978, net18922, net20021, net23408, net21548,
+net20906). A first start of this round without the slew nets was stopped in its detailed route.
