@@ -94,6 +94,8 @@ TOP_ECO_SCRIPT := $(abspath flow/elda_rtu/eco.tcl)
 # -27.9 ps on one read path, which its repair had brought to +1.1 ps with
 # placement estimates on the new nets.
 TOP_ECO_ROUNDS := 2
+# The swaps' setup target on the extracted wires, which they keep (ps)
+TOP_SWAP_SETUP_MARGIN := 3
 
 top-eco:
 	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
@@ -106,5 +108,9 @@ top-eco:
 	    $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=$$output || exit 1; \
 	  input=$$output; drc=$${output}_drc.rpt; \
 	done; \
-	cp $(TOP_RESULTS)/$$input.odb $(TOP_RESULTS)/5_route.odb && cp $(TOP_RESULTS)/$$input.sdc $(TOP_RESULTS)/5_route.sdc
+	ELDA_ECO_STEP=extract ELDA_ECO_INPUT=$$input \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_swap_extract || exit 1; \
+	ELDA_ECO_STEP=swap ELDA_ECO_INPUT=$$input ELDA_ECO_INPUT_SDC=5_1_grt ELDA_ECO_OUTPUT=5_route \
+	  ELDA_SWAP_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_swap
 	test -f $(TOP_RESULTS)/5_route.odb -a -f $(TOP_RESULTS)/5_route.sdc

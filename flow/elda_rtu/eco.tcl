@@ -66,6 +66,20 @@ proc report_state {label} {
 report_state before
 report_check_types -max_slew -max_capacitance -violators -max_count 20
 
+# The last step: threshold-voltage swaps alone (vt_swap.tcl), which keep
+# every wire, on the database of the last round
+if {[env_var_equals ELDA_ECO_STEP swap]} {
+  source [file join [file dirname [info script]] vt_swap.tcl]
+  set swapped [elda_vt_swap_setup $::env(ELDA_SWAP_SETUP_MARGIN) 5]
+  incr swapped [elda_vt_swap_slew]
+  report_state "after the swaps"
+  report_check_types -max_slew -max_capacitance -violators -max_count 20
+  utl::report "eco swap: $swapped cells swapped to SLVT"
+  file copy -force $input_sdc $::env(RESULTS_DIR)/$::env(ELDA_ECO_OUTPUT).sdc
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ELDA_ECO_OUTPUT).odb
+  exit
+}
+
 # Pass the routed database through unchanged when it has nothing to repair:
 # no setup or hold miss at any corner and no slew or load over its limit
 set misses {}

@@ -1,0 +1,86 @@
+# Elda-RTU threshold-voltage swaps on a routed database
+#
+# A cell's LVT, RVT and SLVT masters share one footprint and pin shapes
+# (only the implant differs), so a swap to SLVT keeps every wire and needs no
+# routing. The ECO stage's last step uses it for the setup and slew misses
+# that its rounds leave, since each round's detailed route moves the timing
+# of the nets that it changes: in run top-26d the second round's repair
+# reached +10.4 ps of setup on placement estimates, and routed -12.1 ps.
+
+# The instance of a pin named as STA names it (no escapes)
+proc elda_swap_inst {pin_name} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+  if {$inst eq "NULL"} { error "vt_swap: no instance for $pin_name" }
+  return $inst
+}
+
+# Swap one instance to its SLVT master; 1 when swapped
+proc elda_swap_to_slvt {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch]} { return 0 }
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base]} { return 0 }
+  set target [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$target eq "NULL" || [llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]] == 0} { return 0 }
+  if {[$target getWidth] != [$master getWidth] || [$target getHeight] != [$master getHeight]} { return 0 }
+  $inst swapMaster $target
+  return 1
+}
+
+# Swap every combinational cell on the worst path of each endpoint whose
+# setup slack is under margin_ps, in rounds until none is left
+proc elda_vt_swap_setup {margin_ps rounds} {
+  set swapped 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay max -slack_max $margin_ps \
+      -group_path_count 10000 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+      utl::report "vt_swap round $round: no setup endpoint under [format %.1f $margin_ps] ps"
+      return $swapped
+    }
+    set worst [sta::time_sta_ui [[lindex $ends 0] slack]]
+    # Read the paths' pins before any edit frees them
+    set pin_names {}
+    foreach path_end $ends {
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port]} continue
+        lappend pin_names [get_full_name $pin]
+      }
+    }
+    set count 0
+    foreach pin_name [lsort -unique $pin_names] {
+      incr count [elda_swap_to_slvt [elda_swap_inst $pin_name]]
+    }
+    utl::report "vt_swap round $round: [llength $ends] endpoints under [format %.1f $margin_ps] ps,\
+      worst [format %.1f $worst] ps; $count cells to SLVT"
+    incr swapped $count
+    if {$count == 0} { break }
+  }
+  return $swapped
+}
+
+# Swap the driver of each net over the slew limit, from the report of
+# report_check_types; an unread line stops the step
+proc elda_vt_swap_slew {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+      set inst [elda_swap_inst $pin_name]
+      set iterm [$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "vt_swap: no net at $pin_name" }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} { incr count [elda_swap_to_slvt [$driver getInst]] }
+      }
+    } elseif {![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|\s*)$} $line]} {
+      error "vt_swap: unread line in the slew report: $line"
+    }
+  }
+  utl::report "vt_swap slew: $count drivers to SLVT"
+  return $count
+}
