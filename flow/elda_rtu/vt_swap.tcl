@@ -22,6 +22,13 @@ proc elda_swap_inst {pin_name} {
 proc elda_swap_to_slvt {inst} {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch]} { return 0 }
+  # Keep the clock network as built: a path's pins include its launch clock
+  # path, and in run top-26d swapping the trunk and strip buffers on it put
+  # the strip's registers 40 ps earlier and the flat skew at 124 ps
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
+  }
   if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base]} { return 0 }
   set target [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
   if {$target eq "NULL" || [llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]] == 0} { return 0 }
