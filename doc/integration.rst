@@ -7,10 +7,12 @@ edge. It is handed over as GDS, LEF, Liberty models at SS and FF, a netlist, SPE
 The ports and registers are specified in :doc:`interface` and the targets in :doc:`plan`.
 
 The block is not signed off yet (see Open items). The outline and the pin map below are those of the current
-floorplan (10 um west margin), taken from run top-26, whose detailed routing has not yet been completed. The
-timing, power and supply figures come from the last routed runs, tile-11 for the tile and top-23 or top-25 for
-the block, on the earlier outline with a 5 um west margin, and each names its run. Treat them as estimates for
-floorplanning until a routed run of the current outline gives its views.
+floorplan (10 um west margin); run top-26d is its first routed run. Its views were written and checked but are
+not handed over: the last step of its ECO stage had put clock buffers into SLVT, which the flow no longer does,
+so its clock tree is not the one that the flow builds. Its Liberty figures below show what the models look
+like and are estimates until views of a signed-off run replace them. Figures that no run of the current
+outline has measured come from run top-25 (5 um west margin) or run tile-11, and each names its run.
+
 
 Outline
 -------
@@ -111,6 +113,10 @@ count from the mean register arrival.
 The SRAM clock pins are clocked 40 ps ahead of the registers' mean arrival, for their read path, and are not
 counted in the skew.
 
+Run top-26d, on the current outline, measured 445.0 to 569.0 ps and 124.0 ps of skew at SS (own check), with
+the strip's registers about 40 ps earlier than in top-25 because its last ECO step had swapped the strip's
+clock buffers to SLVT. The table keeps top-25's figures as those of the tree that the flow builds.
+
 Timing model and port budgets
 -----------------------------
 
@@ -173,12 +179,12 @@ register arrival, and hold was checked with 0 ps outside.
      - ``clk``, the last chain ``pclk``
 
 ``scripts/model_table.py`` writes, for each port group, the largest setup and hold requirement of the models, the
-range of clock-to-output delays at 4 fF and the clock tree paths, all from the clock pin. No routed run of the
-current outline has views yet, so no table is given here. Views written from the global routing database of
-run top-26 with placement estimates put the ``clk`` clock tree path at 582.2 to 859.8 ps at SS, far above the
-flat insertion delay of the routed run top-25 (484.4 to 574.1 ps). Those views estimate the clock wires from
-placement, with the platform's clock wire resistance of 51.4 ohm/um, about 2.7 times that of M5 on which the
-tree is routed. Use only views from a routed run.
+range of clock-to-output delays at 4 fF and the clock tree paths, all from the clock pin. The table below is
+that of the views of run top-26d (not handed over, see above). Use only views from a routed run: views written from a global
+routing database estimate the clock wires from placement, at the platform's 51.4 ohm/um, and put the ``clk``
+clock tree path at 582.2 to 859.8 ps at SS in run top-26.
+
+.. include:: generated/model_elda_rtu.rst
 
 Resets
 ------
@@ -288,20 +294,20 @@ between the levels, because their drops add.
      - Tile share
      - Tile, run tile-11
      - Top share
-     - Top, run top-25
+     - Top, run top-26d
    * - VDD
      - 1.0%
      - 0.50%
      - 2.0%
-     - 0.46%
+     - 0.48%
    * - VSS
      - 1.0%
      - 0.38%
      - 2.0%
-     - 0.59%
+     - 0.51%
 
 Power at the workload of the top-level bench (sign-off power check, TT corner, 941 ps, activity of the workload
-run) is 237.9 mW for the block in run top-25. In run top-23, at the same total, the SRAMs took 23.9 mW (estimate,
+run) is 238.6 mW for the block in run top-26d (237.9 mW in run top-25). In run top-23, at the same total, the SRAMs took 23.9 mW (estimate,
 see below), the top's own cells 16.7 mW and the sixteen tiles the remaining 197.3 mW. For 96 copies that is
 about 22.8 W.
 
@@ -385,23 +391,21 @@ Open items
    * - Item
      - Figure (run)
      - Review finding
-   * - Routing at the tiles' west-edge control pins, which the global routes reach from M7 through the tile
-     - about 250 violations when stopped (top-26); 6 (top-25)
-     - R26
-   * - Setup after detailed routing
-     - -12.9 ps, 1 endpoint (top-25); +31.5 ps on the global routes (top-26)
+   * - Setup on the SRAM read path into the column-3 launch registers, with the clock tree as built
+     - -3.8 ps at SS (top-26d, corrected swap step, no sign-off)
      - R22
-   * - Hold at FF and in shift on input ports after detailed routing
-     - -15.9 ps at FF, -60.6 ps in shift (top-25); +15.0 ps on the global routes (top-26)
-     - R23
-   * - Pins over the slew limit after detailed routing
-     - 209, worst 476 ps (top-25); none on the global routes (top-26)
+   * - Flat clock skew
+     - 124.0 ps at SS (top-26d, caused by its swap step); 89.7 ps (top-25)
+     -
+   * - Pins over the slew limit
+     - 1 data pin at 331.2 ps, 1 clock pin at 109.8 ps at TT (top-26d)
      - R21
-   * - Views of a routed run of the current outline
+   * - Views of a signed-off run of the current outline
      - none yet
      -
 
 Closed since run top-23: the tile utilization (58.0%, tile-11), the flat clock tree within the insertion and skew
-targets (top-25), the scan chain clocks (top-24), the VSS drop (0.59%, top-25), the LVS short (top-25) and the
-merged broadcast valid registers (top-24). Until the open items are closed, the Liberty arcs and the power
+targets (top-25, on the earlier outline), the scan chain clocks (top-24), the VSS drop (0.59%, top-25), the LVS
+short (top-25) and the merged broadcast valid registers (top-24). On the current outline, run top-26d: routing
+with no violation, drc and LVS clean, hold met at every corner and mode, flat timing in every mode. Until the open items are closed, the Liberty arcs and the power
 figures will change.

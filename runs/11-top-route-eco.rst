@@ -96,3 +96,59 @@ FF, 7 slew pins. After repair_design 6 pins were left; setup repair brought setu
 second setup repair left hold +19.7 ps at SS and +10.0 ps at FF. 27 cells were added (20 padding buffers), and
 62 nets were routed again globally, 6 of them for slew (net23978, net18922, net20021, net23408, net21548,
 net20906). A first start of this round without the slew nets was stopped in its detailed route.
+
+Round 2's detailed route (50 min) ended with 0 violations. The final stage on it read -12.1 ps of setup (2
+endpoints, TNS -16.0 ps; the same read path to ``near_data[80]``, its last net now behind the round's new
+repeater ``wire31101``), so the round's repair again came out about 20 ps better on placement estimates than
+routed. A sign-off of that database (stopped after its first checks, when the swap step below replaced it)
+read setup -12.1 ps on 2 endpoints, hold met, 2 pins over the slew limit at SS (331.2 ps at
+``u_hit_merge.g_held[1].tri_id[31]``, 323.7 ps at ``place21549/Y``), and the same clock pin at 109.8 ps of
+slew at TT.
+
+The swap step (``flow/elda_rtu/vt_swap.tcl``, commit ``d43caed``) on round 2's database, after its own
+extraction: 2 endpoints under 3 ps (worst -12.1 ps), 20 cells on their worst paths to SLVT, then none; 1 net
+driver to SLVT for slew. After it, on the same extracted wires: setup +14.7 ps at SS, hold +20.0 ps at SS and
++2.6 ps at FF, 1 pin over the slew limit (``tri_id[31]``, 331.2 ps; its net's driver was not swapped, since the step swaps only LVT and RVT core
+cells, and which driver it is was not looked into). The final
+stage read +14.7 ps of setup and TNS 0.
+
+Sign-off of run top-26d (the swap step's database)
+--------------------------------------------------
+
+``make TOP_RESTART=1 top-final``, then ``signoff run signoff/elda_rtu.toml -j 11 --record`` with the pending
+rows for routing and slack removed (both checks passed in the sign-off of round 1 and of round 2 as far as it
+ran), and rows added for the one data slew pin and the one clock slew pin. The views (``make views`` recipe for
+the top: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode) were written from this database, and the
+``rebuilt`` check (``--only rebuilt``, own output folder) passed on them against a copy.
+
+Sign-off: setup and hold met at every mode and corner (slack passes 36 of 36), drc, lvs, ir, routing, power
+and the rest pass; open: electrical (``tri_id[31]``, 331.2 ps at SS) and clocks (``stored_data[73]/CLK``, 109.8
+ps at TT). Verdict: SIGNOFF OPEN, 27 checks passed, open clocks and electrical (both on the pending list);
+setup +14.7 ps at SS, hold +2.6 ps at FF, power 238.6 mW, IR drop 0.48% VDD and 0.51% VSS, 1,276,600 um of
+wire; figures in ``runs/signoff.csv`` (``--record``). drc took 30 min of the 42. Path excerpts of the worst
+setup and hold paths: ``runs/paths/top-26d-elda_rtu-*.txt`` (the worst setup path now ends at an SRAM's
+inputs, whose clock the swap made earlier). ``scripts/path_excerpts.sh`` took the first path of a report,
+which at the top was a reset path delay at +401.8 ps; it now takes the path with the lowest slack, and was seen
+to fail on a missing report and on a report without a slack line.
+
+Own checks on it (``make own-checks``): scan shift 652 passed (every chain of both levels); flat timing 20
+passed, setup +14.7 ps at SS and hold +1.7 ps at FF, flat in both modes with every tile's SPEF; targets 11
+passed (tile utilization 58.0%, die 399.24 x 450.20 um at 1.128, channels 8.100 to 9.936 um, SLVT 0.9% of the
+design); slices 5 passed; **the clock tree check failed**: flat skew 124.0 ps at SS over 77,885 registers
+(limit 100 ps), the top's registers at 445.0 to 551.5 ps and the tiles' at 493.2 to 569.0 ps, earliest
+``u_dispatch.read_slot[1]``.
+
+Cause, found from the layout: the swap step took the pins of each path from OpenSTA, and a path's pins include
+its launch clock path, so it swapped to SLVT the trunk, fork and strip clock buffers on the SRAM's launch clock
+path (``clock_trunk_0``, ``clock_fork``, ``clock_strip_root``, ``clock_strip_0``, ``clock_strip_01``,
+``clock_strip_1u``, three delay buffers, the strip tap, its first tree buffer and ``clock_sram_8``). That made
+the strip's registers about 40 ps earlier than in run top-25 (484.4 ps there), and it is where most of the
++14.7 ps of setup came from. Sign-off's clocks check counts only the top's own registers and passed its skew
+items. The step now skips every cell on a clock net (commit ``20259e2``). Run again on round 2's database with
+that fix, it swapped 7 cells on the two paths and 1 driver for slew and ended at -3.8 ps of setup at SS (hold
++17.1 ps at SS, +6.6 ps at FF, 1 slew pin), with no cell left to swap on the worst path. That database went
+through no final stage or sign-off. So the top's setup with its clock tree as built is -3.8 ps on the read path
+from bank 0 word 0 to ``g_column[3].u_bcast.near_data[80]``.
+
+The views of run top-26d are not committed, since its clock tree is not the one the flow now builds; the
+Liberty table in the integration notes is generated from them and names the run.

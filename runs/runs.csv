@@ -48,3 +48,7 @@ top-26b,elda_rtu,a090787 (stages before global routing from top-26a),detailed ro
 top-26c,elda_rtu,5f13021 (stages before global routing from top-26a),detailed route (stopped at iteration 24 of 64),-34.5 (global route; -21.0 after setup repair),-305.5 (global route),+15.0 (global route; both corners),58 (first global route),1 from iteration 5 (detailed route),,,obstructions on M5 to M7 at the tiles' control pins while the global router runs; 2332 padding buffers; detailed routing no longer stalls at those pins
 eco-25,elda_rtu,ECO stage of f4c6164 on top-25's routed database,ECO repair and detailed route (stopped at 40% of iteration 0),+11.9 (after repair; extracted),,0.0 (after padding; extracted at FF),,"26,291 at 40% of iteration 0",,,repair worked (setup -12.9 to +11.9 ps; 168 hold buffers; slew 209 to 20 pins); kept wires with guides only on 821 changed nets diverged in detailed routing; the stage now routes every net again
 pinx-26,elda_rtu,experiments on top-26b's global routing database,detailed route of the 112 control-pin nets alone,,,,,"233 (stage guides), 0 (tile a block master), 3 (M5 to M7 obstructions)",,,cause of the top-26 stall: global routes reaching the tiles' M4 control pins from M7 through the tile; table in runs/10
+grt-edge-26,elda_rtu,experiment on top-26c's tree database (global_route.tcl not committed),first global route,,,,641 (M6 484; 58 without the bands),,,,bands on M2 and M6 beside the tiles' west and east edges while the global router runs; rejected
+top-26d-r1,elda_rtu,routing stage of 5f13021 on top-26c's global routes; ECO round 1 of f15212d,final and sign-off (SIGNOFF FAIL; 25 passed),-27.9,-27.9,-0.2 (1 endpoint; sign-off),,0 (ECO round 1; routing stage left 1),5125,,routing's 1 violation routed again by the ECO stage; setup +1.1 ps on placement estimates came out -27.9 ps routed; 7 slew pins; 1 clock pin at 110.5 ps at TT
+top-26d,elda_rtu,top-26d-r1 then ECO round 2 of 41aa4a3 and swap step of d43caed,final and sign-off (SIGNOFF OPEN; 27 passed; open clocks and electrical),+14.7 (sign-off),0,+2.6 (sign-off; flat +1.7),,0,5128.3,,"round 2 routed -12.1 ps (+10.4 on estimates); the swap step put 20 cells into SLVT, clock buffers on the SRAM launch path among them, so flat skew 124.0 ps (own check fails); own checks otherwise pass"
+top-26d-swapfix,elda_rtu,swap step of 20259e2 on top-26d's round 2 database,ECO swap step only (no final stage or sign-off),-3.8 (extracted; flow's mode),,+6.6 (extracted at FF; flow's mode),,,,,"swap step without clock-network cells: 7 cells and 1 driver to SLVT; no swappable cell left on the worst path"

@@ -1,4 +1,21 @@
 name,figure,value
+elda_rtu,bench_cycles,2055
+elda_rtu,bench_steady_end_ns,1770
+elda_rtu,bench_steady_start_ns,258.8
+elda_rtu,bench_tests_per_cycle,1.4545
+elda_rtu,cell_area_um2,5128.31
+elda_rtu,core_area_um2,177856
+elda_rtu,die_area_um2,179738
+elda_rtu,excepted_endpoints,2069
+elda_rtu,exceptions,14
+elda_rtu,hold_slack_ns,0.002581
+elda_rtu,max_delays_ns,10.941
+elda_rtu,period_ns,0.941
+elda_rtu,power_mw,238.628
+elda_rtu,setup_slack_ns,0.014734
+elda_rtu,synth_cells,18685
+elda_rtu,timed_endpoints,46820
+elda_rtu,wire_length_um,1.27662e+06
 elda_tile,bench_cycles,2055
 elda_tile,bench_steady_end_ns,1770
 elda_tile,bench_steady_start_ns,258.8
@@ -16,20 +33,3 @@ elda_tile,setup_slack_ns,0.010299
 elda_tile,synth_cells,23756
 elda_tile,timed_endpoints,18806
 elda_tile,wire_length_um,135759
-elda_rtu,bench_cycles,2055
-elda_rtu,bench_steady_end_ns,1770
-elda_rtu,bench_steady_start_ns,258.8
-elda_rtu,bench_tests_per_cycle,1.4545
-elda_rtu,cell_area_um2,4677.19
-elda_rtu,core_area_um2,175606
-elda_rtu,die_area_um2,177487
-elda_rtu,excepted_endpoints,2067
-elda_rtu,exceptions,14
-elda_rtu,hold_slack_ns,-0.060565
-elda_rtu,max_delays_ns,10.941
-elda_rtu,period_ns,0.941
-elda_rtu,power_mw,237.868
-elda_rtu,setup_slack_ns,-0.01292
-elda_rtu,synth_cells,18685
-elda_rtu,timed_endpoints,46786
-elda_rtu,wire_length_um,1.23958e+06

@@ -9,7 +9,7 @@
 #   OUT_DIR      where to write (runs/paths)
 # Writes RUN-LEVEL-setup.txt (functional mode, SS) and RUN-LEVEL-hold.txt
 # (the lower of the functional mode at FF and the shift mode at SS), each the
-# first path of the sign-off's report. Fails if a report or a slack line is
+# path with the lowest slack in the sign-off's report. Fails if a report or a slack line is
 # missing.
 set -euo pipefail
 level=$1
@@ -18,25 +18,30 @@ dir=${3:-build/signoff/$level}
 out=${4:-runs/paths}
 mkdir -p "$out"
 
-first_path() {
-  # The first path of a report: from its first Startpoint line to its first
-  # slack line
-  awk '/^Startpoint:/ { on = 1 } on { print } on && /slack \(/ { exit }' "$1"
+worst_path() {
+  # The path of a report with the lowest slack: each path runs from its
+  # Startpoint line to its slack line. The report groups paths by path group,
+  # so its first path need not be the worst (run top-26d: a reset path
+  # delay of +401.8 ps came first).
+  awk '/^Startpoint:/ { on = 1; block = "" }
+    on { block = block $0 "\n" }
+    on && /slack \(/ { on = 0; if (!seen || $1 + 0 < best) { best = $1 + 0; worst = block; seen = 1 } }
+    END { if (seen) printf "%s", worst }' "$1"
 }
 
 slack_of() {
-  awk '/slack \(/ { print $1; exit }' "$1"
+  awk '/slack \(/ { if (!seen || $1 + 0 < best) { best = $1 + 0; text = $1; seen = 1 } } END { if (seen) print text }' "$1"
 }
 
 write_excerpt() {
   local report=$1 file=$2 what=$3
   [ -s "$report" ] || { echo "path_excerpts: no report $report" >&2; exit 1; }
   local path
-  path=$(first_path "$report")
+  path=$(worst_path "$report")
   grep -q 'slack (' <<<"$path" || { echo "path_excerpts: no slack line in $report" >&2; exit 1; }
   {
     echo "Written by scripts/path_excerpts.sh: $what of $level, run $run,"
-    echo "the first path of the sign-off's ${report#"$dir"/}"
+    echo "the path with the lowest slack in the sign-off's ${report#"$dir"/}"
     echo
     echo "$path"
   } >"$file"
