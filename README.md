@@ -119,7 +119,7 @@ machine (15 cores) a run from an empty build folder takes 11 to 15 minutes (14 m
 Each stage is a file rule on its saved database and on a stamp of its inputs' content (`build/stamps/`), so
 `make` restarts from the stage whose inputs changed in content; new file dates alone rebuild nothing. Make
 `build/` a link to a folder outside the checkout (for example under `/var/cache`) before a long run. On this
-machine the tile took about 35 minutes to GDS and views (run tile-12, 6 threads). The top took about 50 minutes to its tree, 40 to 50 minutes of global routing, 1 h 15 min of detailed routing and about 55 minutes for each ECO round, most of it the round's detailed route (run top-26d, 12 threads). The whole sign-off run takes about 15 minutes for the tile and 42 minutes for the top (30 of them in drc) on 11 cores, and the own checks about 20 minutes.
+machine the tile took about 35 minutes to GDS and views (run tile-12, 6 threads). The top took about 20 minutes to its tree, 40 to 50 minutes of global routing, 1 h 15 min of detailed routing and about 55 minutes for each ECO round, most of it the round's detailed route (run top-26d, 12 threads). The whole sign-off run takes about 15 minutes for the tile and 42 minutes for the top (30 of them in drc) on 11 cores, and the own checks about 20 minutes.
 
 ## Layout of the repository
 
