@@ -12,7 +12,9 @@ Each stage's result now depends on ``build/stamps/NAME.sha256``, the SHA-256 sum
 inputs, which ``flow/stamps.mk`` writes again only when that content changes (commit ``57c927d``). Before, a
 checkout laid anew gave every source file a new date, and ``make`` rebuilt both levels from synthesis. Seen on
 a small make file before it went in: a first run builds, a second does nothing, ``touch`` on an input does
-nothing, a change of content rebuilds, and a missing input stops the stamp's rule with an error.
+nothing, a change of content rebuilds, and a missing input stops the stamp's rule with an error. In the CI
+clone of commit ``c9df185``, after CI had built the tile to placement, ``touch`` on every file under ``rtl/``,
+``flow/``, ``constraints/`` and ``designs/`` and then ``make tile-place`` ran no stage.
 
 Run top-26d: detailed routing of top-26c's global routes
 --------------------------------------------------------

@@ -100,8 +100,8 @@ make ci
 This runs the model's self-test, the arithmetic unit benches, the four-state reset check, the sign-off's lock,
 design, bench and mutant checks at both levels, the tile flow through placement, the early sign-off of both
 levels, the floorplan check and the placement gate. `.ci/run` installs what it needs and calls it. On this
-machine (15 cores) a run from an empty build folder takes 11 to 15 minutes (14 min 7 s on commit `a090787`, and
-12 min 25 s on `5f13021`, each beside a global routing run).
+machine (15 cores) a run from an empty build folder takes 11 to 15 minutes (11 min 8 s on commit `c9df185`,
+12 min 25 s on `5f13021` beside a global routing run).
 
 ## Build
 
