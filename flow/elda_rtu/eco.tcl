@@ -66,10 +66,12 @@ proc report_state {label} {
 report_state before
 report_check_types -max_slew -max_capacitance -violators -max_count 20
 
-# The last step: threshold-voltage swaps alone (vt_swap.tcl), which keep
-# every wire, on the database of the last round
+# The swaps and the slew report's reading (vt_swap.tcl)
+source [file join [file dirname [info script]] vt_swap.tcl]
+
+# The last step: threshold-voltage swaps alone, which keep every wire, on the
+# database of the last round
 if {[env_var_equals ELDA_ECO_STEP swap]} {
-  source [file join [file dirname [info script]] vt_swap.tcl]
   set swapped [elda_vt_swap_setup $::env(ELDA_SWAP_SETUP_MARGIN) 5]
   incr swapped [elda_vt_swap_slew]
   report_state "after the swaps"
@@ -199,24 +201,10 @@ report_step "second repair_design"
 # net23978, a BUFx12f driving one load 110 um away, had 56 fF of wire and
 # 450 ps of slew at its load after each round, since the rounds route the
 # unchanged nets again on the routing stage's global routes.
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
 set slew_nets {}
-foreach line [split $slew_report "\n"] {
-  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
-    if {$inst eq "NULL"} { error "eco: no instance for the slew violator $pin_name" }
-    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net at the slew violator $pin_name" }
-    set name [[$iterm getNet] getName]
-    if {$name ni $slew_nets} { lappend slew_nets $name }
-  } elseif {![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|\s*)$} $line]} {
-    error "eco: unread line in the slew report: $line"
-  }
+foreach iterm [elda_slew_violator_iterms] {
+  set name [[$iterm getNet] getName]
+  if {$name ni $slew_nets} { lappend slew_nets $name }
 }
 foreach name $slew_nets {
   if {$name ni $marker_nets} { lappend marker_nets $name }

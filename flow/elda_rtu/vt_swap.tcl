@@ -14,7 +14,7 @@ proc elda_swap_inst {pin_name} {
   set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
-  if {$inst eq "NULL"} { error "vt_swap: no instance for $pin_name" }
+  if {$inst eq "NULL"} { error "vt_swap: no instance for the pin $pin_name" }
   return $inst
 }
 
@@ -69,23 +69,32 @@ proc elda_vt_swap_setup {margin_ps rounds} {
   return $swapped
 }
 
-# Swap the driver of each net over the slew limit, from the report of
-# report_check_types; an unread line stops the step
-proc elda_vt_swap_slew {} {
+# The pins over the slew limit, as ITerms, from the report of
+# report_check_types; an unread line or a pin without a net stops the caller
+proc elda_slew_violator_iterms {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
-  set count 0
+  set iterms {}
   foreach line [split $text "\n"] {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
       set inst [elda_swap_inst $pin_name]
       set iterm [$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "vt_swap: no net at $pin_name" }
-      foreach driver [[$iterm getNet] getITerms] {
-        if {[$driver isOutputSignal]} { incr count [elda_swap_to_slvt [$driver getInst]] }
-      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "vt_swap: no net at the slew violator $pin_name" }
+      lappend iterms $iterm
     } elseif {![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|\s*)$} $line]} {
       error "vt_swap: unread line in the slew report: $line"
+    }
+  }
+  return $iterms
+}
+
+# Swap the driver of each net over the slew limit
+proc elda_vt_swap_slew {} {
+  set count 0
+  foreach iterm [elda_slew_violator_iterms] {
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} { incr count [elda_swap_to_slvt [$driver getInst]] }
     }
   }
   utl::report "vt_swap slew: $count drivers to SLVT"
