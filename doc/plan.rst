@@ -493,7 +493,9 @@ array, and an H-tree in the channels and on M7 reaches the sixteen tile clock pi
 west edge, about 750 um of clock wire from the pin. The trunk and H-tree use BUFx16f repeaters about every 200 um,
 the flow's clock-wire RC is set to M6 and M7, and the global router keeps every clock net on those two layers.
 The clock tree builder works below the trunk taps and inside each tile. Every clock gate is split into copies
-for clusters of at most 32 registers within 40 um, so that gated and free-running registers sit at one depth of
+for clusters of at most 32 registers within 40 um (half-perimeter) in the tile and 20 um at the top, whose
+registers are sparser (at 40 um, in run top-26d, one copy drove two registers 38 um apart, the far one at
+109.8 ps of clock slew at TT against the 60 ps limit), so that gated and free-running registers sit at one depth of
 the tree. Tree nets above the register leaf nets run at double spacing and minimum width at both levels, because
 double-width wires break the kit's rectangles-only rule at minimum-width vias (review finding R19).
 
@@ -513,9 +515,13 @@ whose delay scales alike from SS to FF.
 After the tree, each group of registers behind one last clock stage, and each tile with its own insertion delay
 from its Liberty view, is trimmed with delay buffers to a common arrival at SS: first each tap by what nine in
 ten of its groups lack, then each group. A tile pin is delayed only within its 380 ps budget. The repair hook
-reports the group means and the skew at SS and FF. The SRAMs are clocked 40 ps ahead of the registers, for
-their 50 ps hold and their read path; the SRAM write paths have about 10 ps of setup slack at that advance
-(run top-23), so it cannot grow. Registers that the tree builder leaves on a net that also feeds tree cells get
+reports the group means and the skew at SS and FF. The SRAMs are clocked 60 ps ahead of the registers, for
+their 50 ps hold and their read path (``ELDA_SRAM_ADVANCE``). At the earlier 40 ps, the routed database of run
+top-26d with the corrected swap step (read by a timing session of its own) gave -3.8 ps of setup at SS on the
+read path (bank 0 to ``g_column[3].u_bcast.near_data[62]``), +44.4 ps on the write and address paths into the
+SRAMs, +15.6 ps of hold at the SRAM inputs at FF and +175.9 ps of hold from the SRAMs at FF; 20 ps more advance
+moves 20 ps from the write paths' setup to the read path's and adds 20 ps to the inputs' hold. (In run top-23,
+with the earlier outline, the write paths had only about 10 ps at 40 ps.) Registers that the tree builder leaves on a net that also feeds tree cells get
 leaf buffers of their own, in clusters of at most 16 registers within 30 um.
 
 Test

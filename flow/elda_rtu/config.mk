@@ -90,7 +90,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export ELDA_SDC_FILE := $(SDC_FILE)
 export ELDA_SPLIT_GATES = $(ELDA_ROOT)/flow/elda_tile/split_clock_gates.tcl
 export GATE_CLUSTER_SINKS = 32
-export GATE_CLUSTER_SPAN_UM = 40
+# Half-perimeter of a clock gate copy's registers. At 40 um, in run top-26d a
+# copy drove two registers 38 um apart, the far one at 109.8 ps of clock slew
+# at TT against the 60 ps limit; the top's registers are sparser than the
+# tile's, which keeps 40.
+export GATE_CLUSTER_SPAN_UM = 20
 export GATE_CLUSTER_CELL = ICGx5_ASAP7_75t_L
 export ELDA_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export ELDA_TRUNK_SPACING = 200
@@ -104,7 +108,12 @@ export ELDA_TRIM_PERCENTILE = 90
 export ELDA_LEAF_BUFFER = BUFx4_ASAP7_75t_L
 export ELDA_LEAF_SINKS = 16
 export ELDA_LEAF_SPAN_UM = 30
-export ELDA_SRAM_ADVANCE = 40
+# SRAM clock advance (ps), for the SRAMs' read path and their 50 ps hold. On
+# the routed database of run top-26d with the corrected swap step, at 40 ps:
+# read path -3.8 ps of setup at SS, write and address paths +44.4 ps, hold
+# at the SRAM inputs +15.6 ps at FF, hold from the SRAMs +175.9 ps at FF.
+# At 60 ps the read and write paths' setup stand nearer one another.
+export ELDA_SRAM_ADVANCE = 60
 # Flops of one tile at the first synthesis, the weight of a tile when the
 # register groups are trimmed to a common arrival
 export ELDA_TILE_FLOPS = 4136
@@ -133,6 +142,9 @@ export ELDA_GRT_SETUP_MARGIN = 30
 # that it changes, from their placement
 export ELDA_ECO_SLEW_MARGIN = 10
 export ELDA_ECO_CAP_MARGIN = 10
+# The buffer that the ECO stage puts halfway along a net still over the
+# slew limit on its extracted wires
+export ELDA_ECO_REPEATER = BUFx6f_ASAP7_75t_L
 # Hold is padded on the global routes to 15 ps at both corners with delay
 # buffers of about 12 ps each at FF (hold_pad.tcl).
 export ELDA_HOLD_PAD_MARGIN = 15

@@ -195,6 +195,13 @@ repair_design_helper
 report_state "after the second repair_design"
 report_step "second repair_design"
 
+# A repeater halfway along each net still over the slew limit on its
+# extracted wires (slew_repeat.tcl)
+source [file join [file dirname [info script]] slew_repeat.tcl]
+elda_slew_repeaters $::env(ELDA_ECO_REPEATER)
+report_state "after the repeaters"
+report_step repeaters
+
 # Route again, on fresh global routes, the nets of the pins still over the
 # slew limit. repair_design buffers a net by the length of its estimated
 # route, and these nets' routed wires are much longer: in run top-26d
