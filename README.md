@@ -83,6 +83,12 @@ Open:
 - The hand-off views of the top and the release: top-26d's views were written and checked, but not committed,
   since its clock tree is not the one the flow now builds; `signoff run --release` has not been run.
 
+Commit `5650cf0` takes three fixes for these items from top-26d's figures: the SRAM clock advance from 40 to 60
+ps (read path -3.8 ps, write paths +44.4 ps at 40 ps), clock gate copies at the top within 20 um instead of 40
+(the clock slew pin), and a repeater halfway along each net that the ECO stage still finds over the slew limit
+on its extracted wires (the data slew pin). The figures above are from top-26d, before these fixes; a run of
+that commit is recorded in `runs/` once it has ended.
+
 The records of the runs are in `runs/`; the latest is `runs/11-top-route-eco.rst`.
 
 ## Tools
