@@ -52,3 +52,5 @@ grt-edge-26,elda_rtu,experiment on top-26c's tree database (global_route.tcl not
 top-26d-r1,elda_rtu,routing stage of 5f13021 on top-26c's global routes; ECO round 1 of f15212d,final and sign-off (SIGNOFF FAIL; 25 passed),-27.9,-27.9,-0.2 (1 endpoint; sign-off),,0 (ECO round 1; routing stage left 1),5125,,routing's 1 violation routed again by the ECO stage; setup +1.1 ps on placement estimates came out -27.9 ps routed; 7 slew pins; 1 clock pin at 110.5 ps at TT
 top-26d,elda_rtu,top-26d-r1 then ECO round 2 of 41aa4a3 and swap step of d43caed,final and sign-off (SIGNOFF OPEN; 27 passed; open clocks and electrical),+14.7 (sign-off),0,+2.6 (sign-off; flat +1.7),,0,5128.3,,"round 2 routed -12.1 ps (+10.4 on estimates); the swap step put 20 cells into SLVT, clock buffers on the SRAM launch path among them, so flat skew 124.0 ps (own check fails); own checks otherwise pass"
 top-26d-swapfix,elda_rtu,swap step of 20259e2 on top-26d's round 2 database,ECO swap step only (no final stage or sign-off),-3.8 (extracted; flow's mode),,+6.6 (extracted at FF; flow's mode),,,,,"swap step without clock-network cells: 7 cells and 1 driver to SLVT; no swappable cell left on the worst path"
+tile-13,elda_tile,5650cf0,sign-off (SIGNOFF PASS; release run SIGNOFF PASS),+10.3 (sign-off),0,+5.2 (sign-off),,0,3944.3,,"make signoff from a fresh clone (run clean-28); LEF and Liberty views byte for byte those of tile-12"
+top-28,elda_rtu,5650cf0,sign-off (SIGNOFF FAIL on two pending rows with nothing failing under them; every item of every check passed),+9.6 (sign-off),0,+8.5 (sign-off),75 (global route),0,5223.6,,"make signoff from a fresh clone (run clean-28); SRAM advance 60 ps, 593 clock gate copies, ECO repeaters; ECO round 1 routed -22.6 ps (+10.7 on estimates), round 2 +9.6 ps; swap step: 2 slew drivers"

@@ -39,6 +39,16 @@ lef = "build/elda_tile/views/elda_tile.lef"
 gds = "build/elda_tile/results/6_final.gds"
 lib = { slow = "build/elda_tile/views/elda_tile_slow.lib", typical = "build/elda_tile/views/elda_tile_typ.lib", fast = "build/elda_tile/views/elda_tile_fast.lib" }
 
+# The hand-off views committed under views/, which 'make views' writes again
+# from the routed top
+[[rebuilt]]
+committed = "views/elda_rtu.lef"
+built = "build/views/elda_rtu/elda_rtu.lef"
+
+[[rebuilt]]
+committed = "views/elda_rtu_*.lib"
+built = "build/views/elda_rtu/elda_rtu_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
