@@ -216,7 +216,8 @@ fix. Where that run is still to be made, the column says what is planned and is 
        those 112 nets route clean only with the tile as a block master during global routing: as a core cell, the
        global routes reach the M4 pins from M7 through the tile, which detailed routing cannot follow. The margin
        was not the cause. Run top-26c, with obstructions on M5 to M7 at those pins during global routing: detailed
-       routing at 1 violation from its 5th iteration, not yet ended (open)
+       routing at 1 violation from its 5th iteration. Runs top-26d and top-28 (ECO stage): 0 routing violations,
+       drc and LVS clean
    * - R27
      - The top's own size after synthesis is 18,650 cells and 6,698 flops against the planned 14,000 and 5,600
        (run top-23).
@@ -240,7 +241,8 @@ fix. Where that run is still to be made, the column says what is planned and is 
        and FF. If the flat hold at FF still misses there, the launch and repeater registers move to array taps.
      - run top-24: confirmed, -51.1 ps at FF on launch to repeater registers, made worse by the row-pair net on M2 and
        M3 (100.6 ps of wire to a tap). Run top-25 with pin buffers: the launch to repeater paths meet hold; the
-       worst hold at FF is -15.9 ps on the fill data inputs (77 endpoints) (open)
+       worst hold at FF is -15.9 ps on the fill data inputs (77 endpoints). Run top-28: flat hold +5.2 ps at FF
+       and +19.9 ps at SS in both modes, sign-off hold +8.5 ps
    * - R30
      - The 40 ps SRAM clock advance is built by delay buffers trimmed at SS, so it is about half at FF, while the
        SRAM's 50 ps hold does not scale. Short paths into the SRAM inputs are marginal at FF, and the write
@@ -248,8 +250,10 @@ fix. Where that run is still to be made, the column says what is planned and is 
      - medium
      - Hold into the SRAM pins is repaired at both corners. The advance is reported by SRAM beside the skew at SS
        and FF. Registering the write side in the gaps would be an RTL change and is not made.
-     - run top-24: setup passes and no SRAM pin is among the worst hold paths; the advance at FF is not yet reported
-       by SRAM (open)
+     - run top-24: setup passes and no SRAM pin is among the worst hold paths. The repair hook now reports each
+       SRAM's arrival at SS and FF. Run top-28, advance set to 60 ps: SRAM clock pins at 442.5 to 450.1 ps at SS
+       and 268.8 to 274.6 ps at FF against the top registers' means of 506.5 and 305.9 ps (56 to 64 ps and 31 to
+       37 ps ahead); sign-off setup and hold pass at every corner
    * - R31
      - The column reset register may be placed at the foot of its column, so that the row-3 tiles are still
        about 300 um away and the tile's 450 ps ``rst_n`` budget is overdrawn by up to 40 ps.

@@ -6,12 +6,12 @@ sixteen hardened tiles in four columns, the eight SRAMs of the triangle buffer a
 edge. It is handed over as GDS, LEF, Liberty models at SS and FF, a netlist, SPEF and the SDC (``make views``).
 The ports and registers are specified in :doc:`interface` and the targets in :doc:`plan`.
 
-The block is not signed off yet (see Open items). The outline and the pin map below are those of the current
-floorplan (10 um west margin); run top-26d is its first routed run. Its views were written and checked but are
-not handed over: the last step of its ECO stage had put clock buffers into SLVT, which the flow no longer does,
-so its clock tree is not the one that the flow builds. Its Liberty figures below show what the models look
-like and are estimates until views of a signed-off run replace them. Figures that no run of the current
-outline has measured come from run top-25 (5 um west margin) or run tile-11, and each names its run.
+The figures and views below are those of run top-28 (the top) and tile-13 (the tile), built by one ``make
+signoff`` from a fresh clone (run clean-28, commit ``5650cf0``). The tile is signed off there. Every check of the
+top passed in that run, and its verdict awaits the sign-off with its pending list corrected and the release run
+(see Open items and the README). The LEF and the Liberty models of top-28 are committed under ``views/``.
+Figures that no run of the current outline has measured come from run top-25 (5 um west margin) or run
+tile-11, and each names its run.
 
 
 Outline
@@ -78,44 +78,40 @@ Clocks
 ``clk`` is the core clock (941 ps) and ``pclk`` the APB clock (5 ns). Both are buffered inside the block: ``clk``
 by a scripted trunk from the corner pin, an H-tree to the tiles and a tree of the same depth along the strip,
 ``pclk`` by a small tree in the strip. The figures below are flat, over every register of the block including
-those inside the tiles, from the own clock tree check of run top-25 on extracted parasitics. The port budgets
+those inside the tiles, from the own clock tree check of run top-28 on extracted parasitics. The port budgets
 count from the mean register arrival.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (run top-25)
+   * - Figure (run top-28)
      - SS
      - FF
      - Specification
    * - ``clk`` insertion delay, the top's own registers
-     - 484.4 to 530.3 ps
-     - 302.2 to 337.6 ps
+     - 488.9 to 584.0 ps
+     - 308.1 to 391.9 ps
      - 595 ps
    * - ``clk`` insertion delay, tile registers
-     - 501.5 to 574.1 ps
-     - 326.3 to 374.0 ps
+     - 501.5 to 577.5 ps
+     - 325.9 to 377.4 ps
      - 595 ps
    * - ``clk`` skew over 77,885 registers
-     - 89.7 ps
-     - 71.8 ps
+     - 95.2 ps
+     - 83.8 ps
      - 100 ps
-   * - ``clk`` worst clock-pin slew
-     - 87.9 ps
+   * - ``clk`` worst register clock-pin slew (sign-off, TT)
+     - 44.5 ps at TT
      -
-     -
+     - 60 ps at TT
    * - ``pclk`` insertion delay over 247 registers, skew
-     - 87.4 to 96.0 ps, 8.6 ps
-     - 53.0 to 59.9 ps, 6.8 ps
+     - 87.6 to 94.6 ps, 7.0 ps
+     - 53.1 to 59.3 ps, 6.1 ps
      -
 
-The SRAM clock pins are clocked 40 ps ahead of the registers' mean arrival, for their read path, and are not
-counted in the skew.
-
-Run top-26d, on the current outline, measured 445.0 to 569.0 ps and 124.0 ps of skew at SS (own check), with
-the strip's registers about 40 ps earlier than in top-25 because its last ECO step had swapped the strip's
-clock buffers to SLVT. The table keeps top-25's figures as those of the tree that the flow builds.
+The SRAM clock pins are clocked about 60 ps ahead of the registers' mean arrival (56 to 64 ps at SS in run
+top-28), for their read path, and are not counted in the skew.
 
 Timing model and port budgets
 -----------------------------
@@ -180,7 +176,7 @@ register arrival, and hold was checked with 0 ps outside.
 
 ``scripts/model_table.py`` writes, for each port group, the largest setup and hold requirement of the models, the
 range of clock-to-output delays at 4 fF and the clock tree paths, all from the clock pin. The table below is
-that of the views of run top-26d (not handed over, see above). Use only views from a routed run: views written from a global
+that of the views of run top-28, committed under ``views/``. Use only views from a routed run: views written from a global
 routing database estimate the clock wires from placement, at the platform's 51.4 ohm/um, and put the ``clk``
 clock tree path at 582.2 to 859.8 ps at SS in run top-26.
 
@@ -243,15 +239,15 @@ netlist of the views, which holds the stitched chains.
    * - 256 through the tiles
      - ``scan_in[16k+j]`` to ``scan_out[16k+j]`` through chain j of tile k (row k / 4, column k mod 4)
      - ``clk``
-     - 279 (tile-11)
+     - 279 (tile-13)
    * - 23 of the top's own
      - ``scan_in[256]`` to ``[278]``
      - ``clk``
-     - 12 of 280, 11 of 281 (top-24, top-25)
+     - 2 of 280, 21 of 281 (top-28)
    * - 1 of the top's own
      - ``scan_in[279]``
      - ``pclk``
-     - 247 (top-24, top-25)
+     - 247 (top-28)
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +266,7 @@ netlist of the views, which holds the stitched chains.
      - both 10 ns (100 MHz), from one test clock in phase
 
 ``test_mode`` opens every clock gate. All 280 chains shifted in simulation on the routed netlists, and every
-chain of the top holds registers of one clock only (own check of runs tile-11 and top-25). In run top-25 shift
+chain of the top holds registers of one clock only (own check of run clean-28, tiles and top). In run top-25 shift
 hold at the ``scan_in`` ports missed by up to 60.6 ps at SS, because the flow never timed those ports' hold; it
 now pads them, and run top-26 had no hold endpoint under 15 ps on its global routes.
 
@@ -292,22 +288,22 @@ between the levels, because their drops add.
 
    * - Rail
      - Tile share
-     - Tile, run tile-11
+     - Tile, run tile-13
      - Top share
-     - Top, run top-26d
+     - Top, run top-28
    * - VDD
      - 1.0%
      - 0.50%
      - 2.0%
-     - 0.48%
+     - 0.50%
    * - VSS
      - 1.0%
      - 0.38%
      - 2.0%
-     - 0.51%
+     - 0.54%
 
 Power at the workload of the top-level bench (sign-off power check, TT corner, 941 ps, activity of the workload
-run) is 238.6 mW for the block in run top-26d (237.9 mW in run top-25). In run top-23, at the same total, the SRAMs took 23.9 mW (estimate,
+run) is 239.9 mW for the block in run top-28 (238.6 mW in run top-26d). In run top-23, at the same total, the SRAMs took 23.9 mW (estimate,
 see below), the top's own cells 16.7 mW and the sixteen tiles the remaining 197.3 mW. For 96 copies that is
 about 22.8 W.
 
@@ -376,9 +372,9 @@ current floorplan (run top-26), 5.184 um east of those of runs top-23 to top-25.
 The macros have one typical view only (25 C, 0.7 V), which the block uses at every corner with a derate of 10%
 instead of 5%. The following figures rest on that view and are estimates:
 
-* setup on the SRAM read path into the column launch registers, whose bank select gave the worst routed setup
-  endpoint of run top-25 (-12.9 ps at SS, review finding R22),
-* hold at the SRAM inputs, which are clocked 40 ps ahead of the common arrival for their 50 ps hold,
+* setup on the SRAM read path into the column launch registers, whose bank select gives the worst setup
+  endpoint of run top-28 (+9.6 ps at SS, review finding R22),
+* hold at the SRAM inputs, which are clocked about 60 ps ahead of the common arrival for their 50 ps hold,
 * the SRAM power, 23.9 mW of the block's 237.9 mW (run top-23), and the IR drop figures, which include it.
 
 Open items
@@ -391,21 +387,17 @@ Open items
    * - Item
      - Figure (run)
      - Review finding
-   * - Setup on the SRAM read path into the column-3 launch registers, with the clock tree as built
-     - -3.8 ps at SS (top-26d, corrected swap step, no sign-off)
+   * - The top's sign-off verdict with the pending list corrected, and its release run
+     - every check's items passed in top-28; verdict FAIL on two pending rows of run top-26d with nothing
+       failing under them (removed since)
+     -
+   * - Thin margins
+     - setup +9.6 ps at SS (bank select into column 3), worst data slew 319.8 ps against 320 ps, flat skew
+       95.2 ps against 100 ps (top-28)
      - R22
-   * - Flat clock skew
-     - 124.0 ps at SS (top-26d, caused by its swap step); 89.7 ps (top-25)
-     -
-   * - Pins over the slew limit
-     - 1 data pin at 331.2 ps, 1 clock pin at 109.8 ps at TT (top-26d)
-     - R21
-   * - Views of a signed-off run of the current outline
-     - none yet
-     -
 
-Closed since run top-23: the tile utilization (58.0%, tile-11), the flat clock tree within the insertion and skew
-targets (top-25, on the earlier outline), the scan chain clocks (top-24), the VSS drop (0.59%, top-25), the LVS
-short (top-25) and the merged broadcast valid registers (top-24). On the current outline, run top-26d: routing
-with no violation, drc and LVS clean, hold met at every corner and mode, flat timing in every mode. Until the open items are closed, the Liberty arcs and the power
-figures will change.
+Closed since run top-23: the tile utilization (58.0%, tile-11), the scan chain clocks (top-24), the VSS drop
+(0.59%, top-25), the LVS short (top-25) and the merged broadcast valid registers (top-24). On the current
+outline, run top-28: setup and hold at every corner and mode (sign-off and flat), no pin over the slew or clock
+slew limits, the flat clock tree within its insertion and skew targets, routing with no violation, drc and LVS
+clean, IR drop and power. A later run that changes the layout changes the Liberty arcs and the power figures.
