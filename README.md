@@ -102,7 +102,11 @@ machine (15 cores) a run from an empty build folder takes 11 to 15 minutes (11 m
 Each stage is a file rule on its saved database and on a stamp of its inputs' content (`build/stamps/`), so
 `make` restarts from the stage whose inputs changed in content; new file dates alone rebuild nothing. Make
 `build/` a link to a folder outside the checkout (for example under `/var/cache`) before a long run. On this
-machine the tile took about 35 minutes to GDS and views (run tile-12, 6 threads). The top took about 20 minutes to its tree, 40 to 50 minutes of global routing, 1 h 15 min of detailed routing and about 55 minutes for each ECO round, most of it the round's detailed route (run top-26d, 12 threads). The whole sign-off run takes about 15 minutes for the tile and 42 minutes for the top (30 of them in drc) on 11 cores, and the own checks about 20 minutes.
+machine, in run clean-28 (one `make signoff` from a fresh clone, 12 threads a top stage, 6 for the tile), the
+tile took 29 minutes to GDS and views; the top 11 minutes to its tree, 41 minutes of global routing, 61 of
+detailed routing, about an hour for each of the two ECO rounds (most of it the round's detailed route), and 8
+minutes for the final stage and views; the sign-off took about 10 minutes for the tile and 33 for the top (drc 32
+of them), and the own checks 19. The whole run took 5 h 34 min.
 
 ## Layout of the repository
 
