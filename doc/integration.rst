@@ -7,9 +7,8 @@ edge. It is handed over as GDS, LEF, Liberty models at SS and FF, a netlist, SPE
 The ports and registers are specified in :doc:`interface` and the targets in :doc:`plan`.
 
 The figures and views below are those of run top-28 (the top) and tile-13 (the tile), built by one ``make
-signoff`` from a fresh clone (run clean-28, commit ``5650cf0``). The tile is signed off there. Every check of the
-top passed in that run, and its verdict awaits the sign-off with its pending list corrected and the release run
-(see Open items and the README). The LEF and the Liberty models of top-28 are committed under ``views/``.
+signoff`` from a fresh clone (run clean-28, commit ``5650cf0``). Both levels give SIGNOFF PASS on that build, also with
+the release bars (release 1.0; see the README and ``runs/13-release-1.0.rst``). The LEF and the Liberty models of top-28 are committed under ``views/``.
 Figures that no run of the current outline has measured come from run top-25 (5 um west margin) or run
 tile-11, and each names its run.
 
@@ -387,10 +386,6 @@ Open items
    * - Item
      - Figure (run)
      - Review finding
-   * - The top's sign-off verdict with the pending list corrected, and its release run
-     - every check's items passed in top-28; verdict FAIL on two pending rows of run top-26d with nothing
-       failing under them (removed since)
-     -
    * - Thin margins
      - setup +9.6 ps at SS (bank select into column 3), worst data slew 319.8 ps against 320 ps, flat skew
        95.2 ps against 100 ps (top-28)

@@ -131,3 +131,13 @@ are this run's. The path excerpts of tile-11 stand for tile-13, whose sign-off f
 The routed picture draws the tiles of the top row without the M7 wires over them that the other rows show;
 the M7 wires over a tile row are likely the nets that pass it on their way to a row farther north, of which
 the top row has none. Not checked further.
+
+Sign-off again on the same build
+--------------------------------
+
+In the clone of clean-28, ``git checkout runs/signoff.csv`` (the figures that ``--record`` had written there are
+those committed in ``bd493ec``), ``git pull`` to ``bd493ec`` and ``make signoff`` (02:29 to 03:48): no stage
+ran again, since every stage's content stamp matched, and the sign-off and the own checks ran on the clean run's
+build. ``elda_tile``: SIGNOFF PASS (26 passed). ``elda_rtu``: SIGNOFF PASS (29 passed; ``rebuilt`` compared the
+committed views with the build's, 3 of 3 passed). Own checks: all passed (scan shift 652, flat timing 20, flat clock tree 9, targets 11, slices 5), and ``make signoff`` ended with "signoff passed" (exit 0). Beside it, the top's release run
+(``runs/13-release-1.0.rst``) slowed both: the top's drc took 59 min in the release run.

@@ -15,20 +15,25 @@ and the notes for the chip team that places the block are [doc/integration.rst](
 
 ## Status
 
-Run clean-28 is one `make signoff` from a fresh clone of commit `5650cf0`, with `build/` a link to an empty
-folder (2026-12-26 20:50 to 2026-12-27 02:25 UTC, record `runs/12-clean-signoff.rst`). It built the tile
-(tile-13, the same layout as tile-11 and tile-12) and the top (top-28) to GDS and views, and signed both off:
+The block is **signed off**: SIGNOFF PASS at `elda_tile` and `elda_rtu`, and `signoff run --release` gives
+SIGNOFF PASS at both levels (release 1.0, below). Run clean-28 was one `make signoff` from a fresh clone of
+commit `5650cf0`, with `build/` a link to an empty folder (2026-12-26 20:50 to 2026-12-27 02:25 UTC, record
+`runs/12-clean-signoff.rst`). It built the tile (tile-13, the same layout as tile-11 and tile-12) and the top
+(top-28) to GDS and views, and signed both off:
 
-- `elda_tile`: **SIGNOFF PASS** (26 passed).
-- `elda_rtu`: every item of every check passed, setup +9.6 ps and hold +8.5 ps, no pin over a slew limit, drc,
-  LVS, routing and IR drop clean. Its verdict is SIGNOFF FAIL all the same, because two rows of
-  `signoff/pending`, written for run top-26d's slew pins, no longer had a failure under them, and the sign-off
-  fails a pending row that nothing fails under. The rows are removed in the next commit.
-- Own checks: all passed: scan shift (652), flat timing in both modes at SS and FF (20; setup +9.6 ps, hold +5.2 ps at FF), flat clock tree (9; insertion 488.9 to 584.0 ps at SS, skew 95.2 ps at SS and 83.8 ps at FF), layout targets (11) and slices (5).
+- `elda_tile`: SIGNOFF PASS (26 passed).
+- `elda_rtu`: every item of every check passed (setup +9.6 ps, hold +8.5 ps, no pin over a slew limit, drc,
+  LVS, routing and IR drop clean), but the verdict was SIGNOFF FAIL, because two rows of `signoff/pending`,
+  written for run top-26d's slew pins, had nothing failing under them any more, which the sign-off fails.
+- Own checks: all passed: scan shift (652), flat timing in both modes at SS and FF (20; setup +9.6 ps, hold
+  +5.2 ps at FF), flat clock tree (9; insertion 488.9 to 584.0 ps at SS, skew 95.2 ps at SS and 83.8 ps at
+  FF), layout targets (11) and slices (5).
 
-The tile also passed `signoff run --release` on the same build (SIGNOFF PASS). The top's release run and a
-sign-off with the pending list corrected, on the same build, are recorded in `runs/12-clean-signoff.rst` when
-they have ended; until then the top is **not signed off**.
+Commit `bd493ec` removed those rows (and the own check's row of top-26d) and committed the top's views. In the
+same clone, `git pull` to `bd493ec` and `make signoff` again rebuilt no stage (every content stamp matched) and
+gave SIGNOFF PASS at both levels (29 passed at the top), with every own check passed; it ended with "signoff
+passed" (exit 0, 02:29 to 03:48). This second `make signoff` ran on the clean run's build, not from a fresh clone: a fresh clone of `bd493ec` would build the same design inputs as
+clean-28, but that has not been run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,21 +57,35 @@ they have ended; until then the top is **not signed off**.
 Closed: the specification and review table, the reference model, the RTL of both levels and its freeze (with one
 later change, the column reset registers), the top-level bench with its workload figure, the sign-off's function
 checks at both levels (coverage 100% of lines and branches, no exclusion), the early sign-off of both levels, the
-tile with SIGNOFF PASS, and on the top in run top-28: setup and hold at every corner and mode, slew and clock
-slew, routing (0 violations), drc, LVS, IR drop, power, the scan chains and their clocks, and the four-state reset
-check.
+sign-off of both levels with the release bars, every own check, and the hand-off views of the top.
 
-Open:
+Open, and noticed:
 
-- The top's verdict with the pending list corrected, and its `signoff run --release`, on the build of run
-  clean-28 (see `runs/12-clean-signoff.rst`).
-- Margins are thin: setup +9.6 ps at SS on the bank select into column 3, the worst data slew 319.8 ps against
-  320 ps (`place19390/A`). Each ECO round's repair reads 20 to 33 ps better on placement estimates than routed
-  (round 1 of top-28: +10.7 ps estimated, -22.6 ps routed); the second round closed it.
-- Each ECO round routes every net again in detail (about an hour at 12 threads).
+- Nothing on the pending list. The margins are thin: setup +9.6 ps at SS on the bank select into column 3, the
+  worst data slew 319.8 ps against 320 ps (`place19390/A`), the flat skew 95.2 ps against 100 ps. A change of
+  the layout may need the ECO stage's rounds again.
+- Each ECO round's repair reads 20 to 33 ps better on placement estimates than routed (round 1 of top-28:
+  +10.7 ps estimated, -22.6 ps routed), since a resized cell's nets lose their extracted values; the second
+  round closed it in top-28, but nothing guarantees that it does. Each round routes every net again in detail
+  (about an hour at 12 threads).
+- The first `make signoff` of a checkout must run after the pending list matches the layout, or a pending row
+  with nothing under it fails the top, as in clean-28.
 
 The records of the runs are in `runs/`; the latest is `runs/12-clean-signoff.rst`. Each figure names its run,
 and [runs/runs.csv](runs/runs.csv) gives the commit of each run.
+
+## Release 1.0
+
+Release 1.0 is the block built from commit `5650cf0` by run clean-28 (one `make signoff` from a fresh clone,
+`runs/12-clean-signoff.rst`); the later commits up to the release change no design input, only the pending
+list, the committed views, the records and the documents. Release record: `runs/13-release-1.0.rst`.
+
+- Verdicts: `signoff run --release` gives SIGNOFF PASS at `elda_tile` (27 passed, commit `5650cf0`, whose tile configuration and inputs every later commit keeps) and at `elda_rtu` (31 passed, `lock`, `rebuilt` and `record` among them, commit `bd493ec`), both on the build of run clean-28.
+- Hand-off views: `views/elda_rtu.lef`, `views/elda_rtu_slow.lib` and `views/elda_rtu_fast.lib` are those of run
+  top-28, and the sign-off's `rebuilt` check compares them with the ones that `make views` writes in
+  `build/views/elda_rtu/`. GDS, netlist, SPEF and the SDC by mode are written there by `make views` and are not
+  committed. How to use them: [doc/integration.rst](doc/integration.rst).
+- Closed and open: see Status above.
 
 ## Tools
 
