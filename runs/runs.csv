@@ -55,3 +55,5 @@ top-26d-swapfix,elda_rtu,swap step of 20259e2 on top-26d's round 2 database,ECO 
 tile-13,elda_tile,5650cf0,sign-off (SIGNOFF PASS; release run SIGNOFF PASS),+10.3 (sign-off),0,+5.2 (sign-off),,0,3944.3,,"make signoff from a fresh clone (run clean-28); LEF and Liberty views byte for byte those of tile-12"
 top-28,elda_rtu,5650cf0,sign-off (SIGNOFF FAIL on two pending rows with nothing failing under them; every item of every check passed),+9.6 (sign-off),0,+8.5 (sign-off),75 (global route),0,5223.6,,"make signoff from a fresh clone (run clean-28); SRAM advance 60 ps, 593 clock gate copies, ECO repeaters; ECO round 1 routed -22.6 ps (+10.7 on estimates), round 2 +9.6 ps; swap step: 2 slew drivers"
 top-28-release,elda_rtu,bd493ec,"sign-off again and release run on clean-28's build, no stage rebuilt (SIGNOFF PASS, 29 passed; --release SIGNOFF PASS, 31 passed)",+9.6 (sign-off),0,+8.5 (sign-off),,0,5223.6,,"pending rows of top-26d removed; views of top-28 committed and compared by rebuilt"
+eco-repeat-test,elda_rtu,slew_repeat.tcl of 5650cf0 on top-26d's round 2 database (6 threads),ECO round to before detailed routing (ELDA_ECO_STOP_BEFORE_ROUTE),+3.2 (estimates),,+10.1 (estimates),,,,,"repeater step tried before the clean run: 2 repeaters, no slew violator left on the estimates; a first try crashed in insert_buffer without -buffer_name; kept"
+eco-src-drt,elda_rtu,experiment on top-26d's round 2 database (script not committed),repair_timing with est::set_parasitics_src detailed_routing,-12.1 (before repair),,,,,,,"segmentation fault in grt::GlobalRouter::getPinGridPositions on the first move; dropped"

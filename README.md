@@ -68,6 +68,10 @@ Open, and noticed:
   +10.7 ps estimated, -22.6 ps routed), since a resized cell's nets lose their extracted values; the second
   round closed it in top-28, but nothing guarantees that it does. Each round routes every net again in detail
   (about an hour at 12 threads).
+- The project's own criterion of one `make signoff` from a fresh clone giving SIGNOFF PASS at both levels is not
+  shown in one run: the fresh clone of `5650cf0` failed the top only on the stale pending rows, and the PASS came
+  from the same checkout pulled to `bd493ec`. A fresh-clone `make signoff` of the current commit (about 5.5 h)
+  is the remaining step.
 - The first `make signoff` of a checkout must run after the pending list matches the layout, or a pending row
   with nothing under it fails the top, as in clean-28.
 
