@@ -32,8 +32,14 @@ commit `5650cf0`, with `build/` a link to an empty folder (2026-12-26 20:50 to 2
 Commit `bd493ec` removed those rows (and the own check's row of top-26d) and committed the top's views. In the
 same clone, `git pull` to `bd493ec` and `make signoff` again rebuilt no stage (every content stamp matched) and
 gave SIGNOFF PASS at both levels (29 passed at the top), with every own check passed; it ended with "signoff
-passed" (exit 0, 02:29 to 03:48). This second `make signoff` ran on the clean run's build, not from a fresh clone: a fresh clone of `bd493ec` would build the same design inputs as
-clean-28, but that has not been run.
+passed" (exit 0, 02:29 to 03:48). This second `make signoff` ran on the clean run's build, not from a fresh
+clone.
+
+Run clean-29 is one `make signoff` from a fresh clone of commit `fe17273` (empty build folder, started
+2026-12-27 04:24:50 UTC; record `runs/14-fresh-clone-signoff.rst`). At the time of this commit it had reached the top's final stage
+(09:43 UTC), and every saved result compared so far, from the tile's views to the top's final database, is the
+same byte for byte as clean-28's. Its sign-off verdicts are not in yet; until they are, the figures below stay
+those of clean-28 and its second sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -64,18 +70,21 @@ Open, and noticed:
 - Nothing on the pending list. The margins are thin: setup +9.6 ps at SS on the bank select into column 3, the
   worst data slew 319.8 ps against 320 ps (`place19390/A`), the flat skew 95.2 ps against 100 ps. A change of
   the layout may need the ECO stage's rounds again.
-- Each ECO round's repair reads 20 to 33 ps better on placement estimates than routed (round 1 of top-28:
-  +10.7 ps estimated, -22.6 ps routed), since a resized cell's nets lose their extracted values; the second
-  round closed it in top-28, but nothing guarantees that it does. Each round routes every net again in detail
-  (about an hour at 12 threads).
+- The ECO stage's first round read 33 ps better on placement estimates than routed in top-28 (+10.7 ps
+  estimated, -22.6 ps routed, after adding 389 cells and routing every net again), its second round 1.3 ps
+  (+10.9 estimated, +9.6 routed, after resizing 5 cells and removing one buffer). Which part of the first gap
+  comes from the new nets' estimates and which from the full detailed route of the nets that it did not touch
+  was not separated. The second round closed the gap in top-28, but nothing guarantees that it does. Each round
+  routes every net again in detail (61 to 66 minutes at 12 threads).
 - The project's own criterion of one `make signoff` from a fresh clone giving SIGNOFF PASS at both levels is not
-  shown in one run: the fresh clone of `5650cf0` failed the top only on the stale pending rows, and the PASS came
-  from the same checkout pulled to `bd493ec`. A fresh-clone `make signoff` of the current commit (about 5.5 h)
-  is the remaining step.
+  yet shown in one run: the fresh clone of `5650cf0` (clean-28) failed the top only on the stale pending rows,
+  and the PASS came from the same checkout pulled to `bd493ec`. Run clean-29, a fresh clone of `fe17273`, is
+  the step that would show it (above). On this machine's present speed the run takes about 7 h
+  (`runs/14-fresh-clone-signoff.rst`, stage times), 1.2 to 1.6 times clean-28's stage by stage.
 - The first `make signoff` of a checkout must run after the pending list matches the layout, or a pending row
   with nothing under it fails the top, as in clean-28.
 
-The records of the runs are in `runs/`; the latest is `runs/12-clean-signoff.rst`. Each figure names its run,
+The records of the runs are in `runs/`; the latest is `runs/14-fresh-clone-signoff.rst`. Each figure names its run,
 and [runs/runs.csv](runs/runs.csv) gives the commit of each run.
 
 ## Release 1.0
