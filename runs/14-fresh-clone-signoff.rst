@@ -41,8 +41,31 @@ was written.
      - 09:43
      - yes
 
-Every compared result so far is the same as clean-28's, whose top passed every item of every check; the
-sign-off, which is the only judge, had not run on clean-29's build when this record was last written.
+Every compared result is the same as clean-28's. The hand-off views that ``make views`` wrote equal the
+committed ones (the sign-off's ``rebuilt`` check, 3 of 3).
+
+Result
+------
+
+``make signoff`` ended with "signoff passed", exit 0, at 11:03:33 UTC, 6 h 39 min after the start.
+
+``elda_tile``: SIGNOFF PASS, 26 passed (not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults,
+record). Setup +10.3 ps at SS, hold +5.2 ps, IR drop 0.50%, 11.74 mW, utilization 58.0%.
+
+``elda_rtu``: SIGNOFF PASS, 29 passed (not applicable: lock, frozen, antenna, faults, record; the clone had no
+locked copy beside it, and ``--record`` wrote 17 figures to ``runs/signoff.csv``, which came out the same as the
+committed file). Setup +9.6 ps at SS, hold +8.5 ps, clock-pin slew 44.5 ps at TT, IR drop 0.54%, 239.9 mW, cell
+area 5,223.6 um2, 47,213 timed endpoints, drc, LVS and routing clean. These are clean-28's figures.
+
+Own checks: all passed. Scan shift 652 checks. Flat timing 20: setup +9.6 ps at SS, hold +19.9 ps at SS and +5.2
+ps at FF, shift mode met. Flat clock tree 9: ``clk`` insertion 488.9 to 584.0 ps at SS (limit 595) and 308.1 to
+391.9 ps at FF, skew 95.2 ps at SS and 83.8 ps at FF (limit 100), the tile alone 170.7 to 197.0 ps and 26.3 ps;
+``pclk`` 87.6 to 94.6 ps, skew 7.0 ps. Targets 11 (utilization 58.0%, die 1.128, channels 8.100 to 9.936 um,
+SLVT 0.9% of 453,360 cells). Slices 5 (0 of 3,122 registers over 2 um).
+
+This is the closure criterion in one run: one ``make signoff`` from a fresh clone with an empty build folder
+gave SIGNOFF PASS at both levels and passed every own check. The ``lock`` check had nothing to compare in the
+clone; in the project's own checkout ``signoff lock`` compares the locked limits, which are unchanged.
 
 Stage times
 -----------
@@ -72,9 +95,9 @@ single-threaded repairs):
 
 The tile took 36 minutes to its views (29 in clean-28), the top 20 minutes from there to its tree (11), global
 routing 55 minutes (41), detailed routing 75 (61), and the two ECO rounds 66 and 64 minutes (61 and 58). The top
-reached its final stage at 09:43, 5 h 18 min into the run (4 h 21 min in clean-28); the sign-off of both levels
-and the own checks took 65 minutes in clean-28. At this pace the whole run takes about 7 h, more than
-the 5 h 34 min that the earlier records give for it.
+reached its final stage at 09:43, 5 h 18 min into the run (4 h 21 min in clean-28). The final stage and views
+took about 8 minutes, the tile's sign-off 9, the top's 36 and the own checks 27, so the whole run took 6 h 39 min
+against clean-28's 5 h 34 min.
 
 Checked while the run went on
 -----------------------------
@@ -88,3 +111,57 @@ and 626 um on 13 nets over row 3. Every tile stands in R0 with its signal pins o
 (y 183 to 184 um), climb on M7 (one of them partly on M5 in a column channel) and drop to M5 at the south edges of the two tiles that they feed, those of rows
 2 and 3 of their column. No net needs to pass over row 3, since no tile lies north of it; the picture shows what
 the netlist asks for. Only those three nets were read wire by wire.
+
+Surviving mutants
+-----------------
+
+The sign-off's mutant check passes at both levels, with survivors that no record had listed. In the sign-off of
+run clean-28 and in a separate ``signoff run --only bench,mutants`` of commit ``20053cf`` at each level (same
+draw), they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mutant
+     - Change
+     - What it does at the ports
+   * - tile, 4 (all)
+     - ``elda_operand_register`` line 17: the ``!rst_n`` term of a hold register's gate enable stuck at 1
+     - nothing: the hold register is loaded before each read, so a value loaded in reset is never read
+   * - top, 105 (control)
+     - the same term stuck at 0, tile (3,1)
+     - nothing, for the same reason
+   * - tile, 100 (control)
+     - ``elda_result_hop`` line 97: ``prefer_own`` resets to 1
+     - the same results in another order after reset; the hop still alternates. The interface gives results in
+       any order, and the plan does not say which side a hop serves first
+   * - top, 2 (all)
+     - ``elda_rcp`` line 44: bit 1 of the exponent stuck at 0 in the NaN test, tile (1,1)
+     - nothing: a NaN into the reciprocal comes only with a non-finite matrix row 2 or ray direction, which makes
+       t or u NaN as well, so no hit changes
+   * - top, 7 (all)
+     - ``elda_result_queue`` line 74: bit 2 of the count stuck at 0 in ``head_valid``, tile (3,1)
+     - nothing: at the end of its column the tile's queue holds at most three results when the hop's output
+       register is full, under the dispatcher's limit of four results in flight
+   * - top, 11 (all)
+     - ``elda_apb_regs`` line 85: bit 0 of the test counter's upper word stuck at 0
+     - the upper word after 2^32 tests (about 3e9 cycles); the counters are read-only and cleared only by the
+       core reset, so no short run reaches it
+   * - top, 98 (control)
+     - ``elda_fill_path`` line 83: ``fill_ready`` inverted in the credit compare
+     - ``fill_ready`` returns a credit a cycle sooner (five beats back to back where the design takes four),
+       never with more than four beats outstanding. The specification gives four credits, not when a credit
+       returns
+
+How this was found: each level's mutated bench was rebuilt with a monitor of every output port, and each
+survivor's twelve runs were compared cycle by cycle with the design's (survivors 4, 100, 2, 7, 105 and 98;
+survivor 11 was not traced); for survivor 2, 300,000 random cases of the reference model with special values
+(121,300 of them with a NaN into the reciprocal) changed no result; for survivor 7, the queue depths of the
+unmodified design were probed (tile (3,1) held at most one result, the row-0 queues four); survivor 98's credit
+timing was simulated in a script. The scripts were not committed. No test was added: each survivor changes no
+port, or only behaviour that the specification leaves open (result order, credit return time), or a count that
+no short run reaches, and a test of an invented behaviour would not follow the specification. They stay listed
+as open. Two of them point at the design rather than the benches: the operand register's gate also opens in
+reset, where the plan gates registers without a reset by their load condition alone (survivors 4 and 105), and
+the row-3 tiles carry a ``count != 0`` term that the assembled design cannot exercise (survivor 7). Neither was
+changed.

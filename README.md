@@ -16,49 +16,40 @@ and the notes for the chip team that places the block are [doc/integration.rst](
 ## Status
 
 The block is **signed off**: SIGNOFF PASS at `elda_tile` and `elda_rtu`, and `signoff run --release` gives
-SIGNOFF PASS at both levels (release 1.0, below). Run clean-28 was one `make signoff` from a fresh clone of
-commit `5650cf0`, with `build/` a link to an empty folder (2026-12-26 20:50 to 2026-12-27 02:25 UTC, record
-`runs/12-clean-signoff.rst`). It built the tile (tile-13, the same layout as tile-11 and tile-12) and the top
-(top-28) to GDS and views, and signed both off:
+SIGNOFF PASS at both levels (release 1.0, below). Run clean-29 was one `make signoff` from a fresh clone of
+commit `fe17273`, with `build/` a link to an empty folder (2026-12-27 04:24 to 11:03 UTC, 6 h 39 min, record
+`runs/14-fresh-clone-signoff.rst`). It built both levels to GDS and views, every saved stage result the same
+byte for byte as run clean-28's (tile-13, top-28), and ended with "signoff passed" (exit 0):
 
 - `elda_tile`: SIGNOFF PASS (26 passed).
-- `elda_rtu`: every item of every check passed (setup +9.6 ps, hold +8.5 ps, no pin over a slew limit, drc,
-  LVS, routing and IR drop clean), but the verdict was SIGNOFF FAIL, because two rows of `signoff/pending`,
-  written for run top-26d's slew pins, had nothing failing under them any more, which the sign-off fails.
+- `elda_rtu`: SIGNOFF PASS (29 passed): setup +9.6 ps, hold +8.5 ps, no pin over a slew limit, drc, LVS,
+  routing and IR drop clean, the committed views equal to the rebuilt ones.
 - Own checks: all passed: scan shift (652), flat timing in both modes at SS and FF (20; setup +9.6 ps, hold
   +5.2 ps at FF), flat clock tree (9; insertion 488.9 to 584.0 ps at SS, skew 95.2 ps at SS and 83.8 ps at
   FF), layout targets (11) and slices (5).
 
-Commit `bd493ec` removed those rows (and the own check's row of top-26d) and committed the top's views. In the
-same clone, `git pull` to `bd493ec` and `make signoff` again rebuilt no stage (every content stamp matched) and
-gave SIGNOFF PASS at both levels (29 passed at the top), with every own check passed; it ended with "signoff
-passed" (exit 0, 02:29 to 03:48). This second `make signoff` ran on the clean run's build, not from a fresh
-clone.
-
-Run clean-29 is one `make signoff` from a fresh clone of commit `fe17273` (empty build folder, started
-2026-12-27 04:24:50 UTC; record `runs/14-fresh-clone-signoff.rst`). At the time of this commit it had reached the top's final stage
-(09:43 UTC), and every saved result compared so far, from the tile's views to the top's final database, is the
-same byte for byte as clean-28's. Its sign-off verdicts are not in yet; until they are, the figures below stay
-those of clean-28 and its second sign-off.
+The figures below are those of runs tile-14 and top-29 (clean-29, commit `fe17273`), which are the figures of
+tile-13 and top-28 (clean-28, commit `5650cf0`) exactly; no design input changed between the two commits. The records of clean-28 and of its second sign-off
+are `runs/12-clean-signoff.rst` and `runs/13-release-1.0.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, tile | 941 ps | sign-off setup slack +10.3 ps | tile-13 (as tile-11, tile-12) |
-| Hold at FF, tile | met | sign-off hold slack +5.2 ps | tile-13 |
-| Core clock at SS, top | 941 ps | sign-off setup slack +9.6 ps (bank select `u_tri_buffer.read_bank` to `g_column[3].u_bcast.near_data[111]`) | top-28 |
-| Hold, top | met | sign-off hold slack +8.5 ps at every corner and mode; flat +5.2 ps at FF, +19.9 ps at SS | top-28 (sign-off and own check) |
-| Throughput | at least 1.45 tests per cycle | 1.4545 (`FIGURE tests_per_cycle`) | top-28 sign-off bench |
-| Tile cells | about 22,000 | 22,949 at the first synthesis, 23,756 at the freeze (`FMA_UNITS` = 2) | run 01, tile-13 |
-| Top cells of its own | about 14,000 | 18,685 after synthesis (6,708 flops); by unit in the plan, section Top size | top-28 |
-| Scan chains | at most 300 flops, planned 280 | tile 16 chains of 279; top 21 of 281 and 2 of 280 on `clk`, 1 of 247 on `pclk`; every chain of both levels shifted in simulation on the routed netlists (652 checks), each top chain on one clock | tile-13, top-28 (own check) |
-| Utilization in tiles | 58% | 58.0% routed (the own check allows 1 point) | tile-13 (own check) |
-| Channels between tiles | at most 10 um | 9.936 um between columns, 8.100 um between rows | top-28 (own check) |
-| Outline | about 1.1 tall to 1 wide | tile 88.560 x 78.30 um; die 399.24 x 450.20 um, 1.128 (10 um west margin) | tile-13, top-28 (own check) |
-| SLVT share | at most 35% of cells | 0.9% of the design's 453,360 cells (tile 0.8%, the top's own 1.7%) | tile-13, top-28 (own check) |
-| Skew, insertion delay | 100 ps, 595 ps | flat over 77,885 registers: insertion 488.9 to 584.0 ps at SS (308.1 to 391.9 at FF), skew 95.2 ps at SS, 83.8 ps at FF; SRAM clock pins 56 to 64 ps ahead of the top registers' mean by design (plan, section Clock) | top-28 (own check) |
-| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.50% VDD, 0.38% VSS at 11.74 mW; top 0.50% VDD, 0.54% VSS at 239.9 mW | tile-13, top-28 |
-| Slice registers | within 2 um of their sites after routing | 0 over 2 um, worst 0.000 um | tile-13 (own check) |
-| Layers | tiles to M6, top to M7 | tile routed to M6, top to M7, both with no violation, drc and LVS clean | tile-13, top-28 |
+| Core clock at SS, tile | 941 ps | sign-off setup slack +10.3 ps | tile-14 (as tile-11 to tile-13) |
+| Hold at FF, tile | met | sign-off hold slack +5.2 ps | tile-14 |
+| Core clock at SS, top | 941 ps | sign-off setup slack +9.6 ps (bank select `u_tri_buffer.read_bank` to `g_column[3].u_bcast.near_data[111]`) | top-29 |
+| Hold, top | met | sign-off hold slack +8.5 ps at every corner and mode; flat +5.2 ps at FF, +19.9 ps at SS | top-29 (sign-off and own check) |
+| Throughput | at least 1.45 tests per cycle | 1.4545 (`FIGURE tests_per_cycle`) | top-29 sign-off bench |
+| Tile cells | about 22,000 | 22,949 at the first synthesis, 23,756 at the freeze (`FMA_UNITS` = 2) | run 01, tile-14 |
+| Top cells of its own | about 14,000 | 18,685 after synthesis (6,708 flops); by unit in the plan, section Top size | top-29 |
+| Scan chains | at most 300 flops, planned 280 | tile 16 chains of 279; top 21 of 281 and 2 of 280 on `clk`, 1 of 247 on `pclk`; every chain of both levels shifted in simulation on the routed netlists (652 checks), each top chain on one clock | tile-14, top-29 (own check) |
+| Utilization in tiles | 58% | 58.0% routed (the own check allows 1 point) | tile-14 (own check) |
+| Channels between tiles | at most 10 um | 9.936 um between columns, 8.100 um between rows | top-29 (own check) |
+| Outline | about 1.1 tall to 1 wide | tile 88.560 x 78.30 um; die 399.24 x 450.20 um, 1.128 (10 um west margin) | tile-14, top-29 (own check) |
+| SLVT share | at most 35% of cells | 0.9% of the design's 453,360 cells (tile 0.8%, the top's own 1.7%) | tile-14, top-29 (own check) |
+| Skew, insertion delay | 100 ps, 595 ps | flat over 77,885 registers: insertion 488.9 to 584.0 ps at SS (308.1 to 391.9 at FF), skew 95.2 ps at SS, 83.8 ps at FF; SRAM clock pins 56 to 64 ps ahead of the top registers' mean by design (plan, section Clock) | top-29 (own check) |
+| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.50% VDD, 0.38% VSS at 11.74 mW; top 0.50% VDD, 0.54% VSS at 239.9 mW | tile-14, top-29 |
+| Slice registers | within 2 um of their sites after routing | 0 over 2 um, worst 0.000 um | tile-14 (own check) |
+| Layers | tiles to M6, top to M7 | tile routed to M6, top to M7, both with no violation, drc and LVS clean | tile-14, top-29 |
 
 Closed: the specification and review table, the reference model, the RTL of both levels and its freeze (with one
 later change, the column reset registers), the top-level bench with its workload figure, the sign-off's function
@@ -76,11 +67,19 @@ Open, and noticed:
   comes from the new nets' estimates and which from the full detailed route of the nets that it did not touch
   was not separated. The second round closed the gap in top-28, but nothing guarantees that it does. Each round
   routes every net again in detail (61 to 66 minutes at 12 threads).
-- The project's own criterion of one `make signoff` from a fresh clone giving SIGNOFF PASS at both levels is not
-  yet shown in one run: the fresh clone of `5650cf0` (clean-28) failed the top only on the stale pending rows,
-  and the PASS came from the same checkout pulled to `bd493ec`. Run clean-29, a fresh clone of `fe17273`, is
-  the step that would show it (above). On this machine's present speed the run takes about 7 h
-  (`runs/14-fresh-clone-signoff.rst`, stage times), 1.2 to 1.6 times clean-28's stage by stage.
+- A fresh-clone `make signoff` took 6 h 39 min on this machine in clean-29 (5 h 34 min in clean-28, on the
+  same thread counts), since each thread ran 1.2 to 1.6 times slower.
+- The sign-off's mutant check passes at both levels, but its survivors had not been answered with better
+  tests, nor listed, before this commit. In the sign-off of runs clean-28 and clean-29 the tile leaves 1 of 30 drawn mutants
+  and 1 of 20 control mutants (a lost `!rst_n` term of an operand register's gate enable, `elda_operand_register`;
+  the reset value of the result hop's `prefer_own`, `elda_result_hop`), and the top 3 of 30 and 2 of 20 (the
+  reciprocal's NaN test of tile (1,1), `elda_rcp`; bit 2 of tile (3,1)'s result queue count in `head_valid`,
+  `elda_result_queue`; the carry into the upper word of the APB test counter, `elda_apb_regs`; the fill path's
+  credit test, `elda_fill_path`; the `!rst_n` gate term of tile (3,1)'s operand register). The list is in each
+  level's `mutants/mutants.csv` of the sign-off folder. Each was traced at every output port in every bench run: four
+  change no port, one (11) needs 2^32 tests, and two change only what the specification leaves open (the order
+  of results after reset; how soon a fill credit returns), so no test was added
+  (`runs/14-fresh-clone-signoff.rst`, surviving mutants).
 - The first `make signoff` of a checkout must run after the pending list matches the layout, or a pending row
   with nothing under it fails the top, as in clean-28.
 
@@ -138,7 +137,8 @@ machine, in run clean-28 (one `make signoff` from a fresh clone, 12 threads a to
 tile took 29 minutes to GDS and views; the top 11 minutes to its tree, 41 minutes of global routing, 61 of
 detailed routing, about an hour for each of the two ECO rounds (most of it the round's detailed route), and 8
 minutes for the final stage and views; the sign-off took about 10 minutes for the tile and 33 for the top (drc 32
-of them), and the own checks 19. The whole run took 5 h 34 min.
+of them), and the own checks 19. The whole run took 5 h 34 min. Run clean-29, the same build on a slower day of
+the machine, took 6 h 39 min (`runs/14-fresh-clone-signoff.rst`).
 
 ## Layout of the repository
 
