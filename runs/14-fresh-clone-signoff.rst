@@ -37,11 +37,18 @@ was written.
    * - top: ``5_4_eco2.odb`` and ``5_route.odb`` (ECO round 2 and swap step)
      - 09:41, 09:43
      - yes
-   * - top: ``6_final.odb`` (final stage)
-     - 09:43
+   * - top: ``6_final.odb`` and ``6_final.v`` (final stage); tile: ``6_final.odb``
+     - 09:43; 05:00
      - yes
+   * - top: ``6_final.spef``
+     - 09:43
+     - yes but for its ``*DATE`` line
+   * - ``6_final.gds`` of both levels
+     - 09:43; 05:00
+     - no (same size, 1,192 bytes differ in the tile's); KLayout's ``strmcmp`` finds no difference in the
+       layout of either (it reports "Layouts differ" for two different files)
 
-Every compared result is the same as clean-28's. The hand-off views that ``make views`` wrote equal the
+Every compared result is the same as clean-28's, the GDS files by their layout and the SPEF but for its date. The hand-off views that ``make views`` wrote equal the
 committed ones (the sign-off's ``rebuilt`` check, 3 of 3).
 
 Result

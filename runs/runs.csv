@@ -58,4 +58,4 @@ top-28-release,elda_rtu,bd493ec,"sign-off again and release run on clean-28's bu
 eco-repeat-test,elda_rtu,slew_repeat.tcl of 5650cf0 on top-26d's round 2 database (6 threads),ECO round to before detailed routing (ELDA_ECO_STOP_BEFORE_ROUTE),+3.2 (estimates),,+10.1 (estimates),,,,,"repeater step tried before the clean run: 2 repeaters, no slew violator left on the estimates; a first try crashed in insert_buffer without -buffer_name; kept"
 eco-src-drt,elda_rtu,experiment on top-26d's round 2 database (script not committed),repair_timing with est::set_parasitics_src detailed_routing,-12.1 (before repair),,,,,,,"segmentation fault in grt::GlobalRouter::getPinGridPositions on the first move; dropped"
 tile-14,elda_tile,fe17273,sign-off (SIGNOFF PASS; 26 passed),+10.3 (sign-off),0,+5.2 (sign-off),,0,3944.3,,"make signoff from a fresh clone (run clean-29); views and databases byte for byte those of tile-13"
-top-29,elda_rtu,fe17273,sign-off (SIGNOFF PASS; 29 passed) and own checks passed,+9.6 (sign-off),0,+8.5 (sign-off),75 (global route),0,5223.6,,"make signoff from a fresh clone (run clean-29), 6 h 39 min; every saved stage result byte for byte that of top-28"
+top-29,elda_rtu,fe17273,sign-off (SIGNOFF PASS; 29 passed) and own checks passed,+9.6 (sign-off),0,+8.5 (sign-off),75 (global route),0,5223.6,,"make signoff from a fresh clone (run clean-29), 6 h 39 min; every saved stage database byte for byte that of top-28, GDS the same layout"

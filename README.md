@@ -18,8 +18,8 @@ and the notes for the chip team that places the block are [doc/integration.rst](
 The block is **signed off**: SIGNOFF PASS at `elda_tile` and `elda_rtu`, and `signoff run --release` gives
 SIGNOFF PASS at both levels (release 1.0, below). Run clean-29 was one `make signoff` from a fresh clone of
 commit `fe17273`, with `build/` a link to an empty folder (2026-12-27 04:24 to 11:03 UTC, 6 h 39 min, record
-`runs/14-fresh-clone-signoff.rst`). It built both levels to GDS and views, every saved stage result the same
-byte for byte as run clean-28's (tile-13, top-28), and ended with "signoff passed" (exit 0):
+`runs/14-fresh-clone-signoff.rst`). It built both levels to GDS and views, every saved stage database the same
+byte for byte as run clean-28's (tile-13, top-28) and the GDS files the same layout, and ended with "signoff passed" (exit 0):
 
 - `elda_tile`: SIGNOFF PASS (26 passed).
 - `elda_rtu`: SIGNOFF PASS (29 passed): setup +9.6 ps, hold +8.5 ps, no pin over a slew limit, drc, LVS,
