@@ -114,7 +114,7 @@ make ci
 This runs the model's self-test, the arithmetic unit benches, the four-state reset check, the sign-off's lock,
 design, bench and mutant checks at both levels, the tile flow through placement, the early sign-off of both
 levels, the floorplan check and the placement gate. `.ci/run` installs what it needs and calls it. On this
-machine (15 cores) a run from an empty build folder takes 11 to 16 minutes (16 min 4 s on commit `21392eb`, 11 min 8 s on `c9df185`,
+machine (15 cores) a run from an empty build folder takes 11 to 16 minutes (14 min 55 s on commit `c79e54b`, 16 min 4 s on `21392eb`, 11 min 8 s on `c9df185`,
 12 min 25 s on `5f13021` beside a global routing run).
 
 ## Build
