@@ -122,8 +122,8 @@ the netlist asks for. Only those three nets were read wire by wire.
 Surviving mutants
 -----------------
 
-The sign-off's mutant check passes at both levels, with survivors that no record had listed. In the sign-off of
-run clean-28 and in a separate ``signoff run --only bench,mutants`` of commit ``20053cf`` at each level (same
+The sign-off's mutant check passes at both levels, with survivors that no record had listed. In the sign-offs of
+runs clean-28 and clean-29 and in a separate ``signoff run --only bench,mutants`` of commit ``20053cf`` at each level (same
 draw), they are:
 
 .. list-table::
