@@ -59,3 +59,5 @@ eco-repeat-test,elda_rtu,slew_repeat.tcl of 5650cf0 on top-26d's round 2 databas
 eco-src-drt,elda_rtu,experiment on top-26d's round 2 database (script not committed),repair_timing with est::set_parasitics_src detailed_routing,-12.1 (before repair),,,,,,,"segmentation fault in grt::GlobalRouter::getPinGridPositions on the first move; dropped"
 tile-14,elda_tile,fe17273,sign-off (SIGNOFF PASS; 26 passed),+10.3 (sign-off),0,+5.2 (sign-off),,0,3944.3,,"make signoff from a fresh clone (run clean-29); views and databases byte for byte those of tile-13"
 top-29,elda_rtu,fe17273,sign-off (SIGNOFF PASS; 29 passed) and own checks passed,+9.6 (sign-off),0,+8.5 (sign-off),75 (global route),0,5223.6,,"make signoff from a fresh clone (run clean-29), 6 h 39 min; every saved stage database byte for byte that of top-28, GDS the same layout"
+mutant-trace,both,20053cf,"signoff run --only bench,mutants at each level, then every output port of each survivor's twelve bench runs compared cycle by cycle with the design's (scripts not committed)",,,,,,,,"7 survivors (tile 4, 100; top 2, 7, 11, 98, 105): 4 change no port, 11 needs 2^32 tests, 100 and 98 change only what the specification leaves open; no test added (runs/14-fresh-clone-signoff.rst)"
+m7-check,elda_rtu,fe17273,"M7 wire length by tile row on clean-28's routed database (OpenROAD Python, script not committed)",,,,,,,,"upright M7 over rows 0 to 3: 1,663 / 1,489 / 1,361 / 13 nets; tile pins on the south edges, so no net passes over row 3 (runs/14-fresh-clone-signoff.rst)"

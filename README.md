@@ -70,7 +70,7 @@ Open, and noticed:
 - A fresh-clone `make signoff` took 6 h 39 min on this machine in clean-29 (5 h 34 min in clean-28, on the
   same thread counts), since each thread ran 1.2 to 1.6 times slower.
 - The sign-off's mutant check passes at both levels, but its survivors had not been answered with better
-  tests, nor listed, before this commit. In the sign-off of runs clean-28 and clean-29 the tile leaves 1 of 30 drawn mutants
+  tests, nor listed, before run clean-29's record. In the sign-off of runs clean-28 and clean-29 the tile leaves 1 of 30 drawn mutants
   and 1 of 20 control mutants (a lost `!rst_n` term of an operand register's gate enable, `elda_operand_register`;
   the reset value of the result hop's `prefer_own`, `elda_result_hop`), and the top 3 of 30 and 2 of 20 (the
   reciprocal's NaN test of tile (1,1), `elda_rcp`; bit 2 of tile (3,1)'s result queue count in `head_valid`,
