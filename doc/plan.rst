@@ -100,7 +100,8 @@ Block structure
        free, and loads it over the broadcast bus between issue slots.
    * - Triangle buffer
      - Two banks (bank = slot[8]), each three 256x128 SRAMs for matrix rows 0 to 2 and one 256x32 SRAM for the
-       ID. A read takes the four SRAMs of one bank in one cycle.
+       ID. A read takes the four SRAMs of one bank in one cycle. Each SRAM has a clock gate of its own in its
+       wrapper, enabled by the SRAM's chip enable, so an SRAM is clocked only in the cycles that read or write it.
    * - Fill path
      - North input register, one repeater stage, a four-entry write buffer at the SRAMs and a credit return to
        the register that drives ``fill_ready``. A read wins a collision at an SRAM, and the write waits.
@@ -241,7 +242,7 @@ The tiles leave reset one cycle after the strip, and the strip needs more than o
 the broadcast, so no beat reaches a tile in reset. Valid, full,
 first and last flags run on the ungated clock. Every clock gate in front of registers that have a reset includes
 the reset in its enable. Data registers without a reset, such as the pin registers of the fill, command and ray
-ports, are gated by their load condition alone.
+ports, are gated by their load condition alone, and each SRAM by its chip enable.
 
 The minimum reset length is counted from the last register that the reset must clear. ``rst_n`` needs two cycles
 in the synchroniser, one in the strip's pipeline register, one in the column register and one more for a clock
@@ -516,7 +517,11 @@ After the tree, each group of registers behind one last clock stage, and each ti
 from its Liberty view, is trimmed with delay buffers to a common arrival at SS: first each tap by what nine in
 ten of its groups lack, then each group. A tile pin is delayed only within its 380 ps budget. The repair hook
 reports the group means and the skew at SS and FF. The SRAMs are clocked 60 ps ahead of the registers, for
-their 50 ps hold and their read path (``ELDA_SRAM_ADVANCE``). At the earlier 40 ps, the routed database of run
+their 50 ps hold and their read path (``ELDA_SRAM_ADVANCE``). Each SRAM hangs below its own clock gate, which
+stands beside the macro's clock pin on a gate tap of the strip, and the trim aims that gate's group 60 ps early.
+The chip enable must then reach the gate's latch before the gate's clock edge, which comes the advance plus the
+gate's own delay ahead of the registers' clock. It is decoded from the dispatcher's read registers and the head of
+the fill path's write buffer through a few cells in the strip. At the earlier 40 ps, the routed database of run
 top-26d with the corrected swap step (read by a timing session of its own) gave -3.8 ps of setup at SS on the
 read path (bank 0 to ``g_column[3].u_bcast.near_data[62]``), +44.4 ps on the write and address paths into the
 SRAMs, +15.6 ps of hold at the SRAM inputs at FF and +175.9 ps of hold from the SRAMs at FF; 20 ps more advance

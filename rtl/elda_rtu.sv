@@ -272,6 +272,7 @@ module elda_rtu
   // triangle buffer
   elda_tri_buffer u_tri_buffer (
     .clk         (clk),
+    .test_mode   (test_mode),
     .read_valid  (read_valid),
     .read_slot   (read_slot),
     .read_data   (triangle_data),

@@ -4,6 +4,7 @@ module elda_tri_buffer
   import elda_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 test_mode,
 
   // read port, one whole triangle
   input  logic                 read_valid,
@@ -45,12 +46,13 @@ module elda_tri_buffer
       assign write_enable = bank_write[bank] & (write_word == 2'(row));
 
       elda_sram_256x128 u_sram (
-        .clk     (clk),
-        .ce_in   (bank_read[bank] | write_enable),
-        .we_in   (write_enable),
-        .addr_in (address),
-        .wd_in   (write_data),
-        .rd_out  (row_data[bank][row])
+        .clk       (clk),
+        .test_mode (test_mode),
+        .ce_in     (bank_read[bank] | write_enable),
+        .we_in     (write_enable),
+        .addr_in   (address),
+        .wd_in     (write_data),
+        .rd_out    (row_data[bank][row])
       );
     end
 
@@ -60,12 +62,13 @@ module elda_tri_buffer
     assign id_write_enable = bank_write[bank] & (write_word == 2'd3);
 
     elda_sram_256x32 u_id_sram (
-      .clk     (clk),
-      .ce_in   (bank_read[bank] | id_write_enable),
-      .we_in   (id_write_enable),
-      .addr_in (address),
-      .wd_in   (write_data[31:0]),
-      .rd_out  (id_data[bank])
+      .clk       (clk),
+      .test_mode (test_mode),
+      .ce_in     (bank_read[bank] | id_write_enable),
+      .we_in     (id_write_enable),
+      .addr_in   (address),
+      .wd_in     (write_data[31:0]),
+      .rd_out    (id_data[bank])
     );
   end
 

@@ -39,56 +39,6 @@ proc clock_fanout {net {through_gates 1}} {
   return [list $registers $leaves]
 }
 
-# Hang each SRAM on the register tree: a copy of the nearest leaf buffer of
-# the free-running tree, driven from the same net, stands at the SRAM's clock
-# pin, so the SRAM is clocked with the flops
-set leaf_buffers {}
-foreach net [$block getNets] {
-  if {[regexp {^clock_flop_tap_[a-z0-9]+_clk$} [$net getName]]} {
-    foreach leaf [lindex [clock_fanout $net 0] 1] {
-      foreach iterm [$leaf getITerms] {
-        if {[$iterm isOutputSignal]} { lappend leaf_buffers [$iterm getInst] }
-      }
-    }
-  }
-}
-set sram_count 0
-foreach entry $::elda_sram_clock_pins {
-  lassign $entry inst_name pin_name
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 984 "clock_repair: no SRAM $inst_name"
-  }
-  set iterm [$inst findITerm $pin_name]
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance -1
-  foreach buffer $leaf_buffers {
-    lassign [inst_centre $buffer] buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 985 "clock_repair: no leaf of the register tree for $inst_name"
-  }
-  set name "clock_sram_[incr sram_count]"
-  set copy [odb::dbInst_create $block [$best getMaster] $name]
-  set net [odb::dbNet_create $block "${name}_clk"]
-  $net setSigType CLOCK
-  [$copy findITerm A] connect [[$best findITerm A] getNet]
-  [$copy findITerm Y] connect $net
-  $iterm connect $net
-  $copy setOrient R0
-  $copy setLocation [expr {$x - [[$best getMaster] getWidth] / 2}] $y
-  $copy setPlacementStatus PLACED
-  utl::info FLW 980 [format "clock_repair: %s on %s beside %s, %.1f um away" $inst_name $name [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
-}
 detailed_placement
 
 # Time the tree as built
@@ -262,7 +212,11 @@ foreach net [$block getNets] {
         lappend registers $iterm
       } elseif {[string match ICG* $master]} {
         set gated [lindex [clock_fanout [[$inst findITerm GCLK] getNet]] 0]
-        lappend groups [list $iterm $gated 0 0 [llength $gated] $tap]
+        set advance 0
+        if {[llength $gated] && [string match fakeram* [[[[lindex $gated 0] getInst] getMaster] getName]]} {
+          set advance $::env(ELDA_SRAM_ADVANCE)
+        }
+        lappend groups [list $iterm $gated $advance 0 [llength $gated] $tap]
       } elseif {[regexp {^(BUF|INV|HB)} $master]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
@@ -310,17 +264,27 @@ utl::info FLW 986 [format "clock_repair: %d groups, mean arrival %.1f to %.1f ps
 set history [lmap mean $means { format %.1f $mean }]
 
 # Delay each tap first by what nine in ten of its groups lack, so that the
-# groups below it need few buffers of their own
+# groups below it need few buffers of their own. An SRAM group on the tap caps
+# that delay at its own lack, since a group can be delayed but never advanced.
 set tap_deficits {}
+set tap_caps {}
 foreach group $groups mean $means {
-  if {[lindex $group 5] ne ""} {
-    dict lappend tap_deficits [lindex $group 5] [expr {$target - [lindex $group 2] - $mean}]
+  set tap [lindex $group 5]
+  if {$tap eq ""} continue
+  set deficit [expr {$target - [lindex $group 2] - $mean}]
+  dict lappend tap_deficits $tap $deficit
+  if {[lindex $group 2] && (![dict exists $tap_caps $tap] || $deficit < [dict get $tap_caps $tap])} {
+    dict set tap_caps $tap $deficit
   }
 }
 set added 0
 dict for {tap deficits} $tap_deficits {
   set deficits [lsort -real $deficits]
-  set count [expr {int([lindex $deficits [expr {[llength $deficits] / 10}]] / $::env(ELDA_DELAY_STEP))}]
+  set lack [lindex $deficits [expr {[llength $deficits] / 10}]]
+  if {[dict exists $tap_caps $tap]} {
+    set lack [expr {min($lack, [dict get $tap_caps $tap])}]
+  }
+  set count [expr {int($lack / $::env(ELDA_DELAY_STEP))}]
   if {$count > 0} {
     insert_delays [[$block findInst $tap] findITerm A] $count
     incr added $count

@@ -21,7 +21,6 @@ set clock_rule [$block findNonDefaultRule elda_clock]
 # Sort the sinks of clk
 set clock_net [[$block findBTerm clk] getNet]
 set tile_pins {}
-set sram_pins {}
 set gate_pins {}
 set flop_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -29,8 +28,6 @@ foreach iterm [$clock_net getITerms] {
   set name [$master getName]
   if {$name eq "elda_tile"} {
     lappend tile_pins $iterm
-  } elseif {[string match fakeram* $name]} {
-    lappend sram_pins $iterm
   } elseif {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
     lappend gate_pins $iterm
   } elseif {[string match SDFH* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
@@ -42,7 +39,7 @@ foreach iterm [$clock_net getITerms] {
 if {[llength $tile_pins] != 16} {
   utl::error FLW 971 "clock_tree: clk reaches [llength $tile_pins] tile clock pins, expected 16"
 }
-utl::info FLW 972 "clock_tree: clk reaches 16 tiles, [llength $sram_pins] SRAMs, [llength $gate_pins] clock gates and [llength $flop_pins] flops"
+utl::info FLW 972 "clock_tree: clk reaches 16 tiles, [llength $gate_pins] clock gates and [llength $flop_pins] flops"
 
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
@@ -280,13 +277,6 @@ foreach tap $tap_points {
     lappend tap_nets $net
     utl::info FLW 975 "clock_tree: tap [$net getName] drives [llength [dict get $tap_loads "$kind $node"]] ${kind}s"
   }
-}
-
-# Take the SRAMs off the clock; the repair hook hangs them on the register tree
-set ::elda_sram_clock_pins {}
-foreach iterm $sram_pins {
-  lappend ::elda_sram_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-  $iterm disconnect
 }
 
 # Set the trunk and the H-tree as built wires of double width and spacing
