@@ -70,20 +70,35 @@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.gd
 # without rows there, which the top is until its first whole run.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_CORES ?= 12
+SIGNOFF_TILE_CORES ?= 3
 
-# Sign-off of both levels and the own checks after the rebuild. Each runs
-# even after another fails, and any failure fails the target. The own checks
-# are called through a variable, so that make -n runs no sign-off.
-OWN_CHECKS = $(MAKE) --no-print-directory own-checks
+# Sign-off of both levels and the own checks after the rebuild. The tile's
+# sign-off runs beside the top's flow, and the own checks that read no
+# sign-off folder run beside the top's sign-off. Each runs even after another
+# fails, and any failure fails the target. The flow and the own checks are
+# called through a variable, so that make -n runs no sign-off.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
+SIGNOFF_LOGS := build/signoff/logs
 
-signoff: all
-	@failed=""; \
-	for level in elda_tile elda_rtu; do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/$$level || failed="$$failed $$level"; \
-	done; \
-	echo "signoff: own checks"; \
-	$(OWN_CHECKS) || failed="$$failed own-checks"; \
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); \
+	failed=""; \
+	$(SIGNOFF_MAKE) tile-final tile-views || { echo "signoff failed: tile flow"; exit 1; }; \
+	echo "signoff: elda_tile, beside the top's flow (log $(SIGNOFF_LOGS)/elda_tile.log)"; \
+	signoff run signoff/elda_tile.toml -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_RECORD) --out build/signoff/elda_tile \
+	  > $(SIGNOFF_LOGS)/elda_tile.log 2>&1 & tile_job=$$!; \
+	$(SIGNOFF_MAKE) all || failed="$$failed flow"; \
+	wait $$tile_job || failed="$$failed elda_tile"; \
+	tail -n 3 $(SIGNOFF_LOGS)/elda_tile.log; \
+	if [ -z "$$failed" ]; then \
+	  echo "signoff: elda_rtu, beside the own checks of the layout (log $(SIGNOFF_LOGS)/own-layout.log)"; \
+	  $(SIGNOFF_MAKE) own-checks-layout > $(SIGNOFF_LOGS)/own-layout.log 2>&1 & checks_job=$$!; \
+	  signoff run signoff/elda_rtu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/elda_rtu || failed="$$failed elda_rtu"; \
+	  wait $$checks_job || failed="$$failed own-checks-layout"; \
+	  tail -n 1 $(SIGNOFF_LOGS)/own-layout.log; \
+	  echo "signoff: own checks of timing"; \
+	  $(SIGNOFF_MAKE) own-checks-timing || failed="$$failed own-checks-timing"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed"
 

@@ -33,11 +33,15 @@ targets:
 slices:
 	TILE_ODB=$(CHECKS_TILE_ODB) $(CHECKS_OPENROAD) scripts/check_slices.tcl
 
-# Run every check even after one fails, and fail if any did
-own-checks:
+# Run every check of a group even after one fails, and fail if any did
+OWN_CHECKS_LAYOUT := scan-shift targets slices
+OWN_CHECKS_TIMING := flat-timing clock-tree
+
+.PHONY: own-checks-layout own-checks-timing
+own-checks own-checks-layout own-checks-timing:
 	@failed=""; \
-	for check in scan-shift flat-timing clock-tree targets slices; do \
+	for check in $(if $(filter own-checks-layout,$@),$(OWN_CHECKS_LAYOUT),$(if $(filter own-checks-timing,$@),$(OWN_CHECKS_TIMING),$(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_TIMING))); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed"
+	if [ -n "$$failed" ]; then echo "$@ failed:$$failed"; exit 1; fi; \
+	echo "$@ passed"

@@ -1,6 +1,7 @@
 # Elda-RTU tile: sign-off configuration
 include = "signoff/elda_tile.limits.toml"
 design = "designs/elda_tile.json"
+patience = 2
 
 [files]
 synth = "build/elda_tile/results/1_2_yosys.v"
