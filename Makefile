@@ -16,6 +16,7 @@ include tb/unit/tile.mk
 include tb/reset_x.mk
 -include scripts/checks.mk
 -include scripts/own_checks.mk
+-include formal/sram_gate.mk
 
 .PHONY: all signoff model-test apb-unit ci ci-flow ci-function early floorplan-check signoff-function
 
@@ -127,7 +128,7 @@ ci-flow:
 	$(MAKE) --no-print-directory -j1 early floorplan-check check-placed-tile
 
 ci-function:
-	$(MAKE) --no-print-directory -j1 model-test unit tile-unit reset-x signoff-function
+	$(MAKE) --no-print-directory -j1 model-test unit tile-unit reset-x formal-sram-gate signoff-function
 
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
