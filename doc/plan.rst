@@ -150,7 +150,9 @@ Broadcast bus
 
 A read takes four cycles to every tile: the SRAM read in cycle 1, the column launch register in cycle 2, the
 input registers of tile rows 0 and 1 and the channel repeater register in cycle 3, and the input registers of
-tile rows 2 and 3 in cycle 4. The launch and repeater registers are clock-gated and change only on a beat.
+tile rows 2 and 3 in cycle 4. The launch and repeater registers are clock-gated and change only on a beat. A
+triangle beat goes up every column, and a ray load only up the column of its tile (tile k stands in column k mod
+4), since every other tile would capture it into its input register and ignore it.
 
 Issue slots and the tile schedule
 ---------------------------------

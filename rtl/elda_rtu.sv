@@ -110,7 +110,7 @@ module elda_rtu
   logic                       fill_busy;
 
   // broadcast beat and columns
-  logic                                   beat_load;
+  logic [TILE_COLUMNS-1:0]                column_load;
   logic                                   beat_kind;
   logic                                   beat_first;
   logic                                   beat_last;
@@ -286,8 +286,6 @@ module elda_rtu
   // Select the beat once in the strip. Triangle launches come only in the
   // cycle after an issue slot and ray launches never do, so the two never
   // meet.
-  assign beat_load = triangle_launch | ray_launch;
-
   always_comb begin
     if (triangle_launch) begin
       beat_kind = 1'b0;
@@ -304,6 +302,12 @@ module elda_rtu
     end
   end
 
+  // Send a ray load up its own tile's column alone (tile k stands in column
+  // k mod 4). The tiles of the other columns would only capture and ignore it.
+  for (genvar column = 0; column < TILE_COLUMNS; column++) begin : g_column_load
+    assign column_load[column] = triangle_launch | (ray_launch & (ray_launch_tile[1:0] == 2'(column)));
+  end
+
   // broadcast launch and repeater registers, one set per column
   for (genvar column = 0; column < TILE_COLUMNS; column++) begin : g_column
     elda_bcast_column u_bcast (
@@ -311,7 +315,7 @@ module elda_rtu
       .rst_n      (core_rst_n),
       .test_mode  (test_mode),
       .tile_rst_n (tile_rst_n[column]),
-      .load       (beat_load),
+      .load       (column_load[column]),
       .beat_kind  (beat_kind),
       .beat_first (beat_first),
       .beat_last  (beat_last),
