@@ -495,7 +495,10 @@ Clock
 array, and an H-tree in the channels and on M7 reaches the sixteen tile clock pins at the middle of each tile's
 west edge, about 750 um of clock wire from the pin. The trunk and H-tree use BUFx16f repeaters about every 200 um,
 the flow's clock-wire RC is set to M6 and M7, and the global router keeps every clock net on those two layers.
-The clock tree builder works below the trunk taps and inside each tile. Every clock gate is split into copies
+The clock tree builder works below the trunk taps and inside each tile. In the tile it uses BUFx12f above the
+leaves and BUFx6f as leaf buffers, each of which drives about eight gate copies (15 to 22 fF). Left to choose, it
+put BUFx24 at every level, whose internal energy per edge is four times a BUFx6f's at the same delay into these
+loads. Every clock gate is split into copies
 for clusters of at most 32 registers within 40 um (half-perimeter) in the tile and 20 um at the top, whose
 registers are sparser (at 40 um, in run top-26d, one copy drove two registers 38 um apart, the far one at
 109.8 ps of clock slew at TT against the 60 ps limit), so that gated and free-running registers sit at one depth of
