@@ -185,7 +185,8 @@ fix. Where that run is still to be made, the column says what is planned and is 
      - Regional taps of the same kind as the H-tree, balanced at SS and FF. The core reset register, clocked
        130 ps early, is replaced by one reset register per tile column (RTL).
      - run top-25: flat insertion 484.4 to 574.1 ps and skew 89.7 ps at SS (71.8 ps at FF), sign-off clocks pass,
-       ``+test=reset_core`` passes; hold misses by 8.7 ps flat at FF on input ports, see R29 (open)
+       ``+test=reset_core`` passes; hold missed by 8.7 ps flat at FF on input ports (R29). Run top-28: flat
+       insertion 488.9 to 584.0 ps, skew 95.2 ps at SS and 83.8 ps at FF, flat hold +5.2 ps at FF (own checks)
    * - R24
      - Sign-off's constrained check found an unbounded path from ``clk`` into ``u_apb.leaves_snapshot[36]/SI`` on
        ``pclk`` (run top-23), read at first as a chain that mixes the clocks. It came from the scan-in port of the
@@ -269,7 +270,8 @@ fix. Where that run is still to be made, the column says what is planned and is 
      - medium
      - The strip's M6 use and overflow are read at global routing, and slew on the routed nets is repaired by
        the ECO stage with extracted parasitics.
-     - run top-24: no overflow at global routing; 229 pins over the slew limit after detailed routing (open)
+     - run top-24: no overflow at global routing; 229 pins over the slew limit after detailed routing. Run
+       top-28: no pin over the slew limit after the ECO stage, worst data slew 319.8 ps against 320 ps (sign-off)
    * - R33
      - The rows in the column channels and margins are supplied only through the M7 straps that fall inside
        each channel. Clock nodes, delay buffers and repeaters sit there.

@@ -134,8 +134,10 @@ tmin < t < tmax, with the arithmetic of the plan. On equal t the lower triangle 
 result does not depend on the order of the triangles. Two triangles of one leaf with equal t and equal ID give
 the earlier one's u and v. Any comparison with a NaN is false, so a NaN never hits.
 
-Results come back in any order, across leaves too, and each carries its ray ID. You must not reuse a ray ID while
-a result for it is outstanding if you need to tell the results apart.
+Results come back in any order, across leaves too, and each carries its ray ID. The order is free after a reset
+as well: which tile's result leaves first once ``rst_n`` has risen is not specified, and every result is still the
+nearest hit of its ray. You must not reuse a ray ID while a result for it is outstanding if you need to tell the
+results apart.
 
 A triangle is read in an issue slot, one every 11 cycles, so a leaf of n triangles holds the broadcast for 11n
 cycles. The block starts 16 tests per issue slot with a full leaf, 1.45 tests per cycle. A leaf waits before its
@@ -147,7 +149,9 @@ Triangle fill
 
 A fill beat writes one word of one slot of the 512-slot triangle buffer. A triangle is complete when all four of
 its words have been written. Writes reach the buffer in acceptance order. ``fill_ready`` is driven by a credit
-count of four beats; it can stay low for several cycles after a burst while reads take the buffer.
+count of four beats, so at most four accepted beats are waiting to be written. It can stay low for several cycles
+after a burst while reads take the buffer. The cycle in which a written beat returns its credit, and so the cycle
+in which ``fill_ready`` rises again, is free: a source must follow ``fill_ready`` and must not count cycles.
 
 .. list-table:: Fill against reads
    :header-rows: 1

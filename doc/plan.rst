@@ -240,8 +240,13 @@ longest reset wire, which ran from the strip to the row-3 tiles and was the wors
 The tiles leave reset one cycle after the strip, and the strip needs more than one cycle to pass a command to
 the broadcast, so no beat reaches a tile in reset. Valid, full,
 first and last flags run on the ungated clock. Every clock gate in front of registers that have a reset includes
-the reset in its enable. Data registers without a reset, such as the pin registers of the fill, command and ray
-ports, are gated by their load condition alone.
+the reset in its enable. At the top, data registers without a reset, such as the pin registers of the fill,
+command and ray ports, are gated by their load condition alone. In the tile every gate includes the reset, those
+of the data registers without a reset too (operand, ray, broadcast data, hit record, result queue entries, hop
+output and skid registers). For those registers the term only clocks them while ``rst_n`` is low, and each is
+loaded before it is read, so the term changes no port. It is kept as frozen, at one gate input per gate and no
+cost in the workload, where ``rst_n`` stays high. The sign-off's surviving mutants 4 (tile) and 105 (top) are
+this term of the operand registers.
 
 The minimum reset length is counted from the last register that the reset must clear. ``rst_n`` needs two cycles
 in the synchroniser, one in the strip's pipeline register, one in the column register and one more for a clock

@@ -105,8 +105,8 @@ Sign-off and own checks, 01:20 to 02:25
   setup +9.6 ps at SS (``u_tri_buffer.read_bank`` to ``g_column[3].u_bcast.near_data[111]``, the bank select of
   the read path; ``runs/paths/top-28-elda_rtu-setup.txt``), hold +8.5 ps (``runs/paths/top-28-elda_rtu-hold.txt``),
   data slew worst 319.8 ps at SS against 320 (``place19390/A``), clock-pin slew worst 44.5 ps at TT against
-  60, IR drop 0.50% VDD and 0.54% VSS, power 239.9 mW at TT on the workload (of which 221.8 mW the SRAMs'
-  stated figures), cell area 5,223.6 um2, drc, LVS and routing clean. ``runs/signoff.csv`` holds these figures
+  60, IR drop 0.50% VDD and 0.54% VSS, power 239.9 mW at TT on the workload (of which 221.8 mW is the
+  sign-off's ``macro_power_mw``, the sixteen tiles and the eight SRAMs together), cell area 5,223.6 um2, drc, LVS and routing clean. ``runs/signoff.csv`` holds these figures
   (``--record``).
 
   Own checks: all passed. Scan shift 652 checks (tile 16 chains of 279; top 21 chains of 281 and 2 of 280 on
