@@ -16,6 +16,7 @@ include tb/unit/tile.mk
 include tb/reset_x.mk
 -include scripts/checks.mk
 -include scripts/own_checks.mk
+-include formal/formal.mk
 
 .PHONY: all signoff model-test apb-unit ci ci-flow ci-function early floorplan-check signoff-function
 
@@ -112,7 +113,7 @@ ci-flow:
 	$(MAKE) --no-print-directory -j1 early floorplan-check check-placed-tile
 
 ci-function:
-	$(MAKE) --no-print-directory -j1 model-test unit tile-unit reset-x signoff-function
+	$(MAKE) --no-print-directory -j1 model-test unit tile-unit reset-x formal-apb-counter formal-apb-counter-mutant signoff-function
 
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
