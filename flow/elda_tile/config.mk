@@ -77,10 +77,13 @@ export GATE_CLUSTER_CELL = ICGx5_ASAP7_75t_L
 
 # The tree is built on the root net alone, up to the gate copies and the
 # free-running registers, so that no gate gets a subtree of its own. Gates
-# are clustered eight to a leaf buffer.
+# are clustered eight to a leaf buffer. Left to choose, the builder put BUFx24
+# at every level; BUFx6f leaves and BUFx12f above them give the same insertion
+# delay at less than half the buffers' internal power.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets clk \
 	-macro_clustering_size 8 -macro_clustering_max_diameter 30 \
-	-root_buf BUFx12f_ASAP7_75t_L -apply_ndr none
+	-root_buf BUFx12f_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L \
+	-sink_clustering_buffer BUFx6f_ASAP7_75t_L -apply_ndr none
 
 # Routing
 # Clock nets take M5 and M6, and the tree above the register leaf nets runs
