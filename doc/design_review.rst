@@ -8,7 +8,10 @@ were given the same treatment. Findings R20 to R28 come from the routed top of r
 netlist. Findings R29 to R33 come from a review of the changed plan sections (clock structure and read path) by
 a reviewer who had only the requirements and those sections, before the top was rebuilt; the delays in them are hand
 estimates. The last column names the bench run (``elda_rtu_tb`` plusargs) or the flow check that would fail without the
-fix. Where that run is still to be made, the column says what is planned and is marked open.
+fix. Where that run is still to be made, the column says what is planned and is marked open. Findings R34 to R36
+come from two reviews of the power changes of release 1.1 (the SRAMs' clock gates; ray loads sent up their own
+column and the tile's clock buffers), each by a reviewer who had only the requirements and the changed plan
+sections. The second review found no fault in the ray loads per column.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +283,27 @@ fix. Where that run is still to be made, the column says what is planned and is 
        on the top-23 database put the worst drop of both nets (1.38% and 1.33%) in the channel between columns
        1 and 2, under the top's 2.0% share.
      - run top-24: worst drop 0.56% on VSS and 0.44% on VDD
+   * - R34
+     - Each SRAM's clock gate is clocked the advance plus its own delay ahead of the registers, and its enable
+       must meet the gate's latch, whose setup is longer than the SRAM's own. With the 60 ps advance and the
+       write and address paths' +44.4 ps at 40 ps advance (run top-26d), the enable could miss.
+     - high
+     - The enable is the SRAM's chip enable, decoded from registers in the strip through a few cells; its slack
+       at the gate is read on the built tree and at every later stage.
+     - run p1 (tree, placement estimates): worst enable slack +29.4 ps at SS (ICGx5 setup 55.1 ps), chip
+       enables +97.6 ps. Routed figures: release run (open)
+   * - R35
+     - An SRAM's gate hangs on a gate tap with register gate copies. The tap step delays the tap by what nine in
+       ten of its groups lack, and a group can only be delayed, so an SRAM group that needs 60 ps less would
+       lose its advance.
+     - high
+     - The tap delay is capped at the lack of any SRAM group on the tap (``clock_repair.tcl``).
+     - run p1 (tree): SRAM clock pins 47.6 to 65.5 ps ahead of the top registers' mean at SS
+   * - R36
+     - The tile's gate copies may cluster registers up to 40 um apart, and in run top-26d a 38 um copy at the
+       top gave 109.8 ps of clock slew at TT against 60 ps. The tile's leaf buffers do not help a gate's own net.
+     - medium
+     - None in this change: the tile's clusters are dense, and every clock pin's slew is measured at each
+       corner and mode on the final layout.
+     - own check ``clock-tree`` (clock-pin slew at every corner); tile experiment e2: 56.5 ps worst over both
+       corners in the flow's final report, 59.5 ps in release 1.0's tile
