@@ -18,6 +18,7 @@ include tb/reset_x.mk
 -include scripts/own_checks.mk
 -include formal/formal.mk
 -include formal/sram_gate.mk
+-include scripts/power.mk
 
 .PHONY: all signoff model-test apb-unit ci ci-flow ci-function early floorplan-check signoff-function
 
