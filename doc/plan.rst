@@ -539,6 +539,39 @@ moves 20 ps from the write paths' setup to the read path's and adds 20 ps to the
 with the earlier outline, the write paths had only about 10 ps at 40 ps.) Registers that the tree builder leaves on a net that also feeds tree cells get
 leaf buffers of their own, in clusters of at most 16 registers within 30 um.
 
+Power at the workload
+---------------------
+
+Release 1.0 takes 239.9 mW at TT on the workload of the top-level bench (run top-29): 16 x 11.74 mW in the
+tiles, 23.9 mW in the SRAMs and 18.2 mW in the top's own cells. Release 1.1 must take at most 216 mW with every
+other target held. The largest parts and what is done about them (``runs/15-power-breakdown.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Part
+     - Release 1.0
+     - Change
+   * - SRAM clock pins
+     - 22.9 mW
+     - The model takes its clock-pin energy on every edge, enabled or not. Each SRAM has its own clock gate,
+       opened by its chip enable, and is clocked only in the cycles that read or write it (15% of the
+       workload's cycles for bank 0, none for bank 1).
+   * - Tile clock tree buffers
+     - 16 x 1.26 mW
+     - BUFx12f above the leaves and BUFx6f leaves instead of BUFx24 at every level, at the same insertion delay.
+   * - Tile input registers
+     - 16 x 0.39 mW
+     - A ray load goes up its own tile's column alone, so a tile captures 157 triangle beats and 120 ray loads
+       in the workload instead of 637 beats.
+   * - Multiply-add units and reciprocal
+     - 16 x 8.4 mW
+     - None. Both units issue in every cycle of a test, so no stage can be gated.
+
+Leakage is 0.3% of the tile's power at TT (0.312 mW per tile at SS, 100 C), so threshold-voltage swaps are
+left to timing repair.
+
 Test
 ----
 
