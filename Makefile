@@ -17,6 +17,7 @@ include tb/reset_x.mk
 -include scripts/checks.mk
 -include scripts/own_checks.mk
 -include formal/formal.mk
+-include scripts/survivors.mk
 
 .PHONY: all signoff model-test apb-unit ci ci-flow ci-function early floorplan-check signoff-function
 
