@@ -133,15 +133,17 @@ draw), they are:
      - Change
      - What it does at the ports
    * - tile, 4 (all)
-     - ``elda_operand_register`` line 17: the ``!rst_n`` term of a hold register's gate enable stuck at 1
+     - ``elda_operand_register`` line 17: ``rst_n`` stuck at 1 in the ``!rst_n`` term of a hold register's gate
+       enable, so the gate opens on ``load`` alone (hold register 34 in every tile; corrected, see below)
      - nothing: the hold register is loaded before each read, so a value loaded in reset is never read
    * - top, 105 (control)
-     - the same term stuck at 0, tile (3,1)
+     - the same term stuck at 0, hold register 31 of tile (3,1)
      - nothing, for the same reason
    * - tile, 100 (control)
-     - ``elda_result_hop`` line 97: ``prefer_own`` resets to 1
-     - the same results in another order after reset; the hop still alternates. The interface gives results in
-       any order, and the plan does not say which side a hop serves first
+     - ``elda_result_hop`` line 97: the take-own branch sets ``prefer_own`` to 1 (corrected, see below), so after
+       the first result taken the hop serves its own queue first whenever both sides wait
+     - the results leave in another order; the block's ports give results in any order, but the plan's rule
+       that a hop alternates when both sides wait is broken
    * - top, 2 (all)
      - ``elda_rcp`` line 44: bit 1 of the exponent stuck at 0 in the NaN test, tile (1,1)
      - nothing: a NaN into the reciprocal comes only with a non-finite matrix row 2 or ray direction, which makes
@@ -172,3 +174,24 @@ as open. Two of them point at the design rather than the benches: the operand re
 reset, where the plan gates registers without a reset by their load condition alone (survivors 4 and 105), and
 the row-3 tiles carry a ``count != 0`` term that the assembled design cannot exercise (survivor 7). Neither was
 changed.
+
+Traced again with committed scripts. ``make survivor-trace`` (``scripts/survivors.mk``, commit ``b224767``, RTL of
+``5f4e0f0``) applies each survivor's change, as the sign-off's ``mutants.csv`` gives it, to a copy of the RTL,
+runs the twelve bench runs of the design and of each survivor under Verilator with the sign-off's plusargs, and
+compares all 174 output ports of the top and the tiles cycle by cycle (538 s from a clean folder, 84 runs, every
+one BENCH PASS). It found no difference for 4, 105, 2 and 7. For 98, ``fill_ready`` differs first (cycle 59 to
+63 in ten runs, 210 in ``reset_both``, 821 in ``apb``). For 100, the hit ports differ after the first reset in
+``backpressure`` (cycle 1935), ``reset_core``, ``reset_apb`` and ``apb``, and in the other runs only before the
+first reset. The same run showed the table above wrong on two counts, now corrected: survivor 4 holds the reset
+term at 0, not 1 (the same effect as 105), and survivor 100 is the take-own branch of line 97, which stops the
+alternation, not a reset value. With ``SURVIVOR_LIST=tile-93``, a mutant that the bench catches, every run
+differs, so the comparer fails on a bad input.
+
+``make survivor-proofs`` (SBY, smtbmc z3, 97 s) proves at the units' ports what can be proved there: the
+operand register copies of 4 and 105 agree once loaded after the last reset cycle, and every read of the 36 hold
+registers outside reset follows such a load (a proof that fails on tile mutant 97); survivor 7's result queue,
+and its queue and hop at a column's end, equal the design while at most four of its results are between the push
+and leaving the hop (the dispatcher's limit, which is an argument, not proved at the top); survivor 2's
+reciprocal equals the design for every operand that is not a NaN. Each proof has a task that must fail and does:
+4 and 105 are not equal at the register's ports from reset, 7 not with a fifth result, 2 not for a NaN operand.
+Survivors 98 and 100 are traced only.
