@@ -114,7 +114,8 @@ ci-flow:
 	$(MAKE) --no-print-directory -j1 early floorplan-check check-placed-tile
 
 ci-function:
-	$(MAKE) --no-print-directory -j1 model-test unit tile-unit reset-x formal-apb-counter formal-apb-counter-mutant signoff-function
+	$(MAKE) --no-print-directory -j1 model-test unit tile-unit reset-x formal-apb-counter formal-apb-counter-mutant \
+	  survivor-proofs signoff-function
 
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow

@@ -203,7 +203,8 @@ Result return
 ~~~~~~~~~~~~~
 
 Each column of tiles is a chain. A tile's hop is a registered valid/ready stage that takes results from its
-north neighbour and from its own queue, alternating when both wait, and passes them south. Row 0 feeds the strip's
+north neighbour and from its own queue and passes them south. When both wait, it takes the side that it did not
+take last, north first after a reset. Row 0 feeds the strip's
 round-robin merge, which feeds the output queue at the east pins. The dispatcher counts each tile's results from
 the read of the leaf's last triangle until the cycle after the result enters the merge, and holds a leaf whose
 tiles have

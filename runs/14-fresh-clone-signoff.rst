@@ -194,4 +194,9 @@ and its queue and hop at a column's end, equal the design while at most four of 
 and leaving the hop (the dispatcher's limit, which is an argument, not proved at the top); survivor 2's
 reciprocal equals the design for every operand that is not a NaN. Each proof has a task that must fail and does:
 4 and 105 are not equal at the register's ports from reset, 7 not with a fifth result, 2 not for a NaN operand.
-Survivors 98 and 100 are traced only.
+Survivor 100 now has the better test: a proof of the hop's rule at its ports (``formal/survivor_100.sby``,
+added to ``survivor-proofs`` and run in ``make ci``) holds for the design, and fails on the survivor in three
+steps (a reset, the own queue taken alone, then both sides waiting: the design takes north, the survivor its
+own queue again). The proof showed the rule narrower than the plan's sentence, which now says what the RTL does:
+when both sides wait the hop takes the side that it did not take last, north first after a reset. Survivor 98
+is traced only.

@@ -187,7 +187,9 @@ def write_unit(name, source, target, keep_name):
     for file, old, new in CHANGES[name]["edits"]:
         if file == unit:
             text = edit(text, old, new, f"{name}: {file}")
-    text = edit(text, "parameter bit SURVIVOR = 0", "parameter bit SURVIVOR = 1", f"{name}: default")
+    # A tile-level change in every tile gives its unit no SURVIVOR parameter.
+    if any(file == unit and PARAMETER in str(new) for file, _, new in CHANGES[name]["edits"]):
+        text = edit(text, "parameter bit SURVIVOR = 0", "parameter bit SURVIVOR = 1", f"{name}: default")
     output = unit
     if not keep_name:
         text = edit(text, re.compile(rf"^module {module}\b", re.M), f"module {module}_survivor", f"{name}: rename")

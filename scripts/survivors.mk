@@ -1,7 +1,7 @@
 # Surviving mutants: port traces and proofs
 
-# Report targets, outside CI: survivor-trace takes about 8 min with three
-# jobs from a clean build folder, survivor-proofs about 1.5 min. The trace
+# survivor-trace is a report target outside CI and takes about 8 min with three
+# jobs from a clean build folder; survivor-proofs runs in make ci, about 1.7 min. The trace
 # fails on a crashed run, a missing or cut trace, an unread line or a port
 # without a trace, and when a survivor fails a bench run or a caught mutant
 # (SURVIVOR_LIST=tile-93) shows no difference. It does not fail on a
@@ -95,7 +95,8 @@ SURVIVOR_PROOFS := \
   formal/survivor_hold_reads.sby:mutant:fail \
   formal/survivor_007.sby:queue:pass formal/survivor_007.sby:queue_cover:pass formal/survivor_007.sby:four:fail \
   formal/survivor_007.sby:chain:pass formal/survivor_007.sby:chain_cover:pass formal/survivor_007.sby:over:fail \
-  formal/survivor_002.sby:finite:pass formal/survivor_002.sby:nan:fail
+  formal/survivor_002.sby:finite:pass formal/survivor_002.sby:nan:fail \
+  formal/survivor_100.sby:alternate:pass formal/survivor_100.sby:cover:pass formal/survivor_100.sby:mutant:fail
 
 $(SURVIVOR_UNIT_DIR)/%_survivor.sv: scripts/survivor_trace.py $(wildcard rtl/*.sv)
 	$(PYTHON) scripts/survivor_trace.py unit $(patsubst %/,%,$(dir $*)) $(@D)
@@ -104,5 +105,10 @@ $(SURVIVOR_UNIT_DIR)/%_survivor.sv: scripts/survivor_trace.py $(wildcard rtl/*.s
 $(SURVIVOR_UNIT_DIR)/tile-97/elda_test_datapath.sv: scripts/survivor_trace.py $(wildcard rtl/*.sv)
 	$(PYTHON) scripts/survivor_trace.py unit tile-97 $(@D) --keep-name
 
-survivor-proofs: $(addprefix $(SURVIVOR_UNIT_DIR)/,$(SURVIVOR_UNITS)) $(SURVIVOR_UNIT_DIR)/tile-97/elda_test_datapath.sv
+# sign-off mutant 100 of the tile, for the failing run of the hop proof
+$(SURVIVOR_UNIT_DIR)/tile-100/elda_result_hop.sv: scripts/survivor_trace.py $(wildcard rtl/*.sv)
+	$(PYTHON) scripts/survivor_trace.py unit tile-100 $(@D) --keep-name
+
+survivor-proofs: $(addprefix $(SURVIVOR_UNIT_DIR)/,$(SURVIVOR_UNITS)) $(SURVIVOR_UNIT_DIR)/tile-97/elda_test_datapath.sv \
+  $(SURVIVOR_UNIT_DIR)/tile-100/elda_result_hop.sv
 	scripts/survivor_proofs.sh $(SURVIVOR_DIR)/proofs $(SURVIVOR_PROOFS)
