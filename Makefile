@@ -132,7 +132,7 @@ ci-flow:
 
 ci-function:
 	$(MAKE) --no-print-directory -j1 model-test unit tile-unit reset-x formal-apb-counter formal-apb-counter-mutant \
-	  formal-sram-gate signoff-function
+	  formal-sram-gate survivor-proofs signoff-function
 
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
