@@ -15,11 +15,15 @@ and the notes for the chip team that places the block are [doc/integration.rst](
 
 ## Status
 
-The block is **signed off**: SIGNOFF PASS at `elda_tile` and `elda_rtu`, and `signoff run --release` gives
-SIGNOFF PASS at both levels (release 1.0, below). Run clean-29 was one `make signoff` from a fresh clone of
-commit `fe17273`, with `build/` a link to an empty folder (2026-12-27 04:24 to 11:03 UTC, 6 h 39 min, record
-`runs/14-fresh-clone-signoff.rst`). It built both levels to GDS and views, every saved stage database the same
-byte for byte as run clean-28's (tile-13, top-28) and the GDS files the same layout, and ended with "signoff passed" (exit 0):
+Release 1.0 is **signed off** (section Release 1.0): SIGNOFF PASS at `elda_tile` and `elda_rtu`, and
+`signoff run --release` gives SIGNOFF PASS at both levels. The branch now carries the power changes of release
+1.1 (section Release 1.1), which no sign-off run has judged yet, so every figure in the table below is release
+1.0's, from runs tile-14 and top-29.
+
+Run clean-29 was one `make signoff` from a fresh clone of commit `fe17273`, with `build/` a link to an empty
+folder (2026-12-27 04:24 to 11:03 UTC, 6 h 39 min, record `runs/14-fresh-clone-signoff.rst`). It built both
+levels to GDS and views, every saved stage database the same byte for byte as run clean-28's (tile-13, top-28)
+and the GDS files the same layout, and ended with "signoff passed" (exit 0):
 
 - `elda_tile`: SIGNOFF PASS (26 passed).
 - `elda_rtu`: SIGNOFF PASS (29 passed): setup +9.6 ps, hold +8.5 ps, no pin over a slew limit, drc, LVS,
@@ -28,9 +32,9 @@ byte for byte as run clean-28's (tile-13, top-28) and the GDS files the same lay
   +5.2 ps at FF), flat clock tree (9; insertion 488.9 to 584.0 ps at SS, skew 95.2 ps at SS and 83.8 ps at
   FF), layout targets (11) and slices (5).
 
-The figures below are those of runs tile-14 and top-29 (clean-29, commit `fe17273`), which are the figures of
-tile-13 and top-28 (clean-28, commit `5650cf0`) exactly; no design input changed between the two commits. The records of clean-28 and of its second sign-off
-are `runs/12-clean-signoff.rst` and `runs/13-release-1.0.rst`.
+The figures of tile-14 and top-29 are those of tile-13 and top-28 (clean-28, commit `5650cf0`) exactly; no design
+input changed between the two commits. The records of clean-28 and of its second sign-off are
+`runs/12-clean-signoff.rst` and `runs/13-release-1.0.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,6 +51,7 @@ are `runs/12-clean-signoff.rst` and `runs/13-release-1.0.rst`.
 | Outline | about 1.1 tall to 1 wide | tile 88.560 x 78.30 um; die 399.24 x 450.20 um, 1.128 (10 um west margin) | tile-14, top-29 (own check) |
 | SLVT share | at most 35% of cells | 0.9% of the design's 453,360 cells (tile 0.8%, the top's own 1.7%) | tile-14, top-29 (own check) |
 | Skew, insertion delay | 100 ps, 595 ps | flat over 77,885 registers: insertion 488.9 to 584.0 ps at SS (308.1 to 391.9 at FF), skew 95.2 ps at SS, 83.8 ps at FF; SRAM clock pins 56 to 64 ps ahead of the top registers' mean by design (plan, section Clock) | top-29 (own check) |
+| Power at TT on the workload | release 1.1: at most 216 mW | 239.9 mW (tiles 16 x 11.74 mW, SRAMs 23.9 mW, the top's own cells the rest) | top-29, tile-14 |
 | Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.50% VDD, 0.38% VSS at 11.74 mW; top 0.50% VDD, 0.54% VSS at 239.9 mW | tile-14, top-29 |
 | Slice registers | within 2 um of their sites after routing | 0 over 2 um, worst 0.000 um | tile-14 (own check) |
 | Layers | tiles to M6, top to M7 | tile routed to M6, top to M7, both with no violation, drc and LVS clean | tile-14, top-29 |
@@ -54,37 +59,53 @@ are `runs/12-clean-signoff.rst` and `runs/13-release-1.0.rst`.
 Closed: the specification and review table, the reference model, the RTL of both levels and its freeze (with one
 later change, the column reset registers), the top-level bench with its workload figure, the sign-off's function
 checks at both levels (coverage 100% of lines and branches, no exclusion), the early sign-off of both levels, the
-sign-off of both levels with the release bars, every own check, and the hand-off views of the top.
+sign-off of both levels with the release bars, every own check, and the hand-off views of the top (all release
+1.0). Since then: a k-induction proof of the APB counters' carry into their upper word (`make
+formal-apb-counter`, in `make ci`, failing on the sign-off's surviving mutant 11); the survivors' port trace as a
+make target (`make survivor-trace`) with proofs at the units' ports (`make survivor-proofs`, in `make ci`),
+among them a proof of the result hop's rule that fails on survivor 100; the interface states the result order
+after a reset and the cycle of a fill credit's return as free; review findings R23 and R32 closed by run top-28.
 
 Open, and noticed:
 
-- Nothing on the pending list. The margins are thin: setup +9.6 ps at SS on the bank select into column 3, the
-  worst data slew 319.8 ps against 320 ps (`place19390/A`), the flat skew 95.2 ps against 100 ps. A change of
-  the layout may need the ECO stage's rounds again.
+- Release 1.1 (section below) is not routed at the top, not signed off and not measured at the top.
+- Release 1.0's margins are thin: setup +9.6 ps at SS on the bank select into column 3, the worst data slew
+  319.8 ps against 320 ps (`place19390/A`), the flat skew 95.2 ps against 100 ps. A change of the layout may
+  need the ECO stage's rounds again.
 - The ECO stage's first round read 33 ps better on placement estimates than routed in top-28 (+10.7 ps
-  estimated, -22.6 ps routed, after adding 389 cells and routing every net again), its second round 1.3 ps
-  (+10.9 estimated, +9.6 routed, after resizing 5 cells and removing one buffer). Which part of the first gap
-  comes from the new nets' estimates and which from the full detailed route of the nets that it did not touch
-  was not separated. The second round closed the gap in top-28, but nothing guarantees that it does. Each round
-  routes every net again in detail (61 to 66 minutes at 12 threads).
-- A fresh-clone `make signoff` took 6 h 39 min on this machine in clean-29 (5 h 34 min in clean-28, on the
-  same thread counts), since each thread ran 1.2 to 1.6 times slower.
-- The sign-off's mutant check passes at both levels, but its survivors had not been answered with better
-  tests, nor listed, before run clean-29's record. In the sign-off of runs clean-28 and clean-29 the tile leaves 1 of 30 drawn mutants
-  and 1 of 20 control mutants (a lost `!rst_n` term of an operand register's gate enable, `elda_operand_register`;
-  the reset value of the result hop's `prefer_own`, `elda_result_hop`), and the top 3 of 30 and 2 of 20 (the
-  reciprocal's NaN test of tile (1,1), `elda_rcp`; bit 2 of tile (3,1)'s result queue count in `head_valid`,
-  `elda_result_queue`; the carry into the upper word of the APB test counter, `elda_apb_regs`; the fill path's
-  credit test, `elda_fill_path`; the `!rst_n` gate term of tile (3,1)'s operand register). The list is in each
-  level's `mutants/mutants.csv` of the sign-off folder. Each was traced at every output port in every bench run: four
-  change no port, one (11) needs 2^32 tests, and two change only what the specification leaves open (the order
-  of results after reset; how soon a fill credit returns), so no test was added
-  (`runs/14-fresh-clone-signoff.rst`, surviving mutants).
+  estimated, -22.6 ps routed, after adding 389 cells and routing every net again), its second round 1.3 ps.
+  Which part of the first gap comes from the new nets' estimates and which from the full detailed route of the
+  nets that it did not touch was not separated. Each round routes every net again in detail (61 to 66 minutes
+  at 12 threads), which keeps a fresh-clone `make signoff` over five hours (6 h 39 min in clean-29).
+- Surviving mutants of the sign-off at both levels (tile 4 and 100; top 2, 7, 11, 98 and 105,
+  `runs/14-fresh-clone-signoff.rst`): 11 and 100 now fail a proof in `make ci`, but the sign-off's mutant check
+  runs only the top-level bench, so they still survive there. 4, 105, 2 and 7 change no port in any bench run
+  and are proved equal at their units' ports under stated conditions (4 and 105 once the register is loaded
+  after reset, 7 with at most four results in flight, 2 for operands that are not a NaN); those conditions rest
+  on arguments, not on proofs at the top. 98 changes only when a fill credit returns, which the interface
+  leaves free.
 - The first `make signoff` of a checkout must run after the pending list matches the layout, or a pending row
   with nothing under it fails the top, as in clean-28.
 
 The records of the runs are in `runs/`; the latest is `runs/14-fresh-clone-signoff.rst`. Each figure names its run,
 and [runs/runs.csv](runs/runs.csv) gives the commit of each run.
+
+## Release 1.1 (in progress)
+
+Release 1.1 takes the block's power at TT on the workload from 239.9 mW to at most 216 mW with every figure of
+release 1.0's table held. Release 1.0's commit stays buildable from its own checkout. The breakdown of release
+1.0 and the judgement of each change are in `runs/15-power-breakdown.rst`; the plan's section Power at the
+workload gives the parts and the changes.
+
+| Change | Where | Judged on | Effect |
+|---|---|---|---|
+| A clock gate at each SRAM, opened by its chip enable | `rtl/elda_sram_256x*.sv`, `flow/elda_rtu/clock_*.tcl` | equivalence proof (`make formal-sram-gate`); tree of run top-31 | SRAMs 23.9 to about 2.8 mW (estimate from the model and the workload's enables); SRAM clock 47.6 to 65.6 ps ahead at SS; worst gate enable +29.4 ps at SS on placement estimates |
+| A ray load goes up its own tile's column alone | `rtl/elda_rtu.sv` | all twelve bench runs; survivor trace of the design | tile 11.302 to 11.074 mW (runs tile-16a, tile-16b); each column's launch gate open 277 cycles instead of 637 |
+| BUFx12f above the tile's leaves and BUFx6f leaf buffers instead of BUFx24 | `flow/elda_tile/config.mk` | routed tile, run tile-16 | tile 11.740 to 11.302 mW; insertion delay at SS 178.2 against 182.1 ps; setup +1.3 ps at SS on the hit record's compare (+10.3 in tile-15) |
+
+Not done yet: the top routed and signed off with these changes, its `power_mw`, the views of the new top and
+their commit, and the release run. The make target `signoff` now runs the tile's sign-off beside the top's flow
+and the own layout checks beside the top's sign-off, which no whole run has timed yet.
 
 ## Release 1.0
 
@@ -111,24 +132,28 @@ Python 3 with the standard library. `make` rebuilds every result from the commit
 make ci
 ```
 
-This runs the model's self-test, the arithmetic unit benches, the four-state reset check, the sign-off's lock,
-design, bench and mutant checks at both levels, the tile flow through placement, the early sign-off of both
-levels, the floorplan check and the placement gate. `.ci/run` installs what it needs and calls it. On this
-machine (15 cores) a run from an empty build folder takes 11 to 16 minutes (14 min 55 s on commit `c79e54b`, 16 min 4 s on `21392eb`, 11 min 8 s on `c9df185`,
-12 min 25 s on `5f13021` beside a global routing run).
+This runs the model's self-test, the arithmetic unit benches, the four-state reset check, the formal proofs
+(the APB counters' carry and the same proof failing on its mutant, the SRAM clock gates against ungated SRAMs,
+and the survivors' unit proofs), the sign-off's lock, design, bench and mutant checks at both levels, the tile
+flow through placement, the early sign-off of both levels, the floorplan check and the placement gate.
+`.ci/run` installs what it needs and calls it. On this machine (15 cores) a run from an empty build folder took
+11 to 16 minutes before the proofs were added (14 min 55 s on commit `c79e54b`); with the APB and SRAM gate
+proofs it took 26 min 34 s on commit `154dfb1`, beside two flow runs on the same machine.
 
 ## Build
 
 | Command | Result |
 |---|---|
 | `make` | both levels to GDS: the tile, its timing views for the top (one corner a session, from the routed tile), then the top (its ECO stage included), then the hand-off views |
-| `make signoff` | `make`, then `signoff run` on the tile and on the top, then the project's own checks; fails if any of them fails |
+| `make signoff` | the tile to GDS and views, then the top's flow with the tile's `signoff run` beside it, then the top's `signoff run` with the own layout checks beside it, then the own timing checks; fails if any of them fails |
 | `make views` | hand-off views of both levels in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC and the SDC resolved in each mode |
 | `make top-eco` | the top's ECO stage alone: two rounds, each on the extracted routed database (repair of slew, load, setup and hold in the flow's mode, the nets of routing violations and of leftover slew routed again, and a new detailed route, or the database passed through when nothing misses), then SLVT swaps of data cells that keep every wire |
 | `make own-checks` | scan shift through every chain, flat timing, flat clock tree, layout targets and the slice check |
 | `make bench` | the top-level bench, every run |
 | `make unit` | the multiply-add and reciprocal benches against the model's vectors |
 | `make reset-x` | the four-state reset check in Icarus |
+| `make survivor-trace`, `make survivor-proofs` | the sign-off's surviving mutants: every output port traced in every bench run, and the proofs at their units' ports |
+| `make gate-activity`, `make power-breakdown`, `make leakage-ss` | every clock gate's open cycles in the workload; the sign-off's power by unit and group; leakage at SS, 100 C |
 
 Each stage is a file rule on its saved database and on a stamp of its inputs' content (`build/stamps/`), so
 `make` restarts from the stage whose inputs changed in content; new file dates alone rebuild nothing. Make
