@@ -104,6 +104,59 @@ operand register gates 185 (157 tests and the reset cycles), and its broadcast i
 beats, the 480 ray loads of all sixteen tiles, of which it uses 30, and the reset cycles. The two multiply-add units issue in every cycle of a test, so no gate can be closed
 there.
 
+Clock gates in the workload
+---------------------------
+
+Share of the workload's 2,055 cycles in which each clock gate of release 1.0 is open (``make gate-activity`` on
+the RTL of ``5f4e0f0``; gates of one kind listed once, the tile's for tile (0,0)):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Gate
+     - Open cycles
+     - Share
+   * - Tile datapath gate (multiply-add units, reciprocal)
+     - 1,786
+     - 86.9%
+   * - Tile broadcast input register
+     - 665
+     - 32.4%
+   * - Tile operand registers (36), ray ID pipe (3), hit record
+     - 185 each
+     - 9.0%
+   * - Tile hop output, skid
+     - 148, 88
+     - 7.2%, 4.3%
+   * - Tile next and current ray
+     - 58 each
+     - 2.8%
+   * - Tile result queue entries (4)
+     - 35 to 36
+     - 1.7%
+   * - Column launch and repeater registers (4 + 4)
+     - 637 each
+     - 31.0%
+   * - Hit queue head
+     - 2,055
+     - 100%
+   * - Hit queue entries (3), hit merge held (4)
+     - 187, 147
+     - 9.1%, 7.2%
+   * - Fill pin, repeater, entries (4)
+     - 957, 628, 157
+     - 46.6%, 30.6%, 7.6%
+   * - Command pin register, entries (8)
+     - 706, 3 to 4
+     - 34.4%, 0.2%
+   * - Ray intake held register
+     - 480
+     - 23.4%
+
+The hit queue's head register and the command and fill pin registers are clocked in more cycles than they take
+a transfer; by their fields' widths they hold about 300 flops together, and they were left as they are.
+
 Levers
 ------
 

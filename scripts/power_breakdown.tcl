@@ -23,16 +23,16 @@ if {$level eq "tile"} {
 } else {
   set units {
     g_row[                       "tiles"
-    u_tri_buffer.g_bank          "triangle buffer SRAMs"
+    u_tri_buffer.g_bank          "triangle buffer SRAMs and their gates"
     u_tri_buffer.                "triangle buffer"
     g_column[                    "launch and repeater registers"
-    u_fill.                      "fill path"
-    u_merge.                     "hit merge"
+    u_fill_path.                 "fill path"
+    u_hit_merge.                 "hit merge"
     u_hit_queue.                 "hit queue"
     u_apb.                       "APB registers"
     u_dispatch.                  "dispatcher"
-    u_intake.                    "ray intake"
-    u_commands.                  "command queue"
+    u_ray_intake.                "ray intake"
+    u_cmd_queue.                 "command queue"
   }
   set other "strip control and ports"
 }
