@@ -302,9 +302,14 @@ between the levels, because their drops add.
      - 0.54%
 
 Power at the workload of the top-level bench (sign-off power check, TT corner, 941 ps, activity of the workload
-run) is 239.9 mW for the block in run top-28 (238.6 mW in run top-26d). In run top-23, at the same total, the SRAMs took 23.9 mW (estimate,
-see below), the top's own cells 16.7 mW and the sixteen tiles the remaining 197.3 mW. For 96 copies that is
-about 22.8 W.
+run) is 239.9 mW for the block in run top-28 (238.6 mW in run top-26d). Of that, the sign-off's
+``macro_power_mw`` of 221.8 mW is the sixteen tiles and the eight SRAMs together, and the top's own cells take
+about 18.1 mW (clock network 7.6, registers 4.0, logic 6.5, the sign-off's groups). The SRAMs are clocked in every cycle in release 1.0, and
+their model takes 1.345 pJ on each clock edge and leaks 0.129 mW, so they take 8 x (2 x 1.345 pJ x 1.0625 GHz
++ 0.129 mW) = 23.9 mW (estimate, see below). That leaves 197.9 mW, or 12.37 mW a tile, against the 11.74 mW
+of the tile's own sign-off (run tile-13); the top's instance report that would show the difference was not
+read. For 96 copies the block takes about 23 W. Release 1.1 clocks each SRAM only when it is read or written
+(see :doc:`plan`, section Power at the workload).
 
 Routing layers
 --------------
@@ -374,7 +379,7 @@ instead of 5%. The following figures rest on that view and are estimates:
 * setup on the SRAM read path into the column launch registers, whose bank select gives the worst setup
   endpoint of run top-28 (+9.6 ps at SS, review finding R22),
 * hold at the SRAM inputs, which are clocked about 60 ps ahead of the common arrival for their 50 ps hold,
-* the SRAM power, 23.9 mW of the block's 237.9 mW (run top-23), and the IR drop figures, which include it.
+* the SRAM power, 23.9 mW of the block's 239.9 mW (run top-28), and the IR drop figures, which include it.
 
 Open items
 ----------
