@@ -543,8 +543,9 @@ leaf buffers of their own, in clusters of at most 16 registers within 30 um.
 Power at the workload
 ---------------------
 
-Release 1.0 takes 239.9 mW at TT on the workload of the top-level bench (run top-29): 16 x 11.74 mW in the
-tiles, 23.9 mW in the SRAMs and 18.2 mW in the top's own cells. Release 1.1 must take at most 216 mW with every
+Release 1.0 takes 239.9 mW at TT on the workload of the top-level bench (run top-29): the sign-off's macro power
+of 221.8 mW for the sixteen tiles and the eight SRAMs (the SRAMs 23.9 mW by their model, each tile 11.74 mW in
+its own sign-off) and 18.1 mW in the top's own cells. Release 1.1 must take at most 216 mW with every
 other target held. The largest parts and what is done about them (``runs/15-power-breakdown.rst``):
 
 .. list-table::

@@ -51,7 +51,7 @@ input changed between the two commits. The records of clean-28 and of its second
 | Outline | about 1.1 tall to 1 wide | tile 88.560 x 78.30 um; die 399.24 x 450.20 um, 1.128 (10 um west margin) | tile-14, top-29 (own check) |
 | SLVT share | at most 35% of cells | 0.9% of the design's 453,360 cells (tile 0.8%, the top's own 1.7%) | tile-14, top-29 (own check) |
 | Skew, insertion delay | 100 ps, 595 ps | flat over 77,885 registers: insertion 488.9 to 584.0 ps at SS (308.1 to 391.9 at FF), skew 95.2 ps at SS, 83.8 ps at FF; SRAM clock pins 56 to 64 ps ahead of the top registers' mean by design (plan, section Clock) | top-29 (own check) |
-| Power at TT on the workload | release 1.1: at most 216 mW | 239.9 mW (tiles 16 x 11.74 mW, SRAMs 23.9 mW, the top's own cells the rest) | top-29, tile-14 |
+| Power at TT on the workload | release 1.1: at most 216 mW | 239.9 mW: the sign-off's macro power 221.8 mW for the tiles and the SRAMs (the SRAMs 23.9 mW by their model), the top's own cells 18.1 mW; 11.74 mW in the tile's own sign-off | top-29, tile-14 |
 | Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.50% VDD, 0.38% VSS at 11.74 mW; top 0.50% VDD, 0.54% VSS at 239.9 mW | tile-14, top-29 |
 | Slice registers | within 2 um of their sites after routing | 0 over 2 um, worst 0.000 um | tile-14 (own check) |
 | Layers | tiles to M6, top to M7 | tile routed to M6, top to M7, both with no violation, drc and LVS clean | tile-14, top-29 |
