@@ -1,9 +1,11 @@
 Power breakdown of release 1.0 and the first levers
 ==================================================
 
-Release 1.0 takes 239.9 mW at TT on the workload (run top-29), about 23 W for the 96 copies in the GPU. This
-record splits that figure by level, unit and group on release 1.0's rebuilt databases, and judges each lever
-that the split points at before any of them is routed at the top.
+Release 1.0 takes 239.9 mW at TT on the workload (run top-29), about 23 W for the 96 copies in the GPU: the
+sign-off's macro power of 221.8 mW for the sixteen tiles and the eight SRAMs, and 18.1 mW in the top's own
+cells. This record splits the tile's figure by unit and group on release 1.0's rebuilt tile, works out the
+SRAMs' part from their model, and judges each lever that the split points at before any of them is routed at
+the top.
 
 Runs
 ----
@@ -184,9 +186,21 @@ worst chip enable +97.6 ps. The tree has 1,494 delay buffers against release 1.0
 
 These figures rest on the SRAMs' typical-only model and are estimates.
 
+Estimate for the block
+----------------------
+
+With the three changes, the SRAMs drop by about 21.1 mW and each tile from 11.740 to 11.074 mW (tile-16b, the
+flow's own tile of commit ``0175e64`` gives the same 11.074 mW). If the top counts each tile at its own
+sign-off's figure, the tiles drop by 10.7 mW; release 1.0's macro power implies 12.37 mW a tile at the top
+against 11.74 in the tile's own run, and at that ratio they drop by 11.2 mW. Either way the block comes to about
+207 mW before the top's own savings on the launch and repeater registers and the broadcast wires, under the
+216 mW goal. This is an estimate; the figure that counts is the top's sign-off on the routed release 1.1.
+
 What was not done
 -----------------
 
-The top's breakdown by unit is not in this record yet. Threshold-voltage swaps, operand isolation and further
+The top's breakdown by unit is not in this record: release 1.0's top was rebuilt (top-30) but its detailed
+route had not finished when this record was written, and the run folders of top-28 and top-29 are gone. Why
+the top counts 12.37 mW a tile against the tile's own 11.74 mW was therefore not read from an instance report. Threshold-voltage swaps, operand isolation and further
 gating inside the multiply-add units were not tried: leakage is 0.3% at TT, and the units issue in every cycle
 of a test.
