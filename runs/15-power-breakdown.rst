@@ -192,8 +192,8 @@ Estimate for the block
 With the three changes, the SRAMs drop by about 21.1 mW and each tile from 11.740 to 11.074 mW (tile-16b, the
 flow's own tile of commit ``0175e64`` gives the same 11.074 mW). If the top counts each tile at its own
 sign-off's figure, the tiles drop by 10.7 mW; release 1.0's macro power implies 12.37 mW a tile at the top
-against 11.74 in the tile's own run, and at that ratio they drop by 11.2 mW. Either way the block comes to about
-207 mW before the top's own savings on the launch and repeater registers and the broadcast wires, under the
+against 11.74 in the tile's own run, and at that ratio they drop by 11.2 mW. Either way the block comes to 207.5 to
+208.1 mW before the top's own savings on the launch and repeater registers and the broadcast wires, under the
 216 mW goal. This is an estimate; the figure that counts is the top's sign-off on the routed release 1.1.
 
 What was not done
