@@ -103,8 +103,11 @@ workload gives the parts and the changes.
 | A ray load goes up its own tile's column alone | `rtl/elda_rtu.sv` | all twelve bench runs; survivor trace of the design | tile 11.302 to 11.074 mW (runs tile-16a, tile-16b); each column's launch gate open 277 cycles instead of 637 |
 | BUFx12f above the tile's leaves and BUFx6f leaf buffers instead of BUFx24 | `flow/elda_tile/config.mk` | routed tile, run tile-16 | tile 11.740 to 11.302 mW; insertion delay at SS 178.2 against 182.1 ps; setup +1.3 ps at SS on the hit record's compare (+10.3 in tile-15) |
 
-Not done yet: the top routed and signed off with these changes, its `power_mw`, the views of the new top and
-their commit, and the release run. The make target `signoff` now runs the tile's sign-off beside the top's flow
+From the SRAMs' model, the workload's enables and the tile's sign-off power (11.074 mW, the flow's tile of
+commit `0175e64`), the block comes to an estimated 207.5 to 208.1 mW against the 216 mW goal, before the top's
+own savings (`runs/15-power-breakdown.rst`). Not done yet: the top routed and signed off with these changes, its
+`power_mw`, the views of the new top and their commit (listed as pending under `elda_rtu:rebuilt`), and the
+release run. The make target `signoff` now runs the tile's sign-off beside the top's flow
 and the own layout checks beside the top's sign-off, which no whole run has timed yet.
 
 ## Release 1.0
