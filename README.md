@@ -68,7 +68,11 @@ after a reset and the cycle of a fill credit's return as free; review findings R
 
 Open, and noticed:
 
-- Release 1.1 (section below) is not routed at the top, not signed off and not measured at the top.
+- Release 1.1 (section below) is not routed at the top, not signed off and not measured at the top. Its tile
+  (the flow's tile of commit `0175e64`) meets setup at SS by only +1.3 ps in the flow's final report, on the hit
+  record's compare, where release 1.0's tile had +10.3 ps.
+- Release 1.0's top counts 12.37 mW a tile inside its 221.8 mW of macro power, if the SRAMs take 23.9 mW,
+  against 11.74 mW in the tile's own sign-off; the instance report that would explain it was not read.
 - Release 1.0's margins are thin: setup +9.6 ps at SS on the bank select into column 3, the worst data slew
   319.8 ps against 320 ps (`place19390/A`), the flat skew 95.2 ps against 100 ps. A change of the layout may
   need the ECO stage's rounds again.
@@ -76,7 +80,9 @@ Open, and noticed:
   estimated, -22.6 ps routed, after adding 389 cells and routing every net again), its second round 1.3 ps.
   Which part of the first gap comes from the new nets' estimates and which from the full detailed route of the
   nets that it did not touch was not separated. Each round routes every net again in detail (61 to 66 minutes
-  at 12 threads), which keeps a fresh-clone `make signoff` over five hours (6 h 39 min in clean-29).
+  at 12 threads), which keeps a fresh-clone `make signoff` over five hours (6 h 39 min in clean-29). Routing
+  only the changed nets in detail is not in the flow yet; `make signoff` now overlaps the tile's sign-off and
+  the own layout checks with the top's work, which no whole run has timed.
 - Surviving mutants of the sign-off at both levels (tile 4 and 100; top 2, 7, 11, 98 and 105,
   `runs/14-fresh-clone-signoff.rst`): 11 and 100 now fail a proof in `make ci`, but the sign-off's mutant check
   runs only the top-level bench, so they still survive there. 4, 105, 2 and 7 change no port in any bench run
