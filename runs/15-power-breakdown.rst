@@ -186,6 +186,41 @@ worst chip enable +97.6 ps. The tree has 1,494 delay buffers against release 1.0
 
 These figures rest on the SRAMs' typical-only model and are estimates.
 
+Release 1.1 candidate
+---------------------
+
+Run p2 builds commit ``0175e64`` (all three changes) with the flow's own thread counts from an empty build
+folder. Its tile (tile-17) gives the same figures as tile-16: setup +1.3 ps and hold +6.4 ps in the flow's final
+report, sign-off power 11.074 mW. Its top (top-32) on the built tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Tree, SS unless noted
+     - top-30 (release 1.0)
+     - top-32
+   * - Groups, delay buffers
+     - 706, 1,155
+     - 557, 1,205
+   * - Register skew at SS, FF
+     - 39.7, 33.5 ps
+     - 42.6, 27.5 ps
+   * - Latest register arrival
+     - 535.1 ps
+     - 527.9 ps
+   * - SRAM clock pins ahead of the top registers' mean
+     - 56.4 to 64.0 ps
+     - 51.7 to 66.2 ps
+   * - Worst setup, hold after the tree's repair
+     - +12.6, +10.0 ps
+     - +11.3, +10.0 ps
+   * - Overflow of the first global route
+     - 75
+     - 97
+
+The rest of run p2 was still running when this record was written.
+
 Estimate for the block
 ----------------------
 

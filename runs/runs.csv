@@ -65,3 +65,5 @@ tile-15,elda_tile,5f4e0f0 (fresh clone; run r10),GDS and views,+10.3 (flow repor
 top-30,elda_rtu,5f4e0f0 (fresh clone; run r10),detailed route (ECO stage not run),+12.6 (tree),0,+10.0 (tree),,,,,"release 1.0 rebuilt for the power breakdown; clock tree: 706 groups, 1155 delay buffers, SRAMs 56.4 to 64.0 ps ahead at SS"
 tile-16,elda_tile,tile-15's placed database with the CTS buffers of 0175e64 (4 threads),final (no GDS),+1.3 (flow report),0,+6.4 (flow report),,0,,,"BUFx12f tree and BUFx6f leaves: tree buffers 1.257 to 0.819 mW; sign-off --only power 11.302 mW with release 1.0's bench (16a), 11.074 mW with ray loads per column (16b)"
 top-31,elda_rtu,3b88d11 (SRAM clock gates; tile-15's views; 6 threads),clock tree,+12.1 (tree),0,+10.0 (tree),,,,,"619 groups, 1494 delay buffers; SRAMs 47.6 to 65.6 ps ahead at SS; worst SRAM gate enable +29.4 ps at SS (placement estimates)"
+tile-17,elda_tile,0175e64 (run p2; make all from a worktree with an empty build folder),GDS and views,+1.3 (flow report),0,+6.4 (flow report),,0,,,"release 1.1 candidate tile: the same figures as tile-16; sign-off --only power 11.074 mW (ray loads per column in the bench)"
+top-32,elda_rtu,0175e64 (run p2),global routing stage (running at the landing),+11.3 (tree),0,+10.0 (tree),97 (first global route; top-30: 75),,,,"release 1.1 candidate top: 557 groups, 1205 delay buffers; skew 42.6 ps at SS and 27.5 at FF on the tree; SRAMs 51.7 to 66.2 ps ahead at SS"
