@@ -106,7 +106,7 @@ workload gives the parts and the changes.
 | Change | Where | Judged on | Effect |
 |---|---|---|---|
 | A clock gate at each SRAM, opened by its chip enable | `rtl/elda_sram_256x*.sv`, `flow/elda_rtu/clock_*.tcl` | equivalence proof (`make formal-sram-gate`); tree of run top-31 | SRAMs 23.9 to about 2.8 mW (estimate from the model and the workload's enables); SRAM clock 47.6 to 65.6 ps ahead at SS; worst gate enable +29.4 ps at SS on placement estimates |
-| A ray load goes up its own tile's column alone | `rtl/elda_rtu.sv` | all twelve bench runs; survivor trace of the design | tile 11.302 to 11.074 mW (runs tile-16a, tile-16b); each column's launch gate open 277 cycles instead of 637 |
+| A ray load goes up its own tile's column alone | `rtl/elda_rtu.sv` | every output port of the top and the tiles equal to release 1.0's in every cycle of the twelve bench runs | tile 11.302 to 11.074 mW (runs tile-16a, tile-16b); each column's launch gate open 277 cycles instead of 637 |
 | BUFx12f above the tile's leaves and BUFx6f leaf buffers instead of BUFx24 | `flow/elda_tile/config.mk` | routed tile, run tile-16 | tile 11.740 to 11.302 mW; insertion delay at SS 178.2 against 182.1 ps; setup +1.3 ps at SS on the hit record's compare (+10.3 in tile-15) |
 
 From the SRAMs' model, the workload's enables and the tile's sign-off power (11.074 mW, the flow's tile of
