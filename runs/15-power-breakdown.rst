@@ -186,7 +186,7 @@ worst chip enable +97.6 ps. The tree has 1,494 delay buffers against release 1.0
 
 These figures rest on the SRAMs' typical-only model and are estimates.
 
-Ports against release 1.0. The RTL of commit ``1a57cfb`` (SRAM gates and ray loads per column) and that of
+Ports against release 1.0. The RTL of commit ``b3369b4`` (SRAM gates and ray loads per column) and that of
 ``5f4e0f0`` (release 1.0) were each traced with ``make survivor-traces SURVIVOR_LIST=`` in a worktree of their
 own (for release 1.0, the worktree's ``rtl/`` checked out from ``5f4e0f0``), and the two sets of traces were
 compared with ``compare_traces`` of ``scripts/survivor_trace.py``: all 174 output ports of the top and the tiles
