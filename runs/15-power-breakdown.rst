@@ -225,8 +225,19 @@ report, sign-off power 11.074 mW. Its top (top-32) on the built tree:
    * - Overflow of the first global route
      - 75
      - 97
+   * - Setup, hold at SS after the global routing stage
+     - +18.3, +15.0 ps
+     - -52.8, +15.0 ps (TNS -408.0 ps)
 
-The rest of run p2 was still running when this record was written.
+After the global routing stage of top-32 the worst setup endpoints are the column launch registers
+(``g_column[0].u_bcast.near_data[328]`` in the stage's repair, which started at -824.4 ps where top-30's started
+at -540.4 ps and ended at -52.8 ps). A timing session of its own on the stage's database, on placement
+estimates, put the worst path on the bank select ``u_tri_buffer.read_bank`` to
+``g_column[3].u_bcast.near_data[19]`` (-33.4 ps), whose launch clock arrives 98 ps after the capture clock
+(three group delay buffers and four tap delay buffers ahead of the bank select's leaf). Whether the SRAM gates,
+the capped tap trim or a different placement causes it was not found. Release 1.0's worst path was the same bank
+select (+9.6 ps after the ECO stage). The detailed route of run p2 was still running when this record was
+written.
 
 Estimate for the block
 ----------------------
@@ -242,7 +253,7 @@ What was not done
 -----------------
 
 The top's breakdown by unit is not in this record: release 1.0's top was rebuilt (top-30) but its detailed
-route had not finished when this record was written, and the run folders of top-28 and top-29 are gone. Why
+route, slowed by the runs beside it, was still in its second iteration after 2 h 20 min and was stopped, and the run folders of top-28 and top-29 are gone. Why
 the top counts 12.37 mW a tile against the tile's own 11.74 mW was therefore not read from an instance report. Threshold-voltage swaps, operand isolation and further
 gating inside the multiply-add units were not tried: leakage is 0.3% at TT, and the units issue in every cycle
 of a test.

@@ -62,8 +62,8 @@ top-29,elda_rtu,fe17273,sign-off (SIGNOFF PASS; 29 passed) and own checks passed
 mutant-trace,both,20053cf,"signoff run --only bench,mutants at each level, then every output port of each survivor's twelve bench runs compared cycle by cycle with the design's (scripts not committed)",,,,,,,,"7 survivors (tile 4, 100; top 2, 7, 11, 98, 105): 4 change no port, 11 needs 2^32 tests, 100 and 98 change only what the specification leaves open; no test added (runs/14-fresh-clone-signoff.rst)"
 m7-check,elda_rtu,fe17273,"M7 wire length by tile row on clean-28's routed database (OpenROAD Python, script not committed)",,,,,,,,"upright M7 over rows 0 to 3: 1,663 / 1,489 / 1,361 / 13 nets; tile pins on the south edges, so no net passes over row 3 (runs/14-fresh-clone-signoff.rst)"
 tile-15,elda_tile,5f4e0f0 (fresh clone; run r10),GDS and views,+10.3 (flow report),0,+5.2 (flow report),,0,,,"release 1.0 rebuilt (the earlier builds were gone); sign-off --only power 11.7403 mW as tile-14; breakdown in runs/15-power-breakdown.rst"
-top-30,elda_rtu,5f4e0f0 (fresh clone; run r10),detailed route (ECO stage not run),+12.6 (tree),0,+10.0 (tree),,,,,"release 1.0 rebuilt for the power breakdown; clock tree: 706 groups, 1155 delay buffers, SRAMs 56.4 to 64.0 ps ahead at SS"
+top-30,elda_rtu,5f4e0f0 (fresh clone; run r10),detailed route (stopped in its second iteration),+18.3 (global routing stage),0,+15.0 (global routing stage),75 (first global route),"12,794 after the first detailed route iteration",,,"release 1.0 rebuilt for the power breakdown; stopped at the landing, its detailed route slowed by the runs beside it; clock tree: 706 groups, 1155 delay buffers, SRAMs 56.4 to 64.0 ps ahead at SS"
 tile-16,elda_tile,tile-15's placed database with the CTS buffers of 0175e64 (4 threads),final (no GDS),+1.3 (flow report),0,+6.4 (flow report),,0,,,"BUFx12f tree and BUFx6f leaves: tree buffers 1.257 to 0.819 mW; sign-off --only power 11.302 mW with release 1.0's bench (16a), 11.074 mW with ray loads per column (16b)"
 top-31,elda_rtu,3b88d11 (SRAM clock gates; tile-15's views; 6 threads),clock tree,+12.1 (tree),0,+10.0 (tree),,,,,"619 groups, 1494 delay buffers; SRAMs 47.6 to 65.6 ps ahead at SS; worst SRAM gate enable +29.4 ps at SS (placement estimates)"
 tile-17,elda_tile,0175e64 (run p2; make all from a worktree with an empty build folder),GDS and views,+1.3 (flow report),0,+6.4 (flow report),,0,,,"release 1.1 candidate tile: the same figures as tile-16; sign-off --only power 11.074 mW (ray loads per column in the bench)"
-top-32,elda_rtu,0175e64 (run p2),global routing stage (running at the landing),+11.3 (tree),0,+10.0 (tree),97 (first global route; top-30: 75),,,,"release 1.1 candidate top: 557 groups, 1205 delay buffers; skew 42.6 ps at SS and 27.5 at FF on the tree; SRAMs 51.7 to 66.2 ps ahead at SS"
+top-32,elda_rtu,0175e64 (run p2),global routing stage (detailed route running at the landing),-52.8 (global routing stage; top-30: +18.3),-408.0,+15.0 (global routing stage),97 (first global route; top-30: 75),,,,"release 1.1 candidate top: tree 557 groups, 1205 delay buffers, skew 42.6 ps at SS and 27.5 at FF, SRAMs 51.7 to 66.2 ps ahead at SS, setup +11.3; after the global routing stage the column launch registers (near_data) miss setup; cause not found"

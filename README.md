@@ -68,7 +68,9 @@ after a reset and the cycle of a fill credit's return as free; review findings R
 
 Open, and noticed:
 
-- Release 1.1 (section below) is not routed at the top, not signed off and not measured at the top. Its tile
+- Release 1.1 (section below) is not routed at the top, not signed off and not measured at the top. After the
+  global routing stage its top (run top-32) misses setup at SS by 52.8 ps on the column launch registers, where
+  release 1.0's had +18.3 ps at the same stage; the cause was not found (`runs/15-power-breakdown.rst`). Its tile
   (the flow's tile of commit `0175e64`) meets setup at SS by only +1.3 ps in the flow's final report, on the hit
   record's compare, where release 1.0's tile had +10.3 ps.
 - Release 1.0's top counts 12.37 mW a tile inside its 221.8 mW of macro power, if the SRAMs take 23.9 mW,
