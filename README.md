@@ -16,7 +16,7 @@ and the notes for the chip team that places the block are [doc/integration.rst](
 ## Status
 
 Release 1.0 is **signed off** (section Release 1.0): SIGNOFF PASS at `elda_tile` and `elda_rtu`, and
-`signoff run --release` gives SIGNOFF PASS at both levels. The branch now carries the power changes of release
+`signoff run --release` gives SIGNOFF PASS at both levels. Main now carries the power changes of release
 1.1 (section Release 1.1), which no sign-off run has judged yet, so every figure in the table below is release
 1.0's, from runs tile-14 and top-29.
 
@@ -124,7 +124,7 @@ Release 1.0 is the block built from commit `5650cf0` by run clean-28 (one `make 
 `runs/12-clean-signoff.rst`); the later commits up to the release change no design input, only the pending
 list, the committed views, the records and the documents. Release record: `runs/13-release-1.0.rst`.
 
-- Verdicts: `signoff run --release` gives SIGNOFF PASS at `elda_tile` (27 passed, commit `5650cf0`, whose tile configuration and inputs every later commit keeps) and at `elda_rtu` (31 passed, `lock`, `rebuilt` and `record` among them, commit `bd493ec`), both on the build of run clean-28.
+- Verdicts: `signoff run --release` gives SIGNOFF PASS at `elda_tile` (27 passed, commit `5650cf0`, whose tile configuration and inputs the commits up to `5f4e0f0` keep) and at `elda_rtu` (31 passed, `lock`, `rebuilt` and `record` among them, commit `bd493ec`), both on the build of run clean-28.
 - Hand-off views: `views/elda_rtu.lef`, `views/elda_rtu_slow.lib` and `views/elda_rtu_fast.lib` are those of run
   top-28, and the sign-off's `rebuilt` check compares them with the ones that `make views` writes in
   `build/views/elda_rtu/`. GDS, netlist, SPEF and the SDC by mode are written there by `make views` and are not
