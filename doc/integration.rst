@@ -10,7 +10,9 @@ The figures and views below are those of run top-28 (the top) and tile-13 (the t
 signoff`` from a fresh clone (run clean-28, commit ``5650cf0``). Both levels give SIGNOFF PASS on that build, also with
 the release bars (release 1.0; see the README and ``runs/13-release-1.0.rst``). The LEF and the Liberty models of top-28 are committed under ``views/``.
 Figures that no run of the current outline has measured come from run top-25 (5 um west margin) or run
-tile-11, and each names its run.
+tile-11, and each names its run. Release 1.1, in progress, clocks each SRAM through a clock gate of its own,
+sends each ray load up its own tile's column alone and builds the tile's tree from smaller buffers. Its views
+are not built yet, so none of its figures stands here.
 
 
 Outline
