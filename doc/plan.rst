@@ -589,8 +589,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``8c801eb``. Its RTL is that of commit ``c430a6e``, and every later change to
-``rtl/`` needs a reason from a report, a review finding or a failing test. Since the freeze, one change was made:
-the column reset registers and the per-column valid registers of the broadcast (review findings R23 and R28).
+``rtl/`` needs a reason from a report, a review finding or a failing test. Since the freeze, the column reset
+registers and the per-column valid registers of the broadcast were added (review findings R23 and R28), and for
+release 1.1 the SRAMs' clock gates and the ray loads per column (section Power at the workload, findings R34 and
+R35).
 The outlines are those derived above at 58% on the routed cells of the frozen RTL: the tile is 88.560 x 78.30 um
 (core 88.128 x 77.76 um) and the die 399.24 x 450.20 um. The first outline (88.560 x 75.60 um, die 394.24 x
 439.40 um) gave 60.2% in the routed tile of run tile-10 and was replaced.
