@@ -83,7 +83,9 @@ Open, and noticed:
   Which part of the first gap comes from the new nets' estimates and which from the full detailed route of the
   nets that it did not touch was not separated. Each round routes every net again in detail (61 to 66 minutes
   at 12 threads), which keeps a fresh-clone `make signoff` over five hours (6 h 39 min in clean-29). Routing
-  only the changed nets in detail is not in the flow yet; `make signoff` now overlaps the tile's sign-off and
+  only the changed nets in detail worked on copies of the tile's routed database with no new marker, but saved
+  less than the pin access and the router's first passes cost (`runs/16-eco-incremental-route.rst`); it is not
+  in the flow and was not tried at the top; `make signoff` now overlaps the tile's sign-off and
   the own layout checks with the top's work, which no whole run has timed.
 - Surviving mutants of the sign-off at both levels (tile 4 and 100; top 2, 7, 11, 98 and 105,
   `runs/14-fresh-clone-signoff.rst`): 11 and 100 now fail a proof in `make ci`, but the sign-off's mutant check
