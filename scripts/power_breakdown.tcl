@@ -46,22 +46,21 @@ proc unit_of {name} {
 
 proc plain {name} { string map {\\ {}} $name }
 
-# Sort the instances: macros, clock gates, registers, clock tree cells and logic
+# Sort the instances: macros, clock gates, registers, clock tree cells and
+# logic. The data inputs of registers, gates and macros seed the search below.
 set kind [dict create]
 set unit [dict create]
+set queue {}
 foreach inst [$block getInsts] {
   set name [plain [$inst getName]]
   set master [$inst getMaster]
   set cell [$master getName]
   if {[$master isBlock]} {
     dict set kind $name macro
-    dict set unit $name [unit_of $name]
   } elseif {[string match ICG* $cell]} {
     dict set kind $name gate
-    dict set unit $name [unit_of $name]
   } elseif {[regexp {^(SDF|DFF)} $cell]} {
     dict set kind $name register
-    dict set unit $name [unit_of $name]
   } else {
     set clock 0
     foreach iterm [$inst getITerms] {
@@ -70,21 +69,18 @@ foreach inst [$block getInsts] {
       }
     }
     dict set kind $name [expr {$clock ? "tree" : "logic"}]
+    continue
   }
-}
-
-# Give each logic cell the unit of the register, gate or macro input that it
-# feeds through the fewest cells: a search backwards from all of them at once
-set queue {}
-foreach inst [$block getInsts] {
-  set name [plain [$inst getName]]
-  if {[dict get $kind $name] ni {register gate macro}} continue
+  dict set unit $name [unit_of $name]
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
     lappend queue [list [$iterm getNet] [dict get $unit $name]]
   }
 }
+
+# Give each logic cell the unit of the register, gate or macro input that it
+# feeds through the fewest cells: a search backwards from all of them at once
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
     lappend queue [list [$bterm getNet] "ports"]
@@ -117,6 +113,9 @@ gets $table header
 set sums [dict create]
 set groups [dict create]
 set unread 0
+proc lookup {table args} {
+  expr {[dict exists $table {*}$args] ? [dict get $table {*}$args] : 0.0}
+}
 while {[gets $table line] >= 0} {
   lassign [split $line \t] name cell internal switching leakage total
   if {![dict exists $kind $name]} {
@@ -132,8 +131,8 @@ while {[gets $table line] >= 0} {
     set owner "unreached logic"
   }
   foreach field {internal switching leakage total} value [list $internal $switching $leakage $total] {
-    dict set sums $owner $group $field [expr {[expr {[dict exists $sums $owner $group $field] ? [dict get $sums $owner $group $field] : 0.0}] + $value}]
-    dict set groups $group $field [expr {[expr {[dict exists $groups $group $field] ? [dict get $groups $group $field] : 0.0}] + $value}]
+    dict set sums $owner $group $field [expr {[lookup $sums $owner $group $field] + $value}]
+    dict set groups $group $field [expr {[lookup $groups $group $field] + $value}]
   }
 }
 close $table
@@ -143,16 +142,13 @@ if {$unread} {
 
 # Print mW by unit (macro, gates, registers, logic, clock tree) and by group
 proc mw {value} { format %7.3f [expr {$value * 1e3}] }
-proc field {sums owner group name} {
-  expr {[dict exists $sums $owner $group $name] ? [dict get $sums $owner $group $name] : 0.0}
-}
 puts [format "%-36s %7s %7s %7s %7s %7s %7s" unit macro gates regs logic tree total]
 set grand 0.0
 foreach owner [lsort [dict keys $sums]] {
   set row {}
   set sum 0.0
   foreach group {macro gate register logic tree} {
-    set value [field $sums $owner $group total]
+    set value [lookup $sums $owner $group total]
     lappend row [mw $value]
     set sum [expr {$sum + $value}]
   }
@@ -165,7 +161,7 @@ puts [format "%-36s %9s %9s %9s %9s" group internal switching leakage total]
 foreach group {macro gate tree register logic} {
   set row {}
   foreach name {internal switching leakage total} {
-    lappend row [format %9s [mw [expr {[dict exists $groups $group $name] ? [dict get $groups $group $name] : 0.0}]]]
+    lappend row [format %9s [mw [lookup $groups $group $name]]]
   }
   puts [format "%-36s %s" $group [join $row " "]]
 }
