@@ -198,7 +198,8 @@ Release 1.1 candidate
 
 Run p2 builds commit ``0175e64`` (all three changes) with the flow's own thread counts from an empty build
 folder. Its tile (tile-17) gives the same figures as tile-16: setup +1.3 ps and hold +6.4 ps in the flow's final
-report, sign-off power 11.074 mW. Its top (top-32) on the built tree:
+report, sign-off power 11.074 mW. Its worst setup endpoints are in ``runs/paths/tile-17-elda_tile-setup-flow.txt`` and
+its routed layout in ``doc/images/elda_tile_routed_tile-17.png``. Its top (top-32) on the built tree:
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +234,8 @@ After the global routing stage of top-32 the worst setup endpoints are the colum
 (``g_column[0].u_bcast.near_data[328]`` in the stage's repair, which started at -824.4 ps where top-30's started
 at -540.4 ps and ended at -52.8 ps). A timing session of its own on the stage's database, on placement
 estimates, put the worst path on the bank select ``u_tri_buffer.read_bank`` to
-``g_column[3].u_bcast.near_data[19]`` (-33.4 ps), whose launch clock arrives 98 ps after the capture clock
+``g_column[3].u_bcast.near_data[19]`` (-33.4 ps, ``runs/paths/top-32-elda_rtu-setup-grt.txt``), whose launch clock
+arrives 98 ps after the capture clock
 (three group delay buffers and four tap delay buffers ahead of the bank select's leaf). Whether the SRAM gates,
 the capped tap trim or a different placement causes it was not found. Release 1.0's worst path was the same bank
 select (+9.6 ps after the ECO stage). The detailed route of run p2 was still running when this record was
