@@ -238,8 +238,8 @@ estimates, put the worst path on the bank select ``u_tri_buffer.read_bank`` to
 arrives 98 ps after the capture clock
 (three group delay buffers and four tap delay buffers ahead of the bank select's leaf). Whether the SRAM gates,
 the capped tap trim or a different placement causes it was not found. Release 1.0's worst path was the same bank
-select (+9.6 ps after the ECO stage). The detailed route of run p2 was still running when this record was
-written.
+select (+9.6 ps after the ECO stage). The detailed route of run p2 was stopped at 50% of its first
+iteration, with the session.
 
 Estimate for the block
 ----------------------

@@ -66,7 +66,7 @@ top-30,elda_rtu,5f4e0f0 (fresh clone; run r10),detailed route (stopped in its se
 tile-16,elda_tile,tile-15's placed database with the CTS buffers of 0175e64 (4 threads),final (no GDS),+1.3 (flow report),0,+6.4 (flow report),,0,,,"BUFx12f tree and BUFx6f leaves: tree buffers 1.257 to 0.819 mW; sign-off --only power 11.302 mW with release 1.0's bench (16a), 11.074 mW with ray loads per column (16b)"
 top-31,elda_rtu,3b88d11 (SRAM clock gates; tile-15's views; 6 threads),clock tree,+12.1 (tree),0,+10.0 (tree),,,,,"619 groups, 1494 delay buffers; SRAMs 47.6 to 65.6 ps ahead at SS; worst SRAM gate enable +29.4 ps at SS (placement estimates)"
 tile-17,elda_tile,0175e64 (run p2; make all from a worktree with an empty build folder),GDS and views,+1.3 (flow report),0,+6.4 (flow report),,0,,,"release 1.1 candidate tile: the same figures as tile-16; sign-off --only power 11.074 mW (ray loads per column in the bench)"
-top-32,elda_rtu,0175e64 (run p2),global routing stage (detailed route running at the landing),-52.8 (global routing stage; top-30: +18.3),-408.0,+15.0 (global routing stage),97 (first global route; top-30: 75),,,,"release 1.1 candidate top: tree 557 groups, 1205 delay buffers, skew 42.6 ps at SS and 27.5 at FF, SRAMs 51.7 to 66.2 ps ahead at SS, setup +11.3; after the global routing stage the column launch registers (near_data) miss setup; cause not found"
+top-32,elda_rtu,0175e64 (run p2),global routing stage (detailed route stopped at 50% of its first iteration at the landing),-52.8 (global routing stage; top-30: +18.3),-408.0,+15.0 (global routing stage),97 (first global route; top-30: 75),,,,"release 1.1 candidate top: tree 557 groups, 1205 delay buffers, skew 42.6 ps at SS and 27.5 at FF, SRAMs 51.7 to 66.2 ps ahead at SS, setup +11.3; after the global routing stage the column launch registers (near_data) miss setup; cause not found"
 eco-drt-16,elda_tile,experiments on copies of tile-15's routed database (scripts not committed; 4 threads),detailed route of the changed nets only,,,,,"0 new markers with the other nets' wires and guides kept (171 and 34 changed nets)",,,"plain detailed_route keeps existing wires in this OpenROAD version; pin access and the first two iterations over the whole grid keep the time at 15 to 20 minutes on the tile (runs/16-eco-incremental-route.rst)"
 survivor-trace-2,both,b224767 (scripts) on the RTL of 5f4e0f0,"make survivor-trace and make survivor-proofs (Verilator, sign-off plusargs; SBY smtbmc z3)",,,,,,,,"84 runs BENCH PASS; 4, 105, 2, 7 change no port; 98 and 100 differ (fill_ready; result order); caught mutant tile-93 differs in all runs; corrected the record's descriptions of 4 and 100 (runs/14-fresh-clone-signoff.rst)"
 rtl-trace-11,elda_rtu,RTL of b3369b4 against the RTL of 5f4e0f0,"make survivor-traces SURVIVOR_LIST= in a worktree of each, traces compared with survivor_trace.py",,,,,,,,"all 174 output ports of the top and the tiles equal in every cycle of all twelve bench runs (SRAM gates and ray loads per column; runs/15-power-breakdown.rst)"
