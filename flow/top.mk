@@ -20,7 +20,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONF
   OBJECTS_DIR=$(TOP_WORK)/objects NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(if $(TILE_VIEWS),TILE_VIEWS=$(abspath $(TILE_VIEWS)))
 
-.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-detail-route top-final
+.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-grt-detour top-route top-detail-route top-final
 
 top-synth:
 	@test -n "$(FLOW_HOME)" || { echo "top-synth: FLOW_HOME is not set"; exit 1; }
@@ -58,9 +58,18 @@ endif
 # routing, antenna repair and filler cells
 TOP_GRT_SCRIPT := $(abspath flow/elda_rtu/global_route_stage.tcl)
 
+TOP_DETOUR_SCRIPT := $(abspath flow/elda_rtu/detour_stage.tcl)
+
 top-grt:
-	rm -f $(TOP_RESULTS)/5_1_grt.odb
+	rm -f $(TOP_RESULTS)/5_1_grt_stage.odb $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_GRT_SCRIPT) RUN_LOG_NAME_STEM=5_1_grt
+	test -f $(TOP_RESULTS)/5_1_grt_stage.odb
+	$(MAKE) --no-print-directory -f flow/top.mk top-grt-detour
+
+# Repeater chains off the straight line laid again on the stage's result
+top-grt-detour:
+	rm -f $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DETOUR_SCRIPT) RUN_LOG_NAME_STEM=5_1_grt_detour
 	test -f $(TOP_RESULTS)/5_1_grt.odb
 
 top-route: top-grt

@@ -284,29 +284,25 @@ elda_pin_obstructions_destroy $pin_obstructions
 $tile_master setType BLOCK
 report_step "wire removal and global route"
 
-# Route every net again in detail from its guides: the changed nets from the
-# global routes just made, the others from those of the routing stage. Kept
-# wires with guides only on the changed nets did not work: on the routed
-# database of run top-25 the detailed router's first iteration ripped up
-# the kept wires inside each window, and its violations grew to 26,291 at
-# 40% of that iteration (3,811 at the same point of the full route), so the
-# round was stopped. A full detailed route from the guides costs what the
-# routing stage's does.
+# Route in detail only the nets without wires, each from its new global
+# route, and keep every other net's wires and guides. On copies of the tile's
+# routed database this left no new violation and no open (runs record
+# "Detailed routing of changed nets only, tried on the tile"). Keeping the
+# wires with guides on the changed nets alone had failed on the routed
+# database of run top-25 (26,291 violations at 40% of the first iteration).
 set unguided {}
-set destroyed 0
+set unrouted 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
   set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {$pins > 1 && ![llength [$net getGuides]]} { lappend unguided [$net getName] }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
+  if {$pins < 2} continue
+  incr unrouted
+  if {![llength [$net getGuides]]} { lappend unguided [$net getName] }
 }
 if {[llength $unguided]} {
   error "eco: [llength $unguided] nets have no global route: [lrange $unguided 0 9]"
 }
-utl::report "eco: wires removed from $destroyed more nets; every net to route has guides"
+utl::report "eco: $unrouted nets to route in detail, each with guides; the other nets keep their wires"
 if {[env_var_equals ELDA_ECO_STOP_BEFORE_ROUTE 1]} {
   utl::report "eco: stopped before detailed routing (ELDA_ECO_STOP_BEFORE_ROUTE)"
   exit

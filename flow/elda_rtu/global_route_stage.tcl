@@ -107,5 +107,6 @@ elda_pin_obstructions_destroy $pin_obstructions
 set tile_master [[ord::get_db] findMaster elda_tile]
 $tile_master setType BLOCK
 
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+# The detour step (detour_stage.tcl) reads this result and writes 5_1_grt
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_stage.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_stage.sdc
