@@ -68,11 +68,16 @@ after a reset and the cycle of a fill credit's return as free; review findings R
 
 Open, and noticed:
 
-- Release 1.1 (section below) is not routed at the top, not signed off and not measured at the top. After the
-  global routing stage its top (run top-32) misses setup at SS by 52.8 ps on the column launch registers, where
-  release 1.0's had +18.3 ps at the same stage; the cause was not found (`runs/15-power-breakdown.rst`). Its tile
-  (the flow's tile of commit `0175e64`) meets setup at SS by only +1.3 ps in the flow's final report, on the hit
-  record's compare, where release 1.0's tile had +10.3 ps.
+- Release 1.1 (section below) is not signed off and not measured at the top. Its top missed setup at SS by
+  52.8 ps after the global routing stage (run top-32): the stage's repair had buffered 25 nets along detoured
+  global routes, the worst 624 um for 183 um direct. A step after the stage now lays such chains again on the
+  straight line (-14.9 ps on the same routes, `runs/17-release-1.1-top.rst`). Run top-33 routed that result
+  in detail with no violation in 2 h 41 min; on its extracted wires it misses setup at SS by 64.5 ps and hold by
+  8.8 ps at FF, with 72 pins over the slew limit, and its first ECO round (+13.8 ps of setup on the estimates,
+  602 nets to route) was in its detailed route at this landing. Its tile (the flow's tile of commit `0175e64`,
+  run tile-17) passed every sign-off item in a separate run without `--record` (setup +1.3 ps at SS on the
+  hit record's compare, where release 1.0's tile had +10.3 ps; power 11.074 mW), whose one failure is the
+  `record` item against release 1.0's recorded 11.74 mW.
 - Release 1.0's top counts 12.37 mW a tile inside its 221.8 mW of macro power, if the SRAMs take 23.9 mW,
   against 11.74 mW in the tile's own sign-off; the instance report that would explain it was not read.
 - Release 1.0's margins are thin: setup +9.6 ps at SS on the bank select into column 3, the worst data slew
@@ -81,12 +86,14 @@ Open, and noticed:
 - The ECO stage's first round read 33 ps better on placement estimates than routed in top-28 (+10.7 ps
   estimated, -22.6 ps routed, after adding 389 cells and routing every net again), its second round 1.3 ps.
   Which part of the first gap comes from the new nets' estimates and which from the full detailed route of the
-  nets that it did not touch was not separated. Each round routes every net again in detail (61 to 66 minutes
-  at 12 threads), which keeps a fresh-clone `make signoff` over five hours (6 h 39 min in clean-29). Routing
-  only the changed nets in detail worked on copies of the tile's routed database with no new marker, but saved
-  less than the pin access and the router's first passes cost (`runs/16-eco-incremental-route.rst`); it is not
-  in the flow and was not tried at the top; `make signoff` now overlaps the tile's sign-off and
-  the own layout checks with the top's work, which no whole run has timed.
+  nets that it did not touch was not separated. Each round of release 1.0 routed every net again in detail (61 to 66
+  minutes at 12 threads), which kept a fresh-clone `make signoff` over five hours (6 h 39 min in clean-29).
+  Routing only the changed nets in detail worked on copies of the tile's routed database with no new marker
+  (`runs/16-eco-incremental-route.rst`), and the ECO stage now does so (commit `5d86933`). In the first top to
+  run it (top-33, round 1) the router still took 6 minutes for the first tenth of its pass over the grid, as
+  a full route does, with far fewer violations to repair. On the machine of this landing the top's detailed routing is far slower than in clean-28: its first
+  iteration alone took 64 minutes in run top-33 and 65 in top-30 (release 1.0 rebuilt). `make signoff` now
+  overlaps the tile's sign-off and the own layout checks with the top's work, which no whole run has timed.
 - Surviving mutants of the sign-off at both levels (tile 4 and 100; top 2, 7, 11, 98 and 105,
   `runs/14-fresh-clone-signoff.rst`): 11 and 100 now fail a proof in `make ci`, but the sign-off's mutant check
   runs only the top-level bench, so they still survive there. 4, 105, 2 and 7 change no port in any bench run
@@ -97,7 +104,7 @@ Open, and noticed:
 - The first `make signoff` of a checkout must run after the pending list matches the layout, or a pending row
   with nothing under it fails the top, as in clean-28.
 
-The records of the runs are in `runs/`; the latest is `runs/14-fresh-clone-signoff.rst`. Each figure names its run,
+The records of the runs are in `runs/`; the latest is `runs/17-release-1.1-top.rst`. Each figure names its run,
 and [runs/runs.csv](runs/runs.csv) gives the commit of each run.
 
 ## Release 1.1 (in progress)
@@ -115,9 +122,17 @@ workload gives the parts and the changes.
 
 From the SRAMs' model, the workload's enables and the tile's sign-off power (11.074 mW, the flow's tile of
 commit `0175e64`), the block comes to an estimated 207.5 to 208.1 mW against the 216 mW goal, before the top's
-own savings (`runs/15-power-breakdown.rst`). Not done yet: the top routed and signed off with these changes, its
-`power_mw`, the views of the new top and their commit (listed as pending under `elda_rtu:rebuilt`), and the
-release run. The make target `signoff` now runs the tile's sign-off beside the top's flow
+own savings (`runs/15-power-breakdown.rst`).
+
+Two flow changes came with it. After the top's global routing stage, a step of its own
+(`flow/elda_rtu/detour_stage.tcl`) lays again on the straight line every repeater chain that runs more than
+1.5 times its direct distance plus 50 um, which took the top from -52.8 to -14.9 ps of setup on the global
+routes of run top-32 (`runs/17-release-1.1-top.rst`). The ECO rounds route in detail only the nets whose
+wires they removed and keep every other net's wires, as tried on the tile in `runs/16-eco-incremental-route.rst`.
+
+Not done yet: the top's ECO rounds and sign-off with these changes (run top-33 was in its first ECO round at
+this landing), its `power_mw`, the views of the new top and their commit (listed as pending under
+`elda_rtu:rebuilt`), and the release run. The make target `signoff` now runs the tile's sign-off beside the top's flow
 and the own layout checks beside the top's sign-off, which no whole run has timed yet.
 
 ## Release 1.0
@@ -160,7 +175,8 @@ proofs it took 26 min 34 s on commit `154dfb1`, beside two flow runs on the same
 | `make` | both levels to GDS: the tile, its timing views for the top (one corner a session, from the routed tile), then the top (its ECO stage included), then the hand-off views |
 | `make signoff` | the tile to GDS and views, then the top's flow with the tile's `signoff run` beside it, then the top's `signoff run` with the own layout checks beside it, then the own timing checks; fails if any of them fails |
 | `make views` | hand-off views of both levels in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC and the SDC resolved in each mode |
-| `make top-eco` | the top's ECO stage alone: two rounds, each on the extracted routed database (repair of slew, load, setup and hold in the flow's mode, the nets of routing violations and of leftover slew routed again, and a new detailed route, or the database passed through when nothing misses), then SLVT swaps of data cells that keep every wire |
+| `make top-grt` | the top's global routing stage, then the detour step, which lays again on the straight line every repeater chain that the stage's repair strung along a detoured route |
+| `make top-eco` | the top's ECO stage alone: two rounds, each on the extracted routed database (repair of slew, load, setup and hold in the flow's mode, the nets of routing violations and of leftover slew routed again, and a detailed route of the nets without wires, or the database passed through when nothing misses), then SLVT swaps of data cells that keep every wire |
 | `make own-checks` | scan shift through every chain, flat timing, flat clock tree, layout targets and the slice check |
 | `make bench` | the top-level bench, every run |
 | `make unit` | the multiply-add and reciprocal benches against the model's vectors |
@@ -176,7 +192,8 @@ tile took 29 minutes to GDS and views; the top 11 minutes to its tree, 41 minute
 detailed routing, about an hour for each of the two ECO rounds (most of it the round's detailed route), and 8
 minutes for the final stage and views; the sign-off took about 10 minutes for the tile and 33 for the top (drc 32
 of them), and the own checks 19. The whole run took 5 h 34 min. Run clean-29, the same build on a slower day of
-the machine, took 6 h 39 min (`runs/14-fresh-clone-signoff.rst`).
+the machine, took 6 h 39 min (`runs/14-fresh-clone-signoff.rst`). On the machine of run top-33 the top's
+detailed routing alone took 2 h 41 min (`runs/17-release-1.1-top.rst`).
 
 ## Layout of the repository
 
