@@ -75,9 +75,9 @@ Open, and noticed:
   in detail with no violation in 2 h 41 min; on its extracted wires it misses setup at SS by 64.5 ps and hold by
   8.8 ps at FF, with 72 pins over the slew limit, and its first ECO round (+13.8 ps of setup on the estimates,
   602 nets to route) was in its detailed route at this landing. Its tile (the flow's tile of commit `0175e64`,
-  run tile-17) passed every sign-off item in a separate run without `--record` (setup +1.3 ps at SS on the
-  hit record's compare, where release 1.0's tile had +10.3 ps; power 11.074 mW), whose one failure is the
-  `record` item against release 1.0's recorded 11.74 mW.
+  run tile-17) is signed off: SIGNOFF PASS with 27 items passed in run top-33's `make signoff`, whose
+  `--record` wrote its figures to `runs/signoff.csv` in place of release 1.0's tile figures (setup +1.3 ps at
+  SS on the hit record's compare, where release 1.0's tile had +10.3 ps; hold +6.4 ps; power 11.074 mW).
 - Release 1.0's top counts 12.37 mW a tile inside its 221.8 mW of macro power, if the SRAMs take 23.9 mW,
   against 11.74 mW in the tile's own sign-off; the instance report that would explain it was not read.
 - Release 1.0's margins are thin: setup +9.6 ps at SS on the bank select into column 3, the worst data slew
