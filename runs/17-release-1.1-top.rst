@@ -110,7 +110,11 @@ ECO round 1, from 05:14
   276 cells added, 23 resized, 602 nets routed again. The detailed route of those nets alone, with every other
   net's wires kept, did its first tenth of the first iteration in 6 min 12 s with 207 violations, against
   4 min 39 s and 725 violations for the full route of top-30: keeping the wires does not shorten the router's
-  pass over the grid, only the repairs in it. The round had not ended at this landing.
+  pass over the grid, only the repairs in it. The round was stopped in that detailed route when the session ended; nothing of it is used.
+
+The worst path after the detour step is in ``runs/paths/top-33-elda_rtu-setup-detour.txt`` (a timing session of
+its own on the step's result), and the routed top before the ECO stage is in
+``doc/images/elda_rtu_routed_top-33.png`` (``scripts/layout_picture.sh`` on ``5_3_fillcell.odb``).
 
 What is left
 ------------
@@ -120,4 +124,4 @@ with its ``power_mw``, the new views and the release run. On this machine a whol
 the five-hour aim: the top's detailed route alone took 2 h 41 min. A run with the global router's derating
 raised on M2 and M3 (0.5 and 0.4 against 0.25; M4 and M5 0.25 against 0.2), started from the same tree to see
 whether the detailed router's first iterations get cheaper, gave 94 overflows after its first global route
-(97 in top-32); its timing and its detailed route were not read at this landing.
+(97 in top-32); it was stopped in its repair with the session, and its timing and detailed route were not read.

@@ -73,6 +73,6 @@ rtl-trace-11,elda_rtu,RTL of b3369b4 against the RTL of 5f4e0f0,"make survivor-t
 tile-17-signoff,elda_tile,0175e64 (tile-17's build; signoff run without --record),sign-off,+1.3 (sign-off),0,+6.4 (sign-off),,0,3933.6,,"27 passed; failed: record (power_mw 11.074 against the recorded 11.74 of release 1.0, as expected without --record)"
 grt-try-33a,elda_rtu,top-32's tree with -critical_nets_percentage 10 on the first global route,first global route and repair (stopped),,,,97,,,,"the same routes as top-32 (1356514 um) and the same repair figures: the option changed nothing; stopped"
 grt-try-33b,elda_rtu,top-32's tree with the detour chains laid again inside the stage after its first repair,global routing stage,-1087.7 (global routing stage),-2400.0,+15.0 (global routing stage),97,,,,"24 chains laid again with 51 repeaters; a net of the stage's last repair (load_slew23632 to place20403, 96 um apart) took a 92-box global route with 127 fF of wire; 5 chains detoured again; dropped"
-top-33,elda_rtu,5d86933 (run p3; top-32's tree and global routing stage),detailed route; ECO round 1 in its detailed route at the landing,"-64.5 (routed, extracted; detour step -14.9, top-32 -52.8)",,"-8.8 (routed, extracted; -7.8 at SS)",97 (first global route as top-32),"0 after detailed routing (28 iterations, 2 h 41 min at 12 threads)",,,"detour step: 24 chains laid again with 51 repeaters, 0 left, hold +15.0; routed: 72 pins over the slew limit; ECO round 1 on the estimates: setup +13.8, hold +16.4/+10.0, 276 cells added, 602 nets to route with the other wires kept"
-grt-try-34,elda_rtu,"5d86933 with the global router's derating M2 0.5, M3 0.4, M4-M5 0.25 (worktree; 3 threads)",global routing stage (running at the landing),,,,94 (first global route; top-32: 97),,,,"started from top-32's tree to see whether detailed routing gets cheaper; not judged at the landing"
+top-33,elda_rtu,5d86933 (run p3; top-32's tree and global routing stage),detailed route; ECO round 1 stopped in its detailed route at the end of the session,"-64.5 (routed, extracted; detour step -14.9, top-32 -52.8)",,"-8.8 (routed, extracted; -7.8 at SS)",97 (first global route as top-32),"0 after detailed routing (28 iterations, 2 h 41 min at 12 threads)",,,"detour step: 24 chains laid again with 51 repeaters, 0 left, hold +15.0; routed: 72 pins over the slew limit; ECO round 1 on the estimates: setup +13.8, hold +16.4/+10.0, 276 cells added, 602 nets to route with the other wires kept"
+grt-try-34,elda_rtu,"5d86933 with the global router's derating M2 0.5, M3 0.4, M4-M5 0.25 (worktree; 3 threads)",global routing stage (stopped in its repair at the end of the session),,,,94 (first global route; top-32: 97),,,,"started from top-32's tree to see whether detailed routing gets cheaper; not judged"
 tile-17-signoff-2,elda_tile,"5d86933 build of run p3 (tile-17, the tile of 0175e64); make signoff, beside the top's ECO",sign-off with --record,+1.3 (sign-off),0,+6.4 (sign-off),,0,3933.6,,"SIGNOFF PASS elda_tile: 27 passed; power_mw 11.0738; 17 figures written to runs/signoff.csv (release 1.0's tile figures replaced)"

@@ -74,7 +74,8 @@ Open, and noticed:
   straight line (-14.9 ps on the same routes, `runs/17-release-1.1-top.rst`). Run top-33 routed that result
   in detail with no violation in 2 h 41 min; on its extracted wires it misses setup at SS by 64.5 ps and hold by
   8.8 ps at FF, with 72 pins over the slew limit, and its first ECO round (+13.8 ps of setup on the estimates,
-  602 nets to route) was in its detailed route at this landing. Its tile (the flow's tile of commit `0175e64`,
+  602 nets to route) was stopped in its detailed route when the session ended (picture of the routed top
+  before the ECO stage: `doc/images/elda_rtu_routed_top-33.png`). Its tile (the flow's tile of commit `0175e64`,
   run tile-17) is signed off: SIGNOFF PASS with 27 items passed in run top-33's `make signoff`, whose
   `--record` wrote its figures to `runs/signoff.csv` in place of release 1.0's tile figures (setup +1.3 ps at
   SS on the hit record's compare, where release 1.0's tile had +10.3 ps; hold +6.4 ps; power 11.074 mW).
@@ -130,8 +131,8 @@ Two flow changes came with it. After the top's global routing stage, a step of i
 routes of run top-32 (`runs/17-release-1.1-top.rst`). The ECO rounds route in detail only the nets whose
 wires they removed and keep every other net's wires, as tried on the tile in `runs/16-eco-incremental-route.rst`.
 
-Not done yet: the top's ECO rounds and sign-off with these changes (run top-33 was in its first ECO round at
-this landing), its `power_mw`, the views of the new top and their commit (listed as pending under
+Not done yet: the top's ECO rounds and sign-off with these changes (run top-33's first ECO round was stopped
+with the session), its `power_mw`, the views of the new top and their commit (listed as pending under
 `elda_rtu:rebuilt`), and the release run. The make target `signoff` now runs the tile's sign-off beside the top's flow
 and the own layout checks beside the top's sign-off, which no whole run has timed yet.
 
