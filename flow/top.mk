@@ -97,6 +97,10 @@ TOP_ECO_SCRIPT := $(abspath flow/elda_rtu/eco.tcl)
 
 .PHONY: top-eco
 
+# Threads of the ECO stage, which runs alone at the end of the top's flow
+# (the tile's sign-off beside the flow ends before it), pinned as TOP_THREADS
+TOP_ECO_THREADS ?= 15
+
 # Rounds of the ECO stage. Each round reads the database and the routing
 # report of the one before, and passes the database through when nothing
 # misses. In run top-26d the first round's detailed route put setup back to
@@ -112,14 +116,14 @@ top-eco:
 	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
 	  output=5_4_eco$$round; \
 	  ELDA_ECO_STEP=extract ELDA_ECO_INPUT=$$input \
-	    $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=$${output}_extract || exit 1; \
+	    $(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=$${output}_extract || exit 1; \
 	  ELDA_ECO_INPUT=$$input ELDA_ECO_INPUT_SDC=5_1_grt ELDA_ECO_OUTPUT=$$output ELDA_ECO_ROUTE_DRC=$$drc \
-	    $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=$$output || exit 1; \
+	    $(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=$$output || exit 1; \
 	  input=$$output; drc=$${output}_drc.rpt; \
 	done; \
 	ELDA_ECO_STEP=extract ELDA_ECO_INPUT=$$input \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_swap_extract || exit 1; \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_swap_extract || exit 1; \
 	ELDA_ECO_STEP=swap ELDA_ECO_INPUT=$$input ELDA_ECO_INPUT_SDC=5_1_grt ELDA_ECO_OUTPUT=5_route \
 	  ELDA_SWAP_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_swap
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_swap
 	test -f $(TOP_RESULTS)/5_route.odb -a -f $(TOP_RESULTS)/5_route.sdc

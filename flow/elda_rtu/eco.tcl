@@ -284,16 +284,31 @@ elda_pin_obstructions_destroy $pin_obstructions
 $tile_master setType BLOCK
 report_step "wire removal and global route"
 
-# Route in detail only the nets without wires, each from its new global
-# route, and keep every other net's wires and guides. On copies of the tile's
-# routed database this left no new violation and no open (runs record
-# "Detailed routing of changed nets only, tried on the tile"). Keeping the
-# wires with guides on the changed nets alone had failed on the routed
-# database of run top-25 (26,291 violations at 40% of the first iteration).
+# Route every net again in detail from its guides: the changed nets from the
+# global routes just made, the others from those of the routing stage. A full
+# detailed route from the guides costs what the routing stage's does.
+#
+# Keeping the other nets' wires (ELDA_ECO_KEEP_WIRES=1) left no new violation
+# on copies of the tile's routed database (runs record "Detailed routing of
+# changed nets only, tried on the tile"), but did not serve the top. In run
+# top-33's first round the router's first two passes over the grid took as
+# long as a full route's (62 and 50 minutes at 12 threads, 5,419 violations
+# after the first), and in its third iteration it stopped on DRT-1231 ("does
+# not have access point") at the scan input of a register whose cells and net
+# the round had not touched (g_column[1].u_bcast.near_data[126]). Kept wires
+# with guides only on the changed nets had failed on the routed database of
+# run top-25 (26,291 violations at 40% of the first iteration).
+set keep_wires [env_var_equals ELDA_ECO_KEEP_WIRES 1]
 set unguided {}
 set unrouted 0
+set destroyed 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    if {$keep_wires} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
   set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
   if {$pins < 2} continue
   incr unrouted
@@ -302,7 +317,11 @@ foreach net [$block getNets] {
 if {[llength $unguided]} {
   error "eco: [llength $unguided] nets have no global route: [lrange $unguided 0 9]"
 }
-utl::report "eco: $unrouted nets to route in detail, each with guides; the other nets keep their wires"
+if {$keep_wires} {
+  utl::report "eco: $unrouted nets to route in detail, each with guides; the other nets keep their wires"
+} else {
+  utl::report "eco: wires removed from $destroyed more nets; $unrouted nets to route in detail, each with guides"
+}
 if {[env_var_equals ELDA_ECO_STOP_BEFORE_ROUTE 1]} {
   utl::report "eco: stopped before detailed routing (ELDA_ECO_STOP_BEFORE_ROUTE)"
   exit
@@ -310,7 +329,8 @@ if {[env_var_equals ELDA_ECO_STOP_BEFORE_ROUTE 1]} {
 
 # Route in detail. A pin without an access point (DRT-1231) can stop the
 # router on nets that the repair never touched: remove those nets' wires
-# too and route again.
+# too and route again. In this OpenROAD version the error's message is the
+# bare code, which names no net (run top-33), and the stage then stops.
 set drc_report $::env(REPORTS_DIR)/$::env(ELDA_ECO_OUTPUT)_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
 for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
