@@ -101,6 +101,11 @@ TOP_ECO_SCRIPT := $(abspath flow/elda_rtu/eco.tcl)
 # (the tile's sign-off beside the flow ends before it), pinned as TOP_THREADS
 TOP_ECO_THREADS ?= 15
 
+# A round whose database is newer than its input's and than the stage's
+# stamp was made from the current inputs, and is kept when the stage runs
+# again after a stop (each round writes its database only at its end).
+TOP_REPORTS := $(TOP_WORK)/reports
+
 # Rounds of the ECO stage. Each round reads the database and the routing
 # report of the one before, and passes the database through when nothing
 # misses. In run top-26d the first round's detailed route put setup back to
@@ -115,10 +120,15 @@ top-eco:
 	input=5_3_fillcell; drc=5_route_drc.rpt; \
 	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
 	  output=5_4_eco$$round; \
-	  ELDA_ECO_STEP=extract ELDA_ECO_INPUT=$$input \
-	    $(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=$${output}_extract || exit 1; \
-	  ELDA_ECO_INPUT=$$input ELDA_ECO_INPUT_SDC=5_1_grt ELDA_ECO_OUTPUT=$$output ELDA_ECO_ROUTE_DRC=$$drc \
-	    $(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=$$output || exit 1; \
+	  if [ $(TOP_RESULTS)/$$output.odb -nt $(TOP_RESULTS)/$$input.odb -a \
+	       $(TOP_RESULTS)/$$output.odb -nt $(STAMP_DIR)/top-eco.sha256 -a -f $(TOP_REPORTS)/$${output}_drc.rpt ]; then \
+	    echo "top-eco: round $$round kept: $$output.odb is newer than its input and than the stage's inputs"; \
+	  else \
+	    ELDA_ECO_STEP=extract ELDA_ECO_INPUT=$$input \
+	      $(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=$${output}_extract || exit 1; \
+	    ELDA_ECO_INPUT=$$input ELDA_ECO_INPUT_SDC=5_1_grt ELDA_ECO_OUTPUT=$$output ELDA_ECO_ROUTE_DRC=$$drc \
+	      $(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=$$output || exit 1; \
+	  fi; \
 	  input=$$output; drc=$${output}_drc.rpt; \
 	done; \
 	ELDA_ECO_STEP=extract ELDA_ECO_INPUT=$$input \
