@@ -76,3 +76,6 @@ grt-try-33b,elda_rtu,top-32's tree with the detour chains laid again inside the 
 top-33,elda_rtu,5d86933 (run p3; top-32's tree and global routing stage),detailed route; ECO round 1 stopped in its detailed route at the end of the session,"-64.5 (routed, extracted; detour step -14.9, top-32 -52.8)",,"-8.8 (routed, extracted; -7.8 at SS)",97 (first global route as top-32),"0 after detailed routing (28 iterations, 2 h 41 min at 12 threads)",,,"detour step: 24 chains laid again with 51 repeaters, 0 left, hold +15.0; routed: 72 pins over the slew limit; ECO round 1 on the estimates: setup +13.8, hold +16.4/+10.0, 276 cells added, 602 nets to route with the other wires kept"
 grt-try-34,elda_rtu,"5d86933 with the global router's derating M2 0.5, M3 0.4, M4-M5 0.25 (worktree; 3 threads)",global routing stage (stopped in its repair at the end of the session),,,,94 (first global route; top-32: 97),,,,"started from top-32's tree to see whether detailed routing gets cheaper; not judged"
 tile-17-signoff-2,elda_tile,"5d86933 build of run p3 (tile-17, the tile of 0175e64); make signoff, beside the top's ECO",sign-off with --record,+1.3 (sign-off),0,+6.4 (sign-off),,0,3933.6,,"SIGNOFF PASS elda_tile: 27 passed; power_mw 11.0738; 17 figures written to runs/signoff.csv (release 1.0's tile figures replaced)"
+top-33-eco1-kept,elda_rtu,d859c78 (run p3; make signoff at 12 threads),ECO round 1 with the other nets' wires kept; stopped by DRT-1231 in iteration 2 of its detailed route,+13.8 (estimates),,"+10.0 (estimates; +16.4 at SS)",,489 after iteration 1,,,"276 cells added, 23 resized, 602 nets; detailed route iteration 0 62 min 25 s (5,419 violations), iteration 1 49 min 53 s; DRT-1231 at the scan input of g_column[1].u_bcast.near_data[126], which the round had not touched; the Tcl error is the bare code, so the stage's handler could not name the net (runs/18-release-1.1-eco-and-build-time.rst)"
+drt-probe-18,elda_tile,tile-17's 5_2_route.odb (scratch script; 3 threads),detailed route with no net left to route,,,,,0,,,"one pass over the grid in 8 min 45 s (24 min 34 s of CPU) against 34 min 19 s of CPU for the full route's first pass: about 72% of a pass does not depend on the nets routed"
+eco-grt-try-18,elda_rtu,"d859c78 with the global router's incremental mode opened before the ECO repairs (worktree, scratch)",ECO round 1 up to its detailed route,+13.8 (estimates),,+10.0 (estimates),0,,,,"514 nets routed incrementally; congestion report 0.44% of resources used, as the plain route on the routed database (0.48%): the kept routes were not counted; dropped"

@@ -17,8 +17,8 @@ and the notes for the chip team that places the block are [doc/integration.rst](
 
 Release 1.0 is **signed off** (section Release 1.0): SIGNOFF PASS at `elda_tile` and `elda_rtu`, and
 `signoff run --release` gives SIGNOFF PASS at both levels. Main now carries the power changes of release
-1.1 (section Release 1.1), which no sign-off run has judged yet, so every figure in the table below is release
-1.0's, from runs tile-14 and top-29.
+1.1 (section Release 1.1), whose tile is signed off (run tile-17) and whose top no sign-off has judged yet, so
+every figure in the table below is release 1.0's, from runs tile-14 and top-29.
 
 Run clean-29 was one `make signoff` from a fresh clone of commit `fe17273`, with `build/` a link to an empty
 folder (2026-12-27 04:24 to 11:03 UTC, 6 h 39 min, record `runs/14-fresh-clone-signoff.rst`). It built both
@@ -73,12 +73,16 @@ Open, and noticed:
   global routes, the worst 624 um for 183 um direct. A step after the stage now lays such chains again on the
   straight line (-14.9 ps on the same routes, `runs/17-release-1.1-top.rst`). Run top-33 routed that result
   in detail with no violation in 2 h 41 min; on its extracted wires it misses setup at SS by 64.5 ps and hold by
-  8.8 ps at FF, with 72 pins over the slew limit, and its first ECO round (+13.8 ps of setup on the estimates,
-  602 nets to route) was stopped in its detailed route when the session ended (picture of the routed top
-  before the ECO stage: `doc/images/elda_rtu_routed_top-33.png`). Its tile (the flow's tile of commit `0175e64`,
-  run tile-17) is signed off: SIGNOFF PASS with 27 items passed in run top-33's `make signoff`, whose
-  `--record` wrote its figures to `runs/signoff.csv` in place of release 1.0's tile figures (setup +1.3 ps at
-  SS on the hit record's compare, where release 1.0's tile had +10.3 ps; hold +6.4 ps; power 11.074 mW).
+  8.8 ps at FF, with 72 pins over the slew limit (picture of the routed top before the ECO stage:
+  `doc/images/elda_rtu_routed_top-33.png`). Its first ECO round (+13.8 ps of setup on the estimates, 276 cells
+  added) routed the 602 changed nets with every other net's wires kept, and the router stopped after about 2 hours
+  in its third iteration on DRT-1231 at a register pin that the round had not touched
+  (`runs/18-release-1.1-eco-and-build-time.rst`). The ECO rounds route every net again, as in release 1.0,
+  since commit `7cf43c2`; top-33's first round runs so in its build (status at the landing: section Release
+  1.1). Its tile (the flow's tile of commit `0175e64`, run tile-17) is signed off: SIGNOFF PASS with 27 items
+  passed, twice, with `--record` writing its figures to `runs/signoff.csv` in place of release 1.0's tile
+  figures (setup +1.3 ps at SS on the hit record's compare, where release 1.0's tile had +10.3 ps; hold +6.4 ps;
+  power 11.074 mW).
 - Release 1.0's top counts 12.37 mW a tile inside its 221.8 mW of macro power, if the SRAMs take 23.9 mW,
   against 11.74 mW in the tile's own sign-off; the instance report that would explain it was not read.
 - Release 1.0's margins are thin: setup +9.6 ps at SS on the bank select into column 3, the worst data slew
@@ -87,14 +91,15 @@ Open, and noticed:
 - The ECO stage's first round read 33 ps better on placement estimates than routed in top-28 (+10.7 ps
   estimated, -22.6 ps routed, after adding 389 cells and routing every net again), its second round 1.3 ps.
   Which part of the first gap comes from the new nets' estimates and which from the full detailed route of the
-  nets that it did not touch was not separated. Each round of release 1.0 routed every net again in detail (61 to 66
-  minutes at 12 threads), which kept a fresh-clone `make signoff` over five hours (6 h 39 min in clean-29).
-  Routing only the changed nets in detail worked on copies of the tile's routed database with no new marker
-  (`runs/16-eco-incremental-route.rst`), and the ECO stage now does so (commit `5d86933`). In the first top to
-  run it (top-33, round 1) the router still took 6 minutes for the first tenth of its pass over the grid, as
-  a full route does, with far fewer violations to repair. On the machine of this landing the top's detailed routing is far slower than in clean-28: its first
-  iteration alone took 64 minutes in run top-33 and 65 in top-30 (release 1.0 rebuilt). `make signoff` now
-  overlaps the tile's sign-off and the own layout checks with the top's work, which no whole run has timed.
+  nets that it did not touch was not separated.
+- Build time (release 1.1's section 3, under five hours for a clean `make signoff` on this machine) is not met
+  and no change in hand meets it. On this machine a build reaches the end of the top's detailed route after
+  about 6 h 1 min (runs p2 and p3), before any ECO round or sign-off. The detailed router's first two passes
+  over the top's grid take about an hour each at 12 threads whatever they route: keeping the unchanged nets'
+  wires saved 1 minute of the first pass and 11 of the second in top-33, and on the tile a pass with nothing
+  to route still did 72% of a full pass's work (`runs/18-release-1.1-eco-and-build-time.rst`). The tile's
+  sign-off already runs beside the top's flow and the own layout checks beside the top's sign-off. A stopped
+  build now keeps each finished ECO round (commit `3e936e5`).
 - Surviving mutants of the sign-off at both levels (tile 4 and 100; top 2, 7, 11, 98 and 105,
   `runs/14-fresh-clone-signoff.rst`): 11 and 100 now fail a proof in `make ci`, but the sign-off's mutant check
   runs only the top-level bench, so they still survive there. 4, 105, 2 and 7 change no port in any bench run
@@ -105,7 +110,7 @@ Open, and noticed:
 - The first `make signoff` of a checkout must run after the pending list matches the layout, or a pending row
   with nothing under it fails the top, as in clean-28.
 
-The records of the runs are in `runs/`; the latest is `runs/17-release-1.1-top.rst`. Each figure names its run,
+The records of the runs are in `runs/`; the latest is `runs/18-release-1.1-eco-and-build-time.rst`. Each figure names its run,
 and [runs/runs.csv](runs/runs.csv) gives the commit of each run.
 
 ## Release 1.1 (in progress)
@@ -131,10 +136,15 @@ Two flow changes came with it. After the top's global routing stage, a step of i
 routes of run top-32 (`runs/17-release-1.1-top.rst`). The ECO rounds route in detail only the nets whose
 wires they removed and keep every other net's wires, as tried on the tile in `runs/16-eco-incremental-route.rst`.
 
-Not done yet: the top's ECO rounds and sign-off with these changes (run top-33's first ECO round was stopped
-with the session), its `power_mw`, the views of the new top and their commit (listed as pending under
-`elda_rtu:rebuilt`), and the release run. The make target `signoff` now runs the tile's sign-off beside the top's flow
-and the own layout checks beside the top's sign-off, which no whole run has timed yet.
+The ECO rounds first kept every unchanged net's wires (commit `5d86933`); at the top that saved almost none of
+the router's time and stopped run top-33's first round on DRT-1231, so since commit `7cf43c2` they route every
+net again, as in release 1.0, at 15 threads (`runs/18-release-1.1-eco-and-build-time.rst`).
+
+Not done yet: the top's ECO rounds and sign-off with these changes (run top-33's first round with every net
+routed again was in its detailed route at this landing, from 09:25 UTC, in the build of commit `3e936e5`), its
+`power_mw`, the views of the new top and their commit (listed as pending under `elda_rtu:rebuilt`), and the
+release run. The make target `signoff` runs the tile's sign-off beside the top's flow and the own layout checks
+beside the top's sign-off, which no whole run has timed yet.
 
 ## Release 1.0
 
