@@ -79,3 +79,4 @@ tile-17-signoff-2,elda_tile,"5d86933 build of run p3 (tile-17, the tile of 0175e
 top-33-eco1-kept,elda_rtu,d859c78 (run p3; make signoff at 12 threads),ECO round 1 with the other nets' wires kept; stopped by DRT-1231 in iteration 2 of its detailed route,+13.8 (estimates),,"+10.0 (estimates; +16.4 at SS)",,489 after iteration 1,,,"276 cells added, 23 resized, 602 nets; detailed route iteration 0 62 min 25 s (5,419 violations), iteration 1 49 min 53 s; DRT-1231 at the scan input of g_column[1].u_bcast.near_data[126], which the round had not touched; the Tcl error is the bare code, so the stage's handler could not name the net (runs/18-release-1.1-eco-and-build-time.rst)"
 drt-probe-18,elda_tile,tile-17's 5_2_route.odb (scratch script; 3 threads),detailed route with no net left to route,,,,,0,,,"one pass over the grid in 8 min 45 s (24 min 34 s of CPU) against 34 min 19 s of CPU for the full route's first pass: about 72% of a pass does not depend on the nets routed"
 eco-grt-try-18,elda_rtu,"d859c78 with the global router's incremental mode opened before the ECO repairs (worktree, scratch)",ECO round 1 up to its detailed route,+13.8 (estimates),,+10.0 (estimates),0,,,,"514 nets routed incrementally; congestion report 0.44% of resources used, as the plain route on the routed database (0.48%): the kept routes were not counted; dropped"
+top-33-eco-full,elda_rtu,3e936e5 (run p3; make all; ECO at 15 threads),"ECO round 1 with every net routed again (09:25 to 12:33 UTC); round 2 stopped in its detailed route at the end of the session",-86.9 (round 1 routed and extracted; round 2 estimates +12.5),,"-1.4 (round 1 routed; +4.0 at SS; round 2 estimates +10.0)",,5 after round 1's detailed route,,,"round 1: 276 cells added, 23 resized; its full detailed route moved setup from +13.8 on the estimates to -86.9 ps routed; round 2: 43 cells added, 12 resized, 119 changed nets; the growing gap between estimates and a full detailed route is open"

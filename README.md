@@ -141,7 +141,10 @@ the router's time and stopped run top-33's first round on DRT-1231, so since com
 net again, as in release 1.0, at 15 threads (`runs/18-release-1.1-eco-and-build-time.rst`).
 
 Not done yet: the top's ECO rounds and sign-off with these changes (run top-33's first round with every net
-routed again was in its detailed route at this landing, from 09:25 UTC, in the build of commit `3e936e5`), its
+routed again, build of commit `3e936e5` at 15 threads, 09:25 to 12:33 UTC, left 5 routing violations and on its
+extracted wires setup -86.9 ps at SS, hold +4.0 ps at SS and -1.4 ps at FF, 6 slew pins; its second round
+repaired that to +12.5 ps, +15.1 and +10.0 ps on the estimates with 43 cells added, and was stopped in its
+detailed route at the end of the session; `5_4_eco1.odb` is kept for the next run), its
 `power_mw`, the views of the new top and their commit (listed as pending under `elda_rtu:rebuilt`), and the
 release run. The make target `signoff` runs the tile's sign-off beside the top's flow and the own layout checks
 beside the top's sign-off, which no whole run has timed yet.
