@@ -97,9 +97,9 @@ an empty folder) and p3 (top-33), at the pinned thread counts (tile stages 12, t
    * - top: detailed route
      - 2 h 41 min
      - p3
-   * - top: ECO round (repair, full detailed route)
-     - see below
-     - top-33
+   * - top: ECO round (repair, full detailed route), at 15 threads
+     - 3 h 8 min
+     - top-33, round 1, 09:25 to 12:33 UTC
    * - top: sign-off, own checks beside it
      - about 35 min
      - earlier top sign-offs on this machine
@@ -110,3 +110,14 @@ twice (the routing stage and each ECO round that finds a miss). The tile's sign-
 top's flow and the own layout checks beside the top's sign-off (``make signoff``). Under five hours needs at
 least one of: a route with no ECO round after it, a cheaper pass of the router, or the top's flow started before
 the tile's ends; none of them is in hand.
+
+ECO round 1 with every net routed again (commit ``3e936e5``)
+------------------------------------------------------------
+
+``make all`` in run top-33's build, the ECO stage at 15 threads. The round's repair was the same as above
+(276 cells added, 23 resized, +13.8 ps of setup on the estimates); its full detailed route left 5 violations, and
+on the extracted wires setup was -86.9 ps at SS, hold +4.0 ps at SS and -1.4 ps at FF, with 6 pins over the slew
+limit: the full route of the nets that the round did not touch took back 100 ps of setup. Round 2 repaired that
+to +12.5 ps of setup, hold +15.1 and +10.0 ps on the estimates (43 cells added, 12 resized, 119 changed nets) and
+was stopped in its detailed route when the session ended. The round's log was read only for these figures;
+its worst routed path was not read. ``5_4_eco1.odb`` stays in the build for the next run (commit ``3e936e5``).
