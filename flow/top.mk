@@ -114,6 +114,10 @@ TOP_REPORTS := $(TOP_WORK)/reports
 TOP_ECO_ROUNDS := 2
 # The swaps' setup target on the extracted wires, which they keep (ps)
 TOP_SWAP_SETUP_MARGIN := 3
+# The hold swaps' target, and the setup slack that a cell keeps to be swapped
+# to a slower threshold voltage for hold (ps)
+TOP_SWAP_HOLD_MARGIN := 3
+TOP_SWAP_HOLD_SETUP_GUARD := 10
 
 top-eco:
 	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
@@ -134,6 +138,7 @@ top-eco:
 	ELDA_ECO_STEP=extract ELDA_ECO_INPUT=$$input \
 	  $(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_swap_extract || exit 1; \
 	ELDA_ECO_STEP=swap ELDA_ECO_INPUT=$$input ELDA_ECO_INPUT_SDC=5_1_grt ELDA_ECO_OUTPUT=5_route \
-	  ELDA_SWAP_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) \
+	  ELDA_SWAP_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) ELDA_SWAP_HOLD_MARGIN=$(TOP_SWAP_HOLD_MARGIN) \
+	  ELDA_SWAP_HOLD_SETUP_GUARD=$(TOP_SWAP_HOLD_SETUP_GUARD) \
 	  $(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_swap
 	test -f $(TOP_RESULTS)/5_route.odb -a -f $(TOP_RESULTS)/5_route.sdc

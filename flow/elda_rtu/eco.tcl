@@ -74,9 +74,17 @@ source [file join [file dirname [info script]] vt_swap.tcl]
 if {[env_var_equals ELDA_ECO_STEP swap]} {
   set swapped [elda_vt_swap_setup $::env(ELDA_SWAP_SETUP_MARGIN) 5]
   incr swapped [elda_vt_swap_slew]
+  report_state "after the swaps to SLVT"
+  utl::report "eco swap: $swapped cells swapped to SLVT"
+  # Then the hold misses, by swaps to a slower threshold voltage on cells with
+  # setup slack to spare (vt_swap.tcl). The margins default to those of
+  # flow/top.mk, which passes them.
+  set hold_margin [expr {[info exists ::env(ELDA_SWAP_HOLD_MARGIN)] ? $::env(ELDA_SWAP_HOLD_MARGIN) : 3}]
+  set hold_guard [expr {[info exists ::env(ELDA_SWAP_HOLD_SETUP_GUARD)] ? $::env(ELDA_SWAP_HOLD_SETUP_GUARD) : 10}]
+  set slowed [elda_vt_swap_hold $hold_margin $hold_guard 5]
   report_state "after the swaps"
   report_check_types -max_slew -max_capacitance -violators -max_count 20
-  utl::report "eco swap: $swapped cells swapped to SLVT"
+  utl::report "eco swap: $slowed cells swapped to a slower threshold voltage for hold"
   file copy -force $input_sdc $::env(RESULTS_DIR)/$::env(ELDA_ECO_OUTPUT).sdc
   orfs_write_db $::env(RESULTS_DIR)/$::env(ELDA_ECO_OUTPUT).odb
   exit

@@ -100,3 +100,92 @@ proc elda_vt_swap_slew {} {
   utl::report "vt_swap slew: $count drivers to SLVT"
   return $count
 }
+
+# The next slower master of an instance (SLVT to LVT, LVT to RVT) with the
+# same footprint, or NULL when there is none or the instance must keep its own
+proc elda_slower_master {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch]} { return NULL }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return NULL }
+  }
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> base vt]} { return NULL }
+  set slower [dict get {SL L L R} $vt]
+  set target [[ord::get_db] findMaster ${base}_ASAP7_75t_$slower]
+  if {$target eq "NULL" || [llength [get_lib_cells -quiet */${base}_ASAP7_75t_$slower]] == 0} { return NULL }
+  if {[$target getWidth] != [$master getWidth] || [$target getHeight] != [$master getHeight]} { return NULL }
+  return $target
+}
+
+# The worst setup slack over every corner (ps)
+proc elda_worst_setup {} {
+  set worst 1e9
+  foreach corner $::env(CORNERS) {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
+    if {$slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Hold misses that remain after the last round's detailed route: swap the
+# data cells of each endpoint's worst hold path under margin_ps to their next
+# slower threshold voltage, which keeps every wire. A cell is swapped only if
+# the worst setup slack through its outputs is above setup_guard_ps, and a
+# round whose swaps take the design's worst setup slack below the lower of its
+# value before the round and setup_guard_ps is undone. In run top-33's first
+# ECO round the routed result missed hold at FF by 1.4 ps on an input port's
+# path, after +10.0 ps on the round's estimates.
+proc elda_vt_swap_hold {margin_ps setup_guard_ps rounds} {
+  set swapped 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # Any later slack query frees the paths that find_timing_paths returns
+    set setup_before [elda_worst_setup]
+    set ends [find_timing_paths -path_delay min -slack_max $margin_ps \
+      -group_path_count 10000 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+      utl::report "vt_swap hold round $round: no hold endpoint under [format %.1f $margin_ps] ps"
+      return $swapped
+    }
+    set worst [sta::time_sta_ui [[lindex $ends 0] slack]]
+    # Read the drivers on the paths first: a setup slack query searches again
+    # and frees the paths (it crashed OpenROAD when asked inside this loop)
+    set path_pins {}
+    foreach path_end $ends {
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port]} continue
+        lappend path_pins $pin
+      }
+    }
+    set drivers {}
+    foreach pin $path_pins {
+      if {[get_property $pin direction] ne "output"} continue
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || $slack > $setup_guard_ps} { dict set drivers [get_full_name $pin] 1 }
+    }
+    set changes {}
+    foreach pin_name [dict keys $drivers] {
+      set inst [elda_swap_inst $pin_name]
+      if {[lsearch -exact -index 0 $changes $inst] >= 0} continue
+      set target [elda_slower_master $inst]
+      if {$target eq "NULL"} continue
+      lappend changes [list $inst [$inst getMaster]]
+      $inst swapMaster $target
+    }
+    set setup_after [elda_worst_setup]
+    set floor [expr {min($setup_before, $setup_guard_ps)}]
+    if {$setup_after < $floor} {
+      foreach change $changes { [lindex $change 0] swapMaster [lindex $change 1] }
+      utl::report "vt_swap hold round $round: [llength $ends] endpoints under [format %.1f $margin_ps] ps,\
+        worst [format %.1f $worst] ps; [llength $changes] swaps undone, since they took setup from\
+        [format %.1f $setup_before] to [format %.1f $setup_after] ps"
+      break
+    }
+    utl::report "vt_swap hold round $round: [llength $ends] endpoints under [format %.1f $margin_ps] ps,\
+      worst [format %.1f $worst] ps; [llength $changes] cells to a slower threshold voltage\
+      (setup [format %.1f $setup_before] to [format %.1f $setup_after] ps)"
+    incr swapped [llength $changes]
+    if {![llength $changes]} break
+  }
+  return $swapped
+}
