@@ -80,3 +80,5 @@ top-33-eco1-kept,elda_rtu,d859c78 (run p3; make signoff at 12 threads),ECO round
 drt-probe-18,elda_tile,tile-17's 5_2_route.odb (scratch script; 3 threads),detailed route with no net left to route,,,,,0,,,"one pass over the grid in 8 min 45 s (24 min 34 s of CPU) against 34 min 19 s of CPU for the full route's first pass: about 72% of a pass does not depend on the nets routed"
 eco-grt-try-18,elda_rtu,"d859c78 with the global router's incremental mode opened before the ECO repairs (worktree, scratch)",ECO round 1 up to its detailed route,+13.8 (estimates),,+10.0 (estimates),0,,,,"514 nets routed incrementally; congestion report 0.44% of resources used, as the plain route on the routed database (0.48%): the kept routes were not counted; dropped"
 top-33-eco-full,elda_rtu,3e936e5 (run p3; make all; ECO at 15 threads),"ECO round 1 with every net routed again (09:25 to 12:33 UTC); round 2 stopped in its detailed route at the end of the session",-86.9 (round 1 routed and extracted; round 2 estimates +12.5),,"-1.4 (round 1 routed; +4.0 at SS; round 2 estimates +10.0)",,5 after round 1's detailed route,,,"round 1: 276 cells added, 23 resized; its full detailed route moved setup from +13.8 on the estimates to -86.9 ps routed; round 2: 43 cells added, 12 resized, 119 changed nets; the growing gap between estimates and a full detailed route is open"
+swap-step-19-eco1,elda_rtu,6341333 (swap step alone on top-33's 5_4_eco1; 1 thread; output deleted),ECO swap step only,+3.6 (extracted; flow's mode),,+1.9 (extracted at FF; flow's mode),,5 (round 1's routing violations; not mended by swaps),,,"before: -86.9 / +4.0 SS / -1.4 FF, 6 slew pins; 178 cells to SLVT for setup, 6 drivers for slew, 1 cell to RVT for hold; 0 slew pins after (record 19)"
+swap-step-19-fill,elda_rtu,6341333 (swap step alone on top-33's 5_3_fillcell; 1 thread; output deleted),ECO swap step only (build-time attempt 3: closure without an ECO detailed route),+3.2 (extracted; flow's mode),,-5.6 (extracted at FF; flow's mode),,0,,,"before: -64.5 / -7.8 SS / -8.8 FF, 72 slew pins; 205 cells to SLVT, 30 slew drivers, 56 cells slowed for hold; 26 hold endpoints under 3 ps with no cell left to slow, 55 slew pins: not closed (record 19)"

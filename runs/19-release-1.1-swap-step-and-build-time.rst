@@ -1,0 +1,83 @@
+Release 1.1 at the top: hold swaps in the ECO stage's last step, round 2, and the build time
+===========================================================================================
+
+This record follows run top-33 (records 17 and 18) from its first ECO round with every net routed again. It
+adds hold repair by threshold-voltage swaps to the ECO stage's last step, measures that step on two routed
+databases of the run, and makes the third attempt at the build-time aim of release 1.1 (under five hours
+for a clean ``make signoff`` on this machine).
+
+The ECO's first round, read
+---------------------------
+
+Run top-33's first round (``5_4_eco1.odb``, every net routed again; record 18) was read in a timing session of
+its own on its extracted wires (scratch script, not committed: the flow's libraries, the SPEF read into each
+corner, the project's SDC in the flow's mode). Setup at SS is -86.9 ps on the bank select into the
+broadcast registers: ``u_tri_buffer.read_bank`` to ``g_column[0].u_bcast.near_data[260]``, 835 ps of data
+path, of which three BUFx16f repeaters in a row (``wire27793`` to ``wire27791``, 20 to 27 fF each) take 50,
+106 and 111 ps. It is the path that release 1.0's sign-off named as its worst (+9.6 ps, into column 3), and the
+one for which the release's issue names a copy of the select register by column as the change; that is an RTL
+change and was not made in this run. Hold at FF is -1.4 ps on one input port's path, ``ray_data[33]`` to
+``u_ray_intake.launch_ray[33]`` (a BUFx2 hold buffer in RVT and the input buffer ``input1022`` in LVT, 11 fF
+on its output); the next endpoint has +3.5 ps.
+
+Hold swaps in the last step (commit ``6341333``)
+------------------------------------------------
+
+The ECO stage's last step swapped cells to SLVT for setup and for slew, which keeps every wire, since an
+ASAP7 cell's flavours share one footprint and pin shapes. A hold miss that the last round's detailed route
+left went to sign-off unmended. The step now also swaps the data cells of each endpoint's worst hold path
+under 3 ps to the next slower threshold voltage (SLVT to LVT, LVT to RVT), where the setup slack through the
+cell is above 10 ps, and undoes a round of swaps that takes the worst setup below the lower of its value
+before the round and 10 ps (``flow/elda_rtu/vt_swap.tcl``, ``elda_vt_swap_hold``; margins in
+``flow/top.mk``). A first version asked each pin's setup slack while it still walked the paths of
+``find_timing_paths``; that query frees those paths, and OpenROAD stopped with a segmentation fault twice
+before the reads were put in the order that the code now has.
+
+The step as committed, run alone on two databases of run top-33 (``ELDA_ECO_STEP=swap``, one thread, output
+to a scratch name and deleted):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Extracted database
+     - Before the step (SS setup; SS, FF hold; slew pins)
+     - After the step
+   * - ``5_4_eco1`` (ECO round 1, every net routed again)
+     - -86.9 ps; +4.0, -1.4 ps; 6
+     - +3.6 ps; +15.1, +1.9 ps; 0. 178 cells to SLVT for setup, 6 drivers for slew, 1 cell to RVT for hold
+       (``input1022``); no hold endpoint left with a cell to slow
+   * - ``5_3_fillcell`` (the routing stage, before any ECO round)
+     - -64.5 ps; -7.8, -8.8 ps; 72
+     - +3.2 ps; +7.7, -5.6 ps; 55. 205 cells to SLVT for setup, 30 drivers for slew, 56 cells slowed for hold;
+       26 hold endpoints under the 3 ps target with no cell left to slow
+
+On round 1's database the step alone would have met every timing figure of the flow's mode; that database
+still has 5 routing violations (on ``net21205`` and ``net24037``), which only a detailed route mends, so round
+2 was not skipped.
+
+Build time: a third attempt
+---------------------------
+
+Record 18 gives the stage times of a build on this machine: 6 h 1 min to the end of the top's detailed
+route, then at least one ECO round of about 3 h at 15 threads, of which the detailed route's two full passes
+over the top's grid take about two hours whatever they route. Two attempts to shorten the ECO's detailed route
+were recorded there (the unchanged nets' wires kept; the global router's incremental mode, dropped). The third
+attempt was to need no ECO detailed route at all: close the routed database with threshold-voltage swaps
+alone, which keep every wire. The second row of the table above is that attempt, on the routing stage's
+result of run top-33: it meets setup, but leaves hold at FF 5.6 ps short on 26 endpoints (the ports'
+``ray_data`` paths into ``u_ray_intake.launch_ray``, whose hold buffers are already RVT) and 55 pins over the
+slew limit (the worst ``place18935/A``, 419 ps against 320), which need new or larger cells and so routing.
+
+The target of under five hours is therefore listed as missed after three attempts. Its best figure is
+record 18's: 6 h 1 min to the end of the top's detailed route, before the ECO stage and sign-off. The cause is
+the detailed router's cost on this machine: on release 1.0's top the first iteration alone took 65 minutes
+here (run top-30), where the whole detailed route of the same top took 61 minutes in clean-28 and 75 in
+clean-29 (record 14), on the machine of those runs.
+
+ECO round 2
+-----------
+
+``make all`` in run top-33's build (p3), 14:53 UTC, at 15 threads; the stage kept round 1
+(``5_4_eco1.odb`` newer than its input and the stage's stamp) and ran round 2 from it with the scripts of
+commit ``e41cab8`` (round 2's code is the same in ``6341333``; the last step ran with ``6341333``'s).
