@@ -92,14 +92,18 @@ Open, and noticed:
   estimated, -22.6 ps routed, after adding 389 cells and routing every net again), its second round 1.3 ps.
   Which part of the first gap comes from the new nets' estimates and which from the full detailed route of the
   nets that it did not touch was not separated.
-- Build time (release 1.1's section 3, under five hours for a clean `make signoff` on this machine) is not met
-  and no change in hand meets it. On this machine a build reaches the end of the top's detailed route after
-  about 6 h 1 min (runs p2 and p3), before any ECO round or sign-off. The detailed router's first two passes
-  over the top's grid take about an hour each at 12 threads whatever they route: keeping the unchanged nets'
-  wires saved 1 minute of the first pass and 11 of the second in top-33, and on the tile a pass with nothing
-  to route still did 72% of a full pass's work (`runs/18-release-1.1-eco-and-build-time.rst`). The tile's
-  sign-off already runs beside the top's flow and the own layout checks beside the top's sign-off. A stopped
-  build now keeps each finished ECO round (commit `3e936e5`).
+- Build time (release 1.1's section 3, under five hours for a clean `make signoff` on this machine) is
+  **missed**, after three attempts: the unchanged nets' wires kept in the ECO's detailed route (saved almost none
+  of its time and stopped on DRT-1231), the global router's incremental mode in the ECO (dropped: it did not
+  count the kept routes), and closure of the routed database by threshold-voltage swaps alone with no ECO
+  detailed route (setup met, but hold 5.6 ps short at FF on 26 endpoints and 55 pins over the slew limit, run
+  swap-step-19-fill). Best figure: 6 h 1 min to the end of the top's detailed route (runs p2 and p3), before any
+  ECO round (about 3 h each at 15 threads) or sign-off. Cause: the detailed router's two full passes over the
+  top's grid take about an hour each on this machine whatever they route; release 1.0's top took 65 minutes
+  for its first iteration here (top-30) against 61 and 75 minutes for its whole detailed route in clean-28 and
+  clean-29 (`runs/18-release-1.1-eco-and-build-time.rst`, `runs/19-release-1.1-swap-step-and-build-time.rst`).
+  The tile's sign-off runs beside the top's flow and the own layout checks beside the top's sign-off; a
+  stopped build keeps each finished ECO round (commit `3e936e5`).
 - Surviving mutants of the sign-off at both levels (tile 4 and 100; top 2, 7, 11, 98 and 105,
   `runs/14-fresh-clone-signoff.rst`): 11 and 100 now fail a proof in `make ci`, but the sign-off's mutant check
   runs only the top-level bench, so they still survive there. 4, 105, 2 and 7 change no port in any bench run
@@ -110,7 +114,7 @@ Open, and noticed:
 - The first `make signoff` of a checkout must run after the pending list matches the layout, or a pending row
   with nothing under it fails the top, as in clean-28.
 
-The records of the runs are in `runs/`; the latest is `runs/18-release-1.1-eco-and-build-time.rst`. Each figure names its run,
+The records of the runs are in `runs/`; the latest is `runs/19-release-1.1-swap-step-and-build-time.rst`. Each figure names its run,
 and [runs/runs.csv](runs/runs.csv) gives the commit of each run.
 
 ## Release 1.1 (in progress)
@@ -139,6 +143,12 @@ wires they removed and keep every other net's wires, as tried on the tile in `ru
 The ECO rounds first kept every unchanged net's wires (commit `5d86933`); at the top that saved almost none of
 the router's time and stopped run top-33's first round on DRT-1231, so since commit `7cf43c2` they route every
 net again, as in release 1.0, at 15 threads (`runs/18-release-1.1-eco-and-build-time.rst`).
+
+The ECO stage's last step, which swaps cells to SLVT for setup and slew and keeps every wire, also mends hold
+misses since commit `6341333`: it swaps the data cells of hold paths under 3 ps to a slower threshold voltage
+where they keep more than 10 ps of setup. On run top-33's first ECO round it took setup from -86.9 to +3.6 ps
+at SS and hold at FF from -1.4 to +1.9 ps, with no pin left over the slew limit (run swap-step-19-eco1,
+`runs/19-release-1.1-swap-step-and-build-time.rst`).
 
 Not done yet: the top's ECO rounds and sign-off with these changes (run top-33's first round with every net
 routed again, build of commit `3e936e5` at 15 threads, 09:25 to 12:33 UTC, left 5 routing violations and on its
