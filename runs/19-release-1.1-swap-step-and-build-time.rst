@@ -75,9 +75,38 @@ the detailed router's cost on this machine: on release 1.0's top the first itera
 here (run top-30), where the whole detailed route of the same top took 61 minutes in clean-28 and 75 in
 clean-29 (record 14), on the machine of those runs.
 
-ECO round 2
------------
+ECO round 2, lost
+-----------------
 
-``make all`` in run top-33's build (p3), 14:53 UTC, at 15 threads; the stage kept round 1
-(``5_4_eco1.odb`` newer than its input and the stage's stamp) and ran round 2 from it with the scripts of
-commit ``e41cab8`` (round 2's code is the same in ``6341333``; the last step ran with ``6341333``'s).
+``make all`` in run top-33's build (p3), from 14:53 UTC, at 15 threads. The stage kept round 1
+(``5_4_eco1.odb`` newer than its input and than the stage's stamp) and ran round 2 from it with the scripts of
+commit ``e41cab8``. Its repair was record 18's (+12.5 ps of setup, hold +15.1 and +10.0 ps on the estimates,
+43 cells added, 12 resized). Its detailed route took 2 h 15 min (8,270 s; 13,510 violations after the first
+iteration, 1,709 after the second) and ended its 64 iterations with one violation left: a short on M6 of
+``net23762`` with the obstruction of a tile, at (207.16, 125.44) um.
+
+The stage then stopped with ``STA-0341 incomplete command at end of file`` after placing the fill cells, and
+wrote no database. Cause: commit ``6341333`` changed ``eco.tcl`` (ten lines inserted in the swap step, above the
+round's own code) while the round ran. The error is OpenSTA's, from its reading of a script, and it shows that
+the session read the script in parts as it ran, not whole at its start: after the edit, the rest of the file no
+longer began where the session's reading stood. This explanation was inferred from the error and the edit; the
+reading code was not looked up. A stage's scripts are not to be edited while the stage runs. The round's routed result is lost; it
+would not have passed the sign-off's routing check either, with its one violation.
+
+Round 1 with the swap step
+--------------------------
+
+Round 1's database has 5 routing violations, all metal spacing to a tile's obstruction: four on M5 of
+``net21205`` (``bcast_data[94]`` of column 1, routed in the 8.1 um channel between tile rows 2 and 3), each a
+wire end 0.061 um below the bottom edge of the tile ``g_row[3].g_col[1]``, and one on M4 of ``net24037`` at
+the tile ``g_row[0].g_col[2]``. Both rounds thus ended with violations against the tiles' obstructions, which
+release 1.0's rounds did not leave. With no time left in the session for a third round (about 2 h 30 min), the
+stage was run again with one round (``make all TOP_ECO_ROUNDS=1`` on the command line; the committed value
+stays 2), so that the swap step, the final stage, the views and the sign-off judge round 1 with its swaps, and
+measure the release's power and every other figure. The stage's stamp was written by hand with the content of
+commit ``6341333``'s scripts and its earlier date, since that commit changed only the swap step and the
+procedures that it alone calls, and round 1 ran before it; otherwise the changed stamp would have run round
+1 again.
+
+The swap step on round 1 (log ``5_4_eco_swap``) gave exactly the figures of run swap-step-19-eco1 above: setup
++3.6 ps at SS, hold +15.1 ps at SS and +1.9 ps at FF, no pin over the slew limit; 184 cells to SLVT, 1 to RVT.
