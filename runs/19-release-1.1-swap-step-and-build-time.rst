@@ -110,3 +110,72 @@ procedures that it alone calls, and round 1 ran before it; otherwise the changed
 
 The swap step on round 1 (log ``5_4_eco_swap``) gave exactly the figures of run swap-step-19-eco1 above: setup
 +3.6 ps at SS, hold +15.1 ps at SS and +1.9 ps at FF, no pin over the slew limit; 184 cells to SLVT, 1 to RVT.
+
+The final stage and the views followed (``make all TOP_ECO_ROUNDS=1``, ended 18:25 UTC), then the top's
+sign-off, ``signoff run signoff/elda_rtu.toml -j 12 --record --out build/signoff/elda_rtu``, with the own layout
+checks beside it (``make own-checks-layout``), as ``make signoff`` runs them; the tile's sign-off was not run
+again (tile-17-signoff-2 stands). The new top views were copied into ``views/`` for the run, so that
+``rebuilt`` compared them, and were not committed afterwards (the layout is not signed off); the LEF came out
+equal to release 1.0's. ``--record`` wrote the top's figures into ``runs/signoff.csv``; that change was not
+committed either, so the file keeps release 1.0's top figures.
+
+Sign-off of run top-33 (round 1 with the swap step)
+---------------------------------------------------
+
+SIGNOFF FAIL, 28 checks passed, 2 failed, 4 not applicable (frozen, antenna, faults, record). Figures
+(``report.json``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run top-33
+     - Release 1.0 (top-29)
+   * - ``power_mw`` at TT on the workload
+     - 204.76 mW
+     - 239.9 mW
+   * - ``macro_power_mw`` (tiles and SRAMs)
+     - 189.99 mW
+     - 221.8 mW
+   * - the top's own cells (``power_mw`` less ``macro_power_mw``)
+     - 14.77 mW
+     - 18.1 mW
+   * - setup slack, hold slack
+     - +3.65 ps, +1.47 ps
+     - +9.6 ps, +8.5 ps
+   * - throughput (``bench_tests_per_cycle``)
+     - 1.4545
+     - 1.4545
+   * - cell area of the top's own cells, wire length
+     - 5,074.1 um2, 1,263,600 um
+     - 5,223.6 um2, 1,280,990 um
+   * - cells after synthesis (top)
+     - 18,703
+     - 18,685
+
+The sign-off's note says that each tile counts with the 11.07 mW of its own run, 177.18 mW for sixteen, so
+``macro_power_mw`` leaves 12.81 mW for the eight SRAMs; their rows in the sign-off's instance report
+(``power/instances.tsv``, read by ``make power-breakdown``) give 2.81 mW. Where the other 10.0 mW comes from was
+not found. Release 1.0 has a remainder of the same size: 221.8 - 16 x 11.74 - 23.9 = 10.1 mW, which the
+README had counted as 12.37 mW a tile.
+
+The two failed checks:
+
+- ``routing``: 5 of 7 items passed. ``rules/Metal_Spacing/M5``: 4 markers on ``net21205`` at the bottom edge of
+  the tile ``g_row[3].g_col[1]`` (x 118.188, 121.692, 125.484 and 157.548 um, y 360.690 um). ``rules/Metal_
+  Spacing/M4``: 1 marker on ``net24037`` at the tile ``g_row[0].g_col[2]`` (207.329, 132.972 um). These are the 5
+  violations that the ECO round's detailed route reported. ``net21205`` (``bcast_data[94]`` from
+  ``place21206`` to the tiles of column 1 in rows 2 and 3) runs along y 360.396 to 360.636 um on M4, with M5
+  pieces between, under the tile edge at y 360.720 um (the routing check's ``nets.def``); the M5 ends of those
+  pieces lie 0.061 um from the tile's obstruction.
+- ``clocks``: 14 of 16 items passed. ``slew/func/TT`` and ``slew/shift/TT``: 60.982 ps against 60 at
+  ``g_column[3].u_bcast.tile_rst_n$_DFF_P_/CLK``, the one load of ``clock_flop_tap_h03`` (BUFx12f, LVT, at
+  (349.65, 184.14) um; the register at (303.37, 142.02) um). The flow repairs and reports slew at SS and FF only,
+  so no stage saw this pin.
+
+Own checks: ``own-checks-layout`` passed (scan shift 652 passed, layout targets 11, slices 5; SLVT 1.2% of the
+design's cells, the top's own 2.3%). Power by unit (``make power-breakdown``, ``build/power/breakdown_top.txt``):
+clock tree 5.48 mW, launch and repeater registers 3.82, triangle buffer SRAMs and their gates 3.56 (the SRAMs
+2.81), fill path 1.18, the row "tiles" (logic) 1.01, hit queue 0.81, APB registers 0.64; 17.58 mW with the SRAMs. Leakage at
+SS, 100 C (``make leakage-ss``): tile 0.314 mW, the top's own cells 1.422 mW.

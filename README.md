@@ -17,8 +17,13 @@ and the notes for the chip team that places the block are [doc/integration.rst](
 
 Release 1.0 is **signed off** (section Release 1.0): SIGNOFF PASS at `elda_tile` and `elda_rtu`, and
 `signoff run --release` gives SIGNOFF PASS at both levels. Main now carries the power changes of release
-1.1 (section Release 1.1), whose tile is signed off (run tile-17) and whose top no sign-off has judged yet, so
-every figure in the table below is release 1.0's, from runs tile-14 and top-29.
+1.1 (section Release 1.1). Its tile is signed off (run tile-17). Its top is **not signed off**. The first
+sign-off of that top (run top-33, 2026-12-28, database of ECO round 1 with the swap step, flow of commit
+`6341333`) gave SIGNOFF FAIL with 28 checks passed. Two checks failed: `routing` (5 metal-spacing markers
+between two top nets and a tile's obstruction) and `clocks` (one register clock pin at 60.98 ps of slew at TT,
+against 60). Its `power_mw` is **204.76 mW** at TT on the workload, against the goal of at most 216 mW and
+release 1.0's 239.9 mW. Figures of release 1.1 are in section Release 1.1. Every figure in the table below
+is release 1.0's, from runs tile-14 and top-29, except the power row.
 
 Run clean-29 was one `make signoff` from a fresh clone of commit `fe17273`, with `build/` a link to an empty
 folder (2026-12-27 04:24 to 11:03 UTC, 6 h 39 min, record `runs/14-fresh-clone-signoff.rst`). It built both
@@ -51,7 +56,7 @@ input changed between the two commits. The records of clean-28 and of its second
 | Outline | about 1.1 tall to 1 wide | tile 88.560 x 78.30 um; die 399.24 x 450.20 um, 1.128 (10 um west margin) | tile-14, top-29 (own check) |
 | SLVT share | at most 35% of cells | 0.9% of the design's 453,360 cells (tile 0.8%, the top's own 1.7%) | tile-14, top-29 (own check) |
 | Skew, insertion delay | 100 ps, 595 ps | flat over 77,885 registers: insertion 488.9 to 584.0 ps at SS (308.1 to 391.9 at FF), skew 95.2 ps at SS, 83.8 ps at FF; SRAM clock pins 56 to 64 ps ahead of the top registers' mean by design (plan, section Clock) | top-29 (own check) |
-| Power at TT on the workload | release 1.1: at most 216 mW | 239.9 mW: the sign-off's macro power 221.8 mW for the tiles and the SRAMs (the SRAMs 23.9 mW by their model), the top's own cells 18.1 mW; 11.74 mW in the tile's own sign-off | top-29, tile-14 |
+| Power at TT on the workload | release 1.1: at most 216 mW | release 1.0: 239.9 mW (the sign-off's macro power 221.8 mW for the tiles and the SRAMs, the SRAMs 23.9 mW by their model; the top's own cells 18.1 mW; 11.74 mW in the tile's own sign-off). Release 1.1 (not signed off): 204.76 mW, of which the sign-off's macro power is 189.99 mW (the tiles at the 11.07 mW of their own sign-off, 177.18 mW, and 12.81 mW for the SRAMs, whose instance rows give 2.81 mW) and the top's own cells 14.77 mW | top-29, tile-14; release 1.1: top-33 (sign-off FAIL on routing and clocks), tile-17 |
 | Static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.50% VDD, 0.38% VSS at 11.74 mW; top 0.50% VDD, 0.54% VSS at 239.9 mW | tile-14, top-29 |
 | Slice registers | within 2 um of their sites after routing | 0 over 2 um, worst 0.000 um | tile-14 (own check) |
 | Layers | tiles to M6, top to M7 | tile routed to M6, top to M7, both with no violation, drc and LVS clean | tile-14, top-29 |
@@ -68,21 +73,18 @@ after a reset and the cycle of a fill credit's return as free; review findings R
 
 Open, and noticed:
 
-- Release 1.1 (section below) is not signed off and not measured at the top. Its top missed setup at SS by
-  52.8 ps after the global routing stage (run top-32): the stage's repair had buffered 25 nets along detoured
-  global routes, the worst 624 um for 183 um direct. A step after the stage now lays such chains again on the
-  straight line (-14.9 ps on the same routes, `runs/17-release-1.1-top.rst`). Run top-33 routed that result
-  in detail with no violation in 2 h 41 min; on its extracted wires it misses setup at SS by 64.5 ps and hold by
-  8.8 ps at FF, with 72 pins over the slew limit (picture of the routed top before the ECO stage:
-  `doc/images/elda_rtu_routed_top-33.png`). Its first ECO round (+13.8 ps of setup on the estimates, 276 cells
-  added) routed the 602 changed nets with every other net's wires kept, and the router stopped after about 2 hours
-  in its third iteration on DRT-1231 at a register pin that the round had not touched
-  (`runs/18-release-1.1-eco-and-build-time.rst`). The ECO rounds route every net again, as in release 1.0,
-  since commit `7cf43c2`; top-33's first round runs so in its build (status at the landing: section Release
-  1.1). Its tile (the flow's tile of commit `0175e64`, run tile-17) is signed off: SIGNOFF PASS with 27 items
-  passed, twice, with `--record` writing its figures to `runs/signoff.csv` in place of release 1.0's tile
-  figures (setup +1.3 ps at SS on the hit record's compare, where release 1.0's tile had +10.3 ps; hold +6.4 ps;
-  power 11.074 mW).
+- Release 1.1 (section below) is not signed off. Its top (run top-33) failed its first sign-off on two
+  checks. `routing`: 5 metal-spacing markers between top wires and a tile's obstruction, four on M5 of
+  `net21205` (`bcast_data[94]` of column 1, in the channel under the tile `g_row[3].g_col[1]`), one on M4 of
+  `net24037` at `g_row[0].g_col[2]`. The ECO round's detailed route had left them, and the second round's route
+  left one of the same kind (a short with a tile's obstruction on M6). `clocks`: the clock pin of
+  `g_column[3].u_bcast.tile_rst_n` has 60.98 ps of slew at TT against 60, on the leaf net of its own tap buffer
+  `clock_flop_tap_h03` (BUFx12f, LVT, about 88 um away); the flow repairs and reports only SS and FF. Every
+  other check passed: setup +3.65 ps, hold +1.47 ps, power 204.76 mW, drc, LVS, IR drop, `rebuilt` (with the
+  new views copied in for the run; they are not committed, so `views/` still holds release 1.0's signed-off
+  views). The own layout checks passed (scan shift 652, targets 11, slices 5). Record:
+  `runs/19-release-1.1-swap-step-and-build-time.rst`. The picture `doc/images/elda_rtu_final_top-33.png` is
+  the final layout of that run (`scripts/layout_picture.sh` on `6_final.odb`).
 - Release 1.0's top counts 12.37 mW a tile inside its 221.8 mW of macro power, if the SRAMs take 23.9 mW,
   against 11.74 mW in the tile's own sign-off; the instance report that would explain it was not read.
 - Release 1.0's margins are thin: setup +9.6 ps at SS on the bank select into column 3, the worst data slew
@@ -150,14 +152,13 @@ where they keep more than 10 ps of setup. On run top-33's first ECO round it too
 at SS and hold at FF from -1.4 to +1.9 ps, with no pin left over the slew limit (run swap-step-19-eco1,
 `runs/19-release-1.1-swap-step-and-build-time.rst`).
 
-Not done yet: the top's ECO rounds and sign-off with these changes (run top-33's first round with every net
-routed again, build of commit `3e936e5` at 15 threads, 09:25 to 12:33 UTC, left 5 routing violations and on its
-extracted wires setup -86.9 ps at SS, hold +4.0 ps at SS and -1.4 ps at FF, 6 slew pins; its second round
-repaired that to +12.5 ps, +15.1 and +10.0 ps on the estimates with 43 cells added, and was stopped in its
-detailed route at the end of the session; `5_4_eco1.odb` is kept for the next run), its
-`power_mw`, the views of the new top and their commit (listed as pending under `elda_rtu:rebuilt`), and the
-release run. The make target `signoff` runs the tile's sign-off beside the top's flow and the own layout checks
-beside the top's sign-off, which no whole run has timed yet.
+Measured (not signed off): run top-33's top, ECO round 1 with the swap step (flow of commit `6341333`, stage
+run with `TOP_ECO_ROUNDS=1` on the command line after round 2 was lost), gave SIGNOFF FAIL with 28 checks
+passed and `routing` and `clocks` failed (section Status); `power_mw` 204.76 mW, 14.7% below release 1.0's
+239.9 mW, with setup +3.65 ps and hold +1.47 ps at sign-off and throughput 1.4545. Not done yet: a layout
+that passes `routing` and `clocks`, the views of that top and their commit (listed as pending under
+`elda_rtu:rebuilt`), and the release run from a fresh clone, which on this machine takes longer than one
+session (build time, section Status).
 
 ## Release 1.0
 
