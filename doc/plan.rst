@@ -574,6 +574,11 @@ other target held. The largest parts and what is done about them (``runs/15-powe
 Leakage is 0.3% of the tile's power at TT (0.312 mW per tile at SS, 100 C), so threshold-voltage swaps are
 left to timing repair.
 
+Measured on release 1.1's first whole top (run top-33, not signed off: its sign-off failed on routing and
+clock slew, ``runs/19-release-1.1-swap-step-and-build-time.rst``): 204.76 mW at TT on the workload, of which
+the sign-off's macro power is 189.99 mW (the tiles at 11.07 mW each in their own sign-off, and 12.81 mW for the
+SRAMs, whose instance rows give 2.81 mW) and the top's own cells 14.77 mW.
+
 Test
 ----
 
