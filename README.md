@@ -84,9 +84,17 @@ Open, and noticed:
   new views copied in for the run; they are not committed, so `views/` still holds release 1.0's signed-off
   views). The own layout checks passed (scan shift 652, targets 11, slices 5). Record:
   `runs/19-release-1.1-swap-step-and-build-time.rst`. The picture `doc/images/elda_rtu_final_top-33.png` is
-  the final layout of that run (`scripts/layout_picture.sh` on `6_final.odb`).
-- Release 1.0's top counts 12.37 mW a tile inside its 221.8 mW of macro power, if the SRAMs take 23.9 mW,
-  against 11.74 mW in the tile's own sign-off; the instance report that would explain it was not read.
+  the final layout of that run (`scripts/layout_picture.sh` on `6_final.odb`). Not tried yet: for `routing`, a
+repair of only the marked nets with every other net held (each ECO round's full detailed route takes about
+2 h 15 min here and both rounds left markers of this kind), or keeping the top's wires one track off the tiles'
+edges; for `clocks`, the tap buffer in SLVT (same footprint, no routing) or the flow's slew repair at TT as well.
+- The sign-off's macro power holds about 10 mW that neither the tiles' own figures nor the SRAMs' instance
+  rows explain: 10.0 mW in run top-33 (189.99 - 16 x 11.07 - 2.81) and 10.1 mW in release 1.0 (221.8 - 16 x
+  11.74 - 23.9), which the README had read as 12.37 mW a tile. Where it comes from was not found (record 19).
+- Review item D1 is not mended: `detour_stage.tcl` repeats the opening and closing of
+  `global_route_stage.tcl`, `elda_pin_centre` in `detour.tcl` repeats `inst_centre` of `clock_repair.tcl`, and
+  one test there (`$out ne $start_net`) is always true. Both files are inputs of the top's routing stage, so
+  mending them reruns that stage (about 4 hours here); it waits for the next change of the stage.
 - Release 1.0's margins are thin: setup +9.6 ps at SS on the bank select into column 3, the worst data slew
   319.8 ps against 320 ps (`place19390/A`), the flat skew 95.2 ps against 100 ps. A change of the layout may
   need the ECO stage's rounds again.
