@@ -175,7 +175,10 @@ The two failed checks:
   so no stage saw this pin.
 
 Own checks: ``own-checks-layout`` passed (scan shift 652 passed, layout targets 11, slices 5; SLVT 1.2% of the
-design's cells, the top's own 2.3%). Power by unit (``make power-breakdown``, ``build/power/breakdown_top.txt``):
+design's cells, the top's own 2.3%). ``own-checks-timing``, run after the sign-off as ``make signoff`` runs it,
+passed: flat timing 20 passed (setup +1.3 ps at SS, hold +19.3 ps at SS and +3.8 ps at FF, both modes), clock
+tree 9 passed (flat insertion 481.3 to 571.6 ps and skew 90.3 ps at SS over 77,885 registers; 306.2 to 366.3 ps
+and 60.1 ps at FF). Power by unit (``make power-breakdown``, ``build/power/breakdown_top.txt``):
 clock tree 5.48 mW, launch and repeater registers 3.82, triangle buffer SRAMs and their gates 3.56 (the SRAMs
 2.81), fill path 1.18, the row "tiles" (logic) 1.01, hit queue 0.81, APB registers 0.64; 17.58 mW with the SRAMs. Leakage at
 SS, 100 C (``make leakage-ss``): tile 0.314 mW, the top's own cells 1.422 mW.

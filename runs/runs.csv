@@ -83,4 +83,4 @@ top-33-eco-full,elda_rtu,3e936e5 (run p3; make all; ECO at 15 threads),"ECO roun
 swap-step-19-eco1,elda_rtu,6341333 (swap step alone on top-33's 5_4_eco1; 1 thread; output deleted),ECO swap step only,+3.6 (extracted; flow's mode),,+1.9 (extracted at FF; flow's mode),,5 (round 1's routing violations; not mended by swaps),,,"before: -86.9 / +4.0 SS / -1.4 FF, 6 slew pins; 178 cells to SLVT for setup, 6 drivers for slew, 1 cell to RVT for hold; 0 slew pins after (record 19)"
 swap-step-19-fill,elda_rtu,6341333 (swap step alone on top-33's 5_3_fillcell; 1 thread; output deleted),ECO swap step only (build-time attempt 3: closure without an ECO detailed route),+3.2 (extracted; flow's mode),,-5.6 (extracted at FF; flow's mode),,0,,,"before: -64.5 / -7.8 SS / -8.8 FF, 72 slew pins; 205 cells to SLVT, 30 slew drivers, 56 cells slowed for hold; 26 hold endpoints under 3 ps with no cell left to slow, 55 slew pins: not closed (record 19)"
 top-33-eco2-lost,elda_rtu,e41cab8 (run p3; make all; ECO at 15 threads),"ECO round 2: detailed route 2 h 15 min ended with 1 violation, then the stage stopped on STA-0341 (its script edited while it ran); no database",+12.5 (estimates),,+10.0 (estimates),,1 (short with a tile's obstruction on M6),,,"43 cells added, 12 resized; 13,510 violations after iteration 0, 1,709 after iteration 1 (record 19)"
-top-33,elda_rtu,"6341333 flow (run p3; ECO round 1 of 3e936e5 kept, make all TOP_ECO_ROUNDS=1, swap step of 6341333)","sign-off (SIGNOFF FAIL; 28 passed; failed routing, clocks)",+3.65 (sign-off),0,+1.47 (sign-off),,5 (sign-off routing: metal spacing to tile obstructions),5074.1,,"power_mw 204.76 (release 1.0 239.9); macro_power_mw 189.99; clock pin slew 60.98 ps at TT against 60 (tile_rst_n of column 3); own layout checks passed (record 19)"
+top-33,elda_rtu,"6341333 flow (run p3; ECO round 1 of 3e936e5 kept, make all TOP_ECO_ROUNDS=1, swap step of 6341333)","sign-off (SIGNOFF FAIL; 28 passed; failed routing, clocks)",+3.65 (sign-off),0,+1.47 (sign-off),,5 (sign-off routing: metal spacing to tile obstructions),5074.1,,"power_mw 204.76 (release 1.0 239.9); macro_power_mw 189.99; clock pin slew 60.98 ps at TT against 60 (tile_rst_n of column 3); own checks passed: layout, flat timing (setup +1.3 SS, hold +3.8 FF), clock tree (record 19)"

@@ -82,7 +82,8 @@ Open, and noticed:
   `clock_flop_tap_h03` (BUFx12f, LVT, about 88 um away); the flow repairs and reports only SS and FF. Every
   other check passed: setup +3.65 ps, hold +1.47 ps, power 204.76 mW, drc, LVS, IR drop, `rebuilt` (with the
   new views copied in for the run; they are not committed, so `views/` still holds release 1.0's signed-off
-  views). The own layout checks passed (scan shift 652, targets 11, slices 5). Record:
+  views). The own checks passed: layout (scan shift 652, targets 11, slices 5), flat timing (20; setup
+  +1.3 ps at SS, hold +3.8 ps at FF) and clock tree (9; skew 90.3 ps at SS, 60.1 ps at FF). Record:
   `runs/19-release-1.1-swap-step-and-build-time.rst`. The picture `doc/images/elda_rtu_final_top-33.png` is
   the final layout of that run (`scripts/layout_picture.sh` on `6_final.odb`). Not tried yet: for `routing`, a
 repair of only the marked nets with every other net held (each ECO round's full detailed route takes about
