@@ -86,9 +86,10 @@ Open, and noticed:
   +1.3 ps at SS, hold +3.8 ps at FF) and clock tree (9; skew 90.3 ps at SS, 60.1 ps at FF). Record:
   `runs/19-release-1.1-swap-step-and-build-time.rst`. The picture `doc/images/elda_rtu_final_top-33.png` is
   the final layout of that run (`scripts/layout_picture.sh` on `6_final.odb`). Not tried yet: for `routing`, a
-repair of only the marked nets with every other net held (each ECO round's full detailed route takes about
-2 h 15 min here and both rounds left markers of this kind), or keeping the top's wires one track off the tiles'
-edges; for `clocks`, the tap buffer in SLVT (same footprint, no routing) or the flow's slew repair at TT as well.
+  repair of only the marked nets with every other net held (each ECO round's full detailed route takes about
+  2 h 15 min here and both rounds left markers of this kind), or keeping the top's wires one track off the
+  tiles' edges; for `clocks`, the tap buffer in SLVT (same footprint, no routing) or the flow's slew repair at
+  TT as well.
 - The sign-off's macro power holds about 10 mW that neither the tiles' own figures nor the SRAMs' instance
   rows explain: 10.0 mW in run top-33 (189.99 - 16 x 11.07 - 2.81) and 10.1 mW in release 1.0 (221.8 - 16 x
   11.74 - 23.9), which the README had read as 12.37 mW a tile. Where it comes from was not found (record 19).
