@@ -174,6 +174,17 @@ The two failed checks:
   (349.65, 184.14) um; the register at (303.37, 142.02) um). The flow repairs and reports slew at SS and FF only,
   so no stage saw this pin.
 
+The worst paths of the sign-off are in ``runs/paths/top-33-elda_rtu-setup.txt`` (the bank select into
+``g_column[0].u_bcast.near_data[260]``, +3.6 ps at SS) and ``runs/paths/top-33-elda_rtu-hold.txt``
+(``ray_data[33]`` into ``u_ray_intake.launch_ray[33]``, +1.5 ps at FF), written by ``scripts/path_excerpts.sh``.
+
+After the run, ``signoff/pending`` lists the failed items with their figures (``elda_rtu:routing:rules/
+Metal_Spacing/M5`` and ``M4``, ``elda_rtu:clocks:slew/*/TT``), and the reason of ``elda_rtu:rebuilt`` now says
+that run top-33's views were written and not committed. On the same build, ``signoff run --only rebuilt`` and then
+``--only clocks,routing`` gave OPEN for each of the three checks, so every row has a failing item under it
+(the committed Liberty views differ from top-33's). With these rows the other 28 checks of the run above
+would leave the verdict SIGNOFF OPEN; the whole sign-off was not run again with them.
+
 Own checks: ``own-checks-layout`` passed (scan shift 652 passed, layout targets 11, slices 5; SLVT 1.2% of the
 design's cells, the top's own 2.3%). ``own-checks-timing``, run after the sign-off as ``make signoff`` runs it,
 passed: flat timing 20 passed (setup +1.3 ps at SS, hold +19.3 ps at SS and +3.8 ps at FF, both modes), clock

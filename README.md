@@ -89,7 +89,8 @@ Open, and noticed:
   repair of only the marked nets with every other net held (each ECO round's full detailed route takes about
   2 h 15 min here and both rounds left markers of this kind), or keeping the top's wires one track off the
   tiles' edges; for `clocks`, the tap buffer in SLVT (same footprint, no routing) or the flow's slew repair at
-  TT as well.
+  TT as well. The failed items and `rebuilt` stand in `signoff/pending`, each with its figure; the worst
+  paths are in `runs/paths/top-33-elda_rtu-setup.txt` and `-hold.txt`.
 - The sign-off's macro power holds about 10 mW that neither the tiles' own figures nor the SRAMs' instance
   rows explain: 10.0 mW in run top-33 (189.99 - 16 x 11.07 - 2.81) and 10.1 mW in release 1.0 (221.8 - 16 x
   11.74 - 23.9), which the README had read as 12.37 mW a tile. Where it comes from was not found (record 19).
