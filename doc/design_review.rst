@@ -128,7 +128,7 @@ sections. The second review found no fault in the ray loads per column.
        level handshake could hang with STATUS.busy set.
      - medium
      - Request and acknowledge are toggles. The clock side answers any request that differs from the last one it
-       saw, so a reset on either side ends in a completed snapshot.
+       saw, so a core reset ends in a completed snapshot, and an APB reset abandons it.
      - ``+test=reset_apb``, ``+test=reset_core``
    * - R17
      - The fix of R4 compared 3 x 22 = 66 cycles with a 64-cycle return, but a leaf's last read comes 11 cycles

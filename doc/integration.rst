@@ -76,11 +76,11 @@ Notes on the pin map:
 Clocks
 ------
 
-``clk`` is the core clock (941 ps) and ``pclk`` the APB clock (5 ns). Both are buffered inside the block: ``clk``
-by a scripted trunk from the corner pin, an H-tree to the tiles and a tree of the same depth along the strip,
-``pclk`` by a small tree in the strip. The figures below are flat, over every register of the block including
-those inside the tiles, from the own clock tree check of run top-28 on extracted parasitics. The port budgets
-count from the mean register arrival.
+``clk`` is the core clock (941 ps) and ``pclk`` the APB clock (5 ns at the fastest). Both are buffered inside
+the block: ``clk`` by a scripted trunk from the corner pin, an H-tree to the tiles and a tree of the same depth
+along the strip, ``pclk`` by a small tree in the strip. The figures below are flat, over every register of the
+block including those inside the tiles, from the own clock tree check of run top-28 on extracted parasitics.
+The port budgets count from the mean register arrival.
 
 .. list-table::
    :header-rows: 1
@@ -203,24 +203,26 @@ minimum lengths below with both clocks running, and release them in any order. A
      - ``clk``
      - 16 ``clk`` cycles (15.1 ns)
      - ``cmd_ready``, ``ray_ready``, ``fill_ready`` and ``hit_valid`` are 0 from at most 4 cycles after the fall
-       until at least 3 cycles after the rise. A transfer taken in the first 4 cycles after the fall is lost.
+       until at least 3 cycles after the rise. What becomes of a transfer taken in the first 4 cycles after the
+       fall is given in :doc:`interface`, section Resets.
    * - ``presetn``
      - ``pclk``
      - 8 ``pclk`` cycles (40 ns)
-     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from at most 3 cycles after the fall until at
-       least 2 cycles after the rise.
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from at most 3 cycles after the fall until 2 to
+       4 cycles after the rise.
 
 Each reset may also be used alone while the other domain runs. The effects are listed in :doc:`interface`, section
 Resets. Note that the ``presetn`` length also covers the snapshot handshake's synchronisers on the ``clk`` side
-(at least 40 ``clk`` cycles), so ``clk`` must run during an APB reset.
+(at least 40 ``clk`` cycles at any ``pclk`` up to 200 MHz), so ``clk`` must run during an APB reset.
 
 APB clock
 ---------
 
-``pclk`` runs at 200 MHz and has no phase or frequency relation to ``clk``. Every path between the two clocks ends
-in a two-flop synchroniser, or in data held steady under a synchronised flag, and the SDC bounds these paths to
-one ``clk`` period without a hold check. You can therefore take ``pclk`` from any source. STATUS idle and core in
-reset lag the core by up to three ``pclk`` cycles.
+``pclk`` runs at up to 200 MHz and has no phase or frequency relation to ``clk``. Every path between the two
+clocks ends in a two-flop synchroniser, or in data held steady under a synchronised flag, the SDC bounds these
+paths to one ``clk`` period without a hold check, and nothing on the ``clk`` side needs ``pclk`` to run. You can
+therefore take ``pclk`` from any source up to 200 MHz, and stop it between APB accesses, outside the resets.
+STATUS idle and core in reset lag the core by up to three ``pclk`` cycles.
 
 Scan
 ----

@@ -38,7 +38,7 @@ Ports
    * - ``pclk``
      - in
      - 1
-     - APB clock, 200 MHz, asynchronous to ``clk``.
+     - APB clock, up to 200 MHz, asynchronous to ``clk``. It may stop between APB accesses, outside the resets.
    * - ``presetn``
      - in
      - 1
@@ -92,7 +92,7 @@ Ports
      - out
      - 32 each
      - Triangle ID, distance and barycentrics of the nearest hit. With ``hit_found`` = 0 they are 0, the ray's
-       tmax, 0 and 0.
+       tmax as sent, 0 and 0.
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - 1
@@ -125,8 +125,8 @@ Leaves
 A leaf command names a range of triangle slots and a number of rays. Every encoding is legal. Slot k of a leaf is
 (first slot + k) mod 512, so a range may wrap from 511 to 0. After a command is accepted, the next ray count rays
 on the ray port belong to it, in order: ray k of the leaf is tested by tile k. Rays sent before their command wait
-with ``ray_ready`` low. Commands queue (eight entries), and a leaf's rays can be taken while earlier leaves are
-still being tested.
+with ``ray_ready`` low. Commands queue (eight in all, so with CTRL.enable 0 the ninth waits with ``cmd_ready``
+low), and a leaf's rays can be taken while earlier leaves are still being tested.
 
 Each ray of the leaf is tested against every triangle of the leaf, and the leaf returns one result per ray. The
 result is the nearest candidate hit. A triangle is a candidate when u >= 0, v >= 0, u + v <= 1 and
@@ -149,9 +149,10 @@ Triangle fill
 
 A fill beat writes one word of one slot of the 512-slot triangle buffer. A triangle is complete when all four of
 its words have been written. Writes reach the buffer in acceptance order. ``fill_ready`` is driven by a credit
-count of four beats, so at most four accepted beats are waiting to be written. It can stay low for several cycles
-after a burst while reads take the buffer. The cycle in which a written beat returns its credit, and so the cycle
-in which ``fill_ready`` rises again, is free: a source must follow ``fill_ready`` and must not count cycles.
+count of four beats, so at most four accepted beats are waiting to be written. ``fill_ready`` is low for at most
+8 cycles at a time while a beat is offered, outside a core reset. The cycle in which a written beat returns its
+credit, and so the cycle in which ``fill_ready`` rises again, is free: a source must follow ``fill_ready`` and
+must not count cycles.
 
 .. list-table:: Fill against reads
    :header-rows: 1
@@ -181,7 +182,7 @@ APB registers
 
 The APB port is an APB3 slave without wait states. Registers are 32 bits wide. Offsets not listed give
 ``apb_pslverr`` = 1 in the access phase, read as 0 and have no effect. A write to a read-only register is ignored
-without an error.
+without an error. Bits not listed read as 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +203,7 @@ without an error.
      - RW
      - 0x00000001
      - [0] enable. With 0, no new leaf starts; commands, rays and fill are still accepted while there is room,
-       and leaves already started finish.
+       and leaves already started finish. A write reaches the core within 3 ``clk`` cycles of its completion.
    * - 0x008
      - STATUS
      - RO
@@ -214,7 +215,7 @@ without an error.
      - WO
      - \-
      - Writing with bit 0 = 1 requests a snapshot of the counters and levels. A request while busy is
-       ignored. Reads 0.
+       ignored. Busy returns to 0 within 5 ``pclk`` cycles of the write, or of the end of a core reset. Reads 0.
    * - 0x010, 0x014
      - TESTS_LO, TESTS_HI
      - RO
@@ -234,7 +235,8 @@ without an error.
      - LEVELS
      - RO
      - 0
-     - Snapshot of [3:0] command queue entries, [10:8] hit queue entries, [18:16] fill buffer entries.
+     - Snapshot of [3:0] commands accepted and not yet started, [10:8] hit queue entries, [18:16] fill buffer
+       entries.
 
 The counters count in the core clock domain, wrap at 2^64, and are cleared only by the core reset. To read them,
 write SNAPSHOT and poll STATUS until busy is 0, then read the snapshot registers. The snapshot registers then hold
@@ -255,6 +257,8 @@ empty and the fill buffer is empty.
        ends, with counters of 0 or more.
    * - CTRL.enable cleared while a leaf is being read
      - The leaf completes; the next one waits.
+   * - Snapshot in progress when ``rst_n`` falls
+     - Completes, with the counters from before the reset or from after it.
 
 Resets
 ------
@@ -270,13 +274,16 @@ cycles, and ``presetn`` low for at least 8 ``pclk`` cycles, with both clocks run
      - Effect
    * - ``rst_n`` alone
      - From at most 4 ``clk`` cycles after ``rst_n`` falls until at least 3 ``clk`` cycles after it rises,
-       ``cmd_ready``, ``ray_ready``, ``fill_ready`` and ``hit_valid`` are 0. A transfer accepted in the first
-       4 cycles after ``rst_n`` falls is lost. Every command, ray, leaf in flight, result and buffered fill beat
-       is dropped. The triangle buffer keeps its contents. The counters restart at 0. APB keeps working.
+       ``cmd_ready``, ``ray_ready``, ``fill_ready`` and ``hit_valid`` are 0. A command or ray accepted in the
+       first 4 cycles after ``rst_n`` falls is lost. A fill beat accepted in those cycles, or one of the last four
+       accepted before them, may or may not be written (beats are written in acceptance order), so write those
+       words again after the reset. A result transferred in those cycles is its ray's correct result. Every
+       command, ray and leaf in flight, and every result not yet transferred, is dropped. The triangle buffer keeps
+       its contents. The counters restart at 0. APB keeps working.
    * - ``presetn`` alone
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from at most 3 ``pclk`` cycles after
-       ``presetn`` falls until at least 2 ``pclk`` cycles after it rises. CTRL returns to 0x1 and the snapshot
-       registers to 0. The core keeps running.
+       ``presetn`` falls until 2 to 4 ``pclk`` cycles after it rises. CTRL returns to 0x1 and the snapshot
+       registers to 0, and a snapshot in progress is abandoned (STATUS busy 0). The core keeps running.
    * - both
      - Both of the above. The order of release is free.
 

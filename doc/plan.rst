@@ -67,15 +67,15 @@ For rows r = x, y, z (0, 1, 2), in this order of terms:
    s   = fma(u, 1.0, v)
 
 ``-o'z`` inverts the sign bit only. The triangle is a candidate when u >= 0, v >= 0, s <= 1, tmin < t and
-t < tmax, all as IEEE comparisons (false with a NaN, and -0 equal to +0). That is 22 multiply-adds and one
-reciprocal per test.
+t < tmax, all as IEEE comparisons on flushed operands, so a subnormal reads as a zero of its sign (false with a
+NaN, and -0 equal to +0). That is 22 multiply-adds and one reciprocal per test.
 
 Nearest hit
 ~~~~~~~~~~~
 
-Each ray's record starts a leaf as (not found, t = tmax, ID 0, u 0, v 0). A candidate replaces the record when
-the record is not found, when its t is smaller, or when its t is equal and its ID is lower (unsigned). The leaf's
-result is the final record.
+Each ray's record starts a leaf as (not found, t = tmax as sent, ID 0, u 0, v 0). A candidate replaces the record
+when the record is not found, when its t is smaller, or when its t is equal and its ID is lower (unsigned). The
+leaf's result is the final record.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -94,7 +94,7 @@ Block structure
    * - Unit
      - Function
    * - Command queue
-     - Eight leaf commands.
+     - Eight leaf commands, the one in the pin register included.
    * - Ray intake
      - Takes the rays of the oldest command that still needs rays, each when its tile's next-ray register is
        free, and loads it over the broadcast bus between issue slots.
@@ -234,7 +234,8 @@ Clock domains and resets
      - Everything except the APB registers.
    * - ``pclk``
      - 5 ns
-     - APB registers, asynchronous to ``clk``.
+     - APB registers, asynchronous to ``clk``, at up to 200 MHz. The clock may stop between APB accesses,
+       outside the resets.
 
 Every flip-flop has a synchronous reset or none, because the ASAP7 scan flop has no asynchronous reset. Each raw
 reset enters a two-flop synchroniser (``elda_reset_sync``) in its own domain. The synchronised core reset passes
@@ -257,7 +258,7 @@ in the synchroniser, one in the strip's pipeline register, one in the column reg
 gate to open, after which one active edge clears every register. That is six cycles; the specification asks for 16 ``clk`` cycles to leave
 margin for the clock gates' latches and the output registers. ``presetn`` needs two ``pclk`` cycles in its
 synchroniser and one edge; the specification asks for 8 ``pclk`` cycles, which also covers the snapshot
-handshake's synchronisers on the ``clk`` side (at least 40 ``clk`` cycles).
+handshake's synchronisers on the ``clk`` side (at least 40 ``clk`` cycles at any ``pclk`` up to 200 MHz).
 
 Crossings use wrapper modules only: ``elda_sync`` (two flops) for single bits, ``elda_handshake`` for the
 snapshot request and acknowledge toggles, with the snapshot data held steady while a request is open, and
