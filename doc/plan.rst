@@ -233,9 +233,8 @@ Clock domains and resets
      - 941 ps
      - Everything except the APB registers.
    * - ``pclk``
-     - 5 ns
-     - APB registers, asynchronous to ``clk``, at up to 200 MHz. The clock may stop between APB accesses,
-       outside the resets.
+     - 5 ns at the fastest
+     - APB registers, asynchronous to ``clk``.
 
 Every flip-flop has a synchronous reset or none, because the ASAP7 scan flop has no asynchronous reset. Each raw
 reset enters a two-flop synchroniser (``elda_reset_sync``) in its own domain. The synchronised core reset passes
