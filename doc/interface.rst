@@ -235,8 +235,9 @@ without an error. Bits not listed read as 0, and writes to them are ignored.
      - LEVELS
      - RO
      - 0
-     - Snapshot of [3:0] commands accepted and not yet started, [10:8] hit queue entries, [18:16] fill buffer
-       entries.
+     - Snapshot of [3:0] command queue entries, [10:8] hit queue entries, [18:16] fill buffer entries. A
+       command takes an entry one cycle after it is accepted and frees it one cycle before its leaf's first
+       triangle read, so [3:0] + LEAVES can be up to two less than the commands accepted.
 
 The counters count in the core clock domain, wrap at 2^64, and are cleared only by the core reset. To read them,
 write SNAPSHOT and poll STATUS until busy is 0, then read the snapshot registers. The snapshot registers then hold
