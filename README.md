@@ -22,8 +22,11 @@ sign-off of that top (run top-33, 2026-12-28, database of ECO round 1 with the s
 `6341333`) gave SIGNOFF FAIL with 28 checks passed. Two checks failed: `routing` (5 metal-spacing markers
 between two top nets and a tile's obstruction) and `clocks` (one register clock pin at 60.98 ps of slew at TT,
 against 60). Its `power_mw` is **204.76 mW** at TT on the workload, against the goal of at most 216 mW and
-release 1.0's 239.9 mW. Figures of release 1.1 are in section Release 1.1. Every figure in the table below
-is release 1.0's, from runs tile-14 and top-29, except the power row.
+release 1.0's 239.9 mW. That database is of one ECO round. `make` runs two, and the layout it gives has
+not been signed off here in full: its second round's detailed route leaves one short on M6 (run top-33's
+second round, lost before its database was written, and a clean `make signoff` of commit `4811303`), which
+fails `routing` and stands in `signoff/pending`. Figures of release 1.1 are in section Release 1.1. Every
+figure in the table below is release 1.0's, from runs tile-14 and top-29, except the power row.
 
 Run clean-29 was one `make signoff` from a fresh clone of commit `fe17273`, with `build/` a link to an empty
 folder (2026-12-27 04:24 to 11:03 UTC, 6 h 39 min, record `runs/14-fresh-clone-signoff.rst`). It built both
@@ -76,10 +79,15 @@ Open, and noticed:
 - Release 1.1 (section below) is not signed off. Its top (run top-33) failed its first sign-off on two
   checks. `routing`: 5 metal-spacing markers between top wires and a tile's obstruction, four on M5 of
   `net21205` (`bcast_data[94]` of column 1, in the channel under the tile `g_row[3].g_col[1]`), one on M4 of
-  `net24037` at `g_row[0].g_col[2]`. The ECO round's detailed route had left them, and the second round's route
-  left one of the same kind (a short with a tile's obstruction on M6). `clocks`: the clock pin of
-  `g_column[3].u_bcast.tile_rst_n` has 60.98 ps of slew at TT against 60, on the leaf net of its own tap buffer
-  `clock_flop_tap_h03` (BUFx12f, LVT, about 88 um away); the flow repairs and reports only SS and FF. Every
+  `net24037` at `g_row[0].g_col[2]`. The ECO round's detailed route had left them. The second round's route,
+  which `make` runs and signs off, leaves instead one violation of the same kind: a short on M6 of
+  `net23762` with the obstructions at the west edge of the tile `g_row[0].g_col[2]`, at (207.185, 125.456) um,
+  0.175 um west of that edge (x 207.36 um), inside the 0.2 um by which the top's M6 obstruction over a tile
+  reaches beyond it (the floorplan's obstructions). It fails the `routing` check of a clean `make signoff`
+  (commit `4811303`), and its router had left it after 64 iterations in run top-33's lost second round.
+  `clocks`: the clock pin of `g_column[3].u_bcast.tile_rst_n` has 60.98 ps of slew at TT against 60, on the
+  leaf net of its own tap buffer `clock_flop_tap_h03` (BUFx12f, LVT, about 88 um away); the flow repairs and
+  reports only SS and FF. Every
   other check passed: setup +3.65 ps, hold +1.47 ps, power 204.76 mW, drc, LVS, IR drop, `rebuilt` (with the
   new views copied in for the run; they are not committed, so `views/` still holds release 1.0's signed-off
   views). The own checks passed: layout (scan shift 652, targets 11, slices 5), flat timing (20; setup
@@ -89,8 +97,11 @@ Open, and noticed:
   repair of only the marked nets with every other net held (each ECO round's full detailed route takes about
   2 h 15 min here and both rounds left markers of this kind), or keeping the top's wires one track off the
   tiles' edges; for `clocks`, the tap buffer in SLVT (same footprint, no routing) or the flow's slew repair at
-  TT as well. The failed items and `rebuilt` stand in `signoff/pending`, each with its figure; the worst
-  paths are in `runs/paths/top-33-elda_rtu-setup.txt` and `-hold.txt`.
+  TT as well. `signoff/pending` lists the items for the layout that `make` gives, each with its figure: the
+  M6 short under `routing` (top-33's five spacing markers are not in that layout, whose router ended with
+  the one short, so they have no row), the clock slew at TT under `clocks` (measured on run top-33 only; on
+  the two-round layout it was not measured here), and `rebuilt`. The other checks of the two-round layout (timing, power, drc, LVS) were not measured
+  here either. The worst paths of run top-33 are in `runs/paths/top-33-elda_rtu-setup.txt` and `-hold.txt`.
 - The sign-off's macro power holds about 10 mW that neither the tiles' own figures nor the SRAMs' instance
   rows explain: 10.0 mW in run top-33 (189.99 - 16 x 11.07 - 2.81) and 10.1 mW in release 1.0 (221.8 - 16 x
   11.74 - 23.9), which the README had read as 12.37 mW a tile. Where it comes from was not found (record 19).
