@@ -76,32 +76,32 @@ after a reset and the cycle of a fill credit's return as free; review findings R
 
 Open, and noticed:
 
-- Release 1.1 (section below) is not signed off. Its top (run top-33) failed its first sign-off on two
-  checks. `routing`: 5 metal-spacing markers between top wires and a tile's obstruction, four on M5 of
-  `net21205` (`bcast_data[94]` of column 1, in the channel under the tile `g_row[3].g_col[1]`), one on M4 of
-  `net24037` at `g_row[0].g_col[2]`. The ECO round's detailed route had left them. The second round's route,
-  which `make` runs and signs off, leaves instead one violation of the same kind: a short on M6 of
-  `net23762` with the obstructions at the west edge of the tile `g_row[0].g_col[2]`, at (207.185, 125.456) um,
-  0.175 um west of that edge (x 207.36 um), inside the 0.2 um by which the top's M6 obstruction over a tile
-  reaches beyond it (the floorplan's obstructions). It fails the `routing` check of a clean `make signoff`
-  (commit `4811303`), and its router had left it after 64 iterations in run top-33's lost second round.
-  `clocks`: the clock pin of `g_column[3].u_bcast.tile_rst_n` has 60.98 ps of slew at TT against 60, on the
-  leaf net of its own tap buffer `clock_flop_tap_h03` (BUFx12f, LVT, about 88 um away); the flow repairs and
-  reports only SS and FF. Every
-  other check passed: setup +3.65 ps, hold +1.47 ps, power 204.76 mW, drc, LVS, IR drop, `rebuilt` (with the
-  new views copied in for the run; they are not committed, so `views/` still holds release 1.0's signed-off
-  views). The own checks passed: layout (scan shift 652, targets 11, slices 5), flat timing (20; setup
-  +1.3 ps at SS, hold +3.8 ps at FF) and clock tree (9; skew 90.3 ps at SS, 60.1 ps at FF). Record:
-  `runs/19-release-1.1-swap-step-and-build-time.rst`. The picture `doc/images/elda_rtu_final_top-33.png` is
-  the final layout of that run (`scripts/layout_picture.sh` on `6_final.odb`). Not tried yet: for `routing`, a
-  repair of only the marked nets with every other net held (each ECO round's full detailed route takes about
-  2 h 15 min here and both rounds left markers of this kind), or keeping the top's wires one track off the
-  tiles' edges; for `clocks`, the tap buffer in SLVT (same footprint, no routing) or the flow's slew repair at
-  TT as well. `signoff/pending` lists the items for the layout that `make` gives, each with its figure: the
-  M6 short under `routing` (top-33's five spacing markers are not in that layout, whose router ended with
-  the one short, so they have no row), the clock slew at TT under `clocks` (measured on run top-33 only; on
-  the two-round layout it was not measured here), and `rebuilt`. The other checks of the two-round layout (timing, power, drc, LVS) were not measured
-  here either. The worst paths of run top-33 are in `runs/paths/top-33-elda_rtu-setup.txt` and `-hold.txt`.
+- Release 1.1 (section below) is not signed off. Its top (run top-33) failed its first sign-off on two checks.
+  `routing`: 5 metal-spacing markers between top wires and a tile's obstruction, four on M5 of `net21205`
+  (`bcast_data[94]` of column 1, in the channel under the tile `g_row[3].g_col[1]`), one on M4 of `net24037` at
+  `g_row[0].g_col[2]`. The ECO round's detailed route had left them. The second round's route, which `make` runs
+  and signs off, leaves instead one violation of the same kind: a short on M6 of `net23762` with the obstructions
+  at the west edge of the tile `g_row[0].g_col[2]`, at (207.185, 125.456) um, 0.175 um west of that edge (x
+  207.36 um), inside the 0.2 um by which the top's M6 obstruction over a tile reaches beyond it (the floorplan's
+  obstructions). It fails the `routing` check of a clean `make signoff` (commit `4811303`), and its router had
+  left it after 64 iterations in run top-33's lost second round. `clocks`: the clock pin of
+  `g_column[3].u_bcast.tile_rst_n` has 60.98 ps of slew at TT against 60, on the leaf net of its own tap buffer
+  `clock_flop_tap_h03` (BUFx12f, LVT, about 88 um away); the flow repairs and reports only SS and FF. Every other
+  check passed: setup +3.65 ps, hold +1.47 ps, power 204.76 mW, drc, LVS, IR drop, `rebuilt` (with the new views
+  copied in for the run; they are not committed, so `views/` still holds release 1.0's signed-off views). The own
+  checks passed: layout (scan shift 652, targets 11, slices 5), flat timing (20; setup +1.3 ps at SS, hold +3.8
+  ps at FF) and clock tree (9; skew 90.3 ps at SS, 60.1 ps at FF). Record:
+  `runs/19-release-1.1-swap-step-and-build-time.rst`. The picture `doc/images/elda_rtu_final_top-33.png` is the
+  final layout of that run (`scripts/layout_picture.sh` on `6_final.odb`). Not tried yet: for `routing`, a repair
+  of only the marked nets with every other net held (each ECO round's full detailed route takes about 2 h 15 min
+  here and both rounds left markers of this kind), or keeping the top's wires one track off the tiles' edges; for
+  `clocks`, the tap buffer in SLVT (same footprint, no routing) or the flow's slew repair at TT as well.
+  `signoff/pending` lists the items for the layout that `make` gives, each with its figure: the M6 short under
+  `routing` (top-33's five spacing markers are not in that layout, whose router ended with the one short, so they
+  have no row), the clock slew at TT under `clocks` (measured on run top-33 only; on the two-round layout it was
+  not measured here), and `rebuilt`. The other checks of the two-round layout (timing, power, drc, LVS) were not
+  measured here either. The worst paths of run top-33 are in `runs/paths/top-33-elda_rtu-setup.txt` and
+  `-hold.txt`.
 - The sign-off's macro power holds about 10 mW that neither the tiles' own figures nor the SRAMs' instance
   rows explain: 10.0 mW in run top-33 (189.99 - 16 x 11.07 - 2.81) and 10.1 mW in release 1.0 (221.8 - 16 x
   11.74 - 23.9), which the README had read as 12.37 mW a tile. Where it comes from was not found (record 19).
